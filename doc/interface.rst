@@ -1,0 +1,711 @@
+Machias-EXP interface
+=====================
+
+This manual gives what is seen at the ports and registers of ``machias`` and of
+its partition ``lookup_engine``: signals, timing in cycles, word formats, the
+register ring and the outcome wherever two requests meet on one address or
+resource. The plan (Machias-EXP specification) gives the reasons and the
+physical side. All multi-bit fields are little-endian in the word (bit 0 is the
+least significant), and a range ``[a:b]`` has ``a`` as its most significant bit.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Main clock, 1.0625 GHz (941 ps). Every pipe, command and spine port is
+       sampled on its rising edge.
+   * - ``ring_clk``
+     - in
+     - Register ring clock, 250 MHz, asynchronous to ``clk``.
+   * - ``rst_n``
+     - in
+     - Reset of the ``clk`` domain, active low, asynchronous assertion.
+   * - ``ring_rst_n``
+     - in
+     - Reset of the ``ring_clk`` domain, active low, asynchronous assertion.
+   * - ``scan_en``
+     - in
+     - Scan shift enable. Held at 0 in functional mode.
+   * - ``test_mode``
+     - in
+     - Test mode. Holds the synchronized resets inactive and bypasses
+       clock gates. Held at 0 in functional mode.
+   * - ``scan_in[42:0]``, ``scan_out[42:0]``
+     - in, out
+     - Scan chains, one bit a chain (see `Scan chains`_).
+
+``rst_n`` is synchronized to ``clk`` once, in the top, and reaches every engine
+through registers of equal depth, so the top and all eight engines leave reset
+in the same ``clk`` cycle. ``ring_rst_n`` is synchronized in each ring node.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - ``clk`` domain
+     - ``ring_clk`` domain
+   * - ``rst_n`` low, ``ring_rst_n`` high
+     - Table, configuration, counters, pipelines and the command interface
+       reset. Every ``pipe<p>_req_ready`` and ``cmd_ready`` is low from the
+       cycle in which ``rst_n`` is low. After release the initialization sweep
+       runs (256 cycles plus the reset pipeline) before any ``ready`` rises.
+     - The ring keeps passing words. An access addressed to any node is
+       dropped while that node's crossing is held in reset, and no response
+       leaves for it.
+   * - ``ring_rst_n`` low, ``rst_n`` high
+     - Lookups and commands go on undisturbed. Register values in the ``clk``
+       domain keep their values; only the crossing ends are held in reset.
+     - Every ring node drops all words and drives ``ring_out_valid`` low until
+       its own synchronized reset is over.
+   * - Both low
+     - As for ``rst_n``.
+     - As for ``ring_rst_n``.
+
+Both ends of every toggle crossing are held in reset while either reset is
+asserted. A ring access caught by either reset is dropped: it gets no response,
+and a write caught after the ``clk`` side took it may or may not have taken
+effect. An access that starts after both resets are over behaves normally,
+including one whose first word is at ``ring_in`` in the first ``ring_clk`` cycle
+after the node's reset ends.
+
+Pipe ports
+----------
+
+There are eight pipes, p = 0 to 7. Pipes 0 to 3 have their pins on the north
+edge and 4 to 7 on the south edge, in pipe order from west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``pipe<p>_req_valid``
+     - in
+     - 1
+     - A key is offered.
+   * - ``pipe<p>_req_ready``
+     - out
+     - 1
+     - The key is accepted in a cycle in which valid and ready are both 1.
+   * - ``pipe<p>_req_key``
+     - in
+     - 104
+     - The five-tuple (see `Key`_).
+   * - ``pipe<p>_req_tag``
+     - in
+     - 8
+     - Returned unchanged with the result.
+   * - ``pipe<p>_rsp_valid``
+     - out
+     - 1
+     - A result. There is no back-pressure.
+   * - ``pipe<p>_rsp_hit``
+     - out
+     - 1
+     - 1 for a match, 0 for a miss.
+   * - ``pipe<p>_rsp_id``
+     - out
+     - 11
+     - Expectation ID of the match; 0 on a miss.
+   * - ``pipe<p>_rsp_action``
+     - out
+     - 10
+     - Action of the match; 0 on a miss.
+   * - ``pipe<p>_rsp_tag``
+     - out
+     - 8
+     - The tag of the key.
+
+``ready`` does not depend on ``valid``. It is 0 while ``rst_n`` is low, during
+the initialization sweep, and in the maintenance window, which is one cycle in
+every 32, the same cycle on all eight pipes. Otherwise it is 1. A key accepted in
+cycle C gives its result with ``rsp_valid`` = 1 in cycle C + 9, exactly, and
+results leave in acceptance order. A key that waits for the window is accepted
+one cycle later, so a key that is valid at the pin in cycle V has its result by
+cycle V + 10. ``rsp_valid`` is 0 in every other cycle, and ``rsp_hit``, ``id``,
+``action`` and ``tag`` are 0 when ``rsp_valid`` is 0.
+
+Key
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[103:72]``
+     - source address
+   * - ``[71:40]``
+     - destination address
+   * - ``[39:24]``
+     - source port
+   * - ``[23:8]``
+     - destination port
+   * - ``[7:0]``
+     - protocol
+
+Result
+~~~~~~
+
+An expectation matches a key when every field is equal, except that a source
+address, destination address or source port of all zeros in the expectation
+matches any value. Destination port and protocol are always compared as values.
+An expectation with no zero field among the first three is fully specified; any
+other is wildcarded.
+
+The result of a key is the first expectation, in this order, that matches and is
+either persistent or consume-once and granted:
+
+1. fully specified matches, lowest ID first;
+2. wildcarded matches, lowest ID first.
+
+A key that matches nothing in that list is a miss. A consume-once expectation
+matches exactly one key chip-wide. Among keys that reach the consume arbiter in
+the same cycle, the lowest-numbered pipe wins. A consume-once expectation that
+was granted earlier is never granted again; keys that reach it later skip it and
+take the next expectation in the order above. Each key offers at most its two
+best consume-once matches that rank above its best persistent match; a key
+whose two offered consume-once matches are both refused takes its best
+persistent match, or a miss, even if a third consume-once expectation would
+match.
+
+A granted consume-once expectation is deleted from the table by the top, without
+a command (see `Consume-once`_).
+
+Lookups never stall on consumes or commands. A key accepted while a command is
+being carried out sees the table as it was before the command or as it is after
+it, never a mix; the order in which a command becomes visible to lookups on the
+eight pipes is the same cycle on every pipe.
+
+Command port
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``cmd_valid``
+     - in
+     - 1
+     - A command is offered.
+   * - ``cmd_ready``
+     - out
+     - 1
+     - The command is accepted in a cycle in which valid and ready are 1.
+   * - ``cmd_data``
+     - in
+     - 128
+     - The command word.
+
+Commands are carried out one at a time, in order. ``cmd_ready`` is 0 while
+``rst_n`` is low, during the sweep, and from the cycle after an acceptance until
+the command has finished. There is no completion output: the effect is seen by
+lookups and in the ring counters. A command has finished no later than the
+cycle in which ``cmd_ready`` rises again, and from that cycle on every lookup
+accepted sees it.
+
+Command word
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[127:126]``
+     - opcode: 0 insert, 1 delete, 2 configure, 3 reserved
+   * - ``[125]``
+     - consume-once flag (insert)
+   * - ``[124:114]``
+     - ID, 0 to 2046
+   * - ``[113:104]``
+     - action
+   * - ``[103:0]``
+     - key, in the format above
+
+Insert adds an expectation. It is refused, counted in ``REFUSED_INSERTS`` and
+leaves the table unchanged when:
+
+- the ID is 2047;
+- its wildcarded leaf already holds four expectations;
+- its fully specified leaf is full and cannot be split (the node already cuts
+  four bits, or no key bit separates the leaf's entries and the new one).
+
+An insert whose key and ID equal a stored expectation changes nothing and is not
+counted. Delete removes the expectation with equal key and equal ID; zero fields
+are compared as values here, so the delete of a narrow wildcarded expectation
+never removes a broader one. A delete that finds nothing changes nothing.
+Configure is accepted only while the table is empty; otherwise it is refused and
+sets ``ERROR_FLAGS`` bit 1. Opcode 3 is refused and sets ``ERROR_FLAGS`` bit 0.
+
+Configure word
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Default after reset
+   * - ``[6:0]``, ``[13:7]``, ``[20:14]``, ``[27:21]``
+     - key positions cut by the fully specified root, cut 0 to cut 3, each 0 to 103
+     - 40, 41, 42, 43
+   * - ``[32:28]``, ``[37:33]``
+     - key positions cut by the wildcarded root, cut 0 and cut 1, each 0 to 23
+     - 8, 9
+   * - ``[57:38]``, ``[77:58]``, ``[97:78]``, ``[117:98]``
+     - wildcarded nodes 0 to 3: four 5-bit key positions each, cut 0 in the low
+       bits, each 0 to 23
+     - 10, 11, 12, 13 for every node
+
+The positions within the fully specified root must differ, and so must the two
+of the wildcarded root and each node's four together with the root's two. A
+configure word that breaks this is refused like a non-empty table.
+
+Table
+-----
+
+Trees
+~~~~~
+
+The fully specified tree has a root that cuts four key bits and selects one of
+16 second-level nodes. Node r cuts c bits (2 to 4) and owns leaves 16r to
+16r + 15; the leaf is 16r + o, where bit j of the offset o is the key bit at the
+node's cut j. Each leaf has four slots. Every node starts with two cuts, at key
+positions 72 and 73.
+
+The wildcarded tree has a root that cuts two bits (root cut j gives bit j of the
+node number) and four nodes that cut four bits each; the leaf is 16 x node +
+offset, 64 leaves of four slots.
+
+A split appends a cut as bit c of the node's offset, so the new sibling of leaf
+16r + o is 16r + o + 2^c, and every entry of the node whose key bit at the new
+cut is 1 moves to its sibling, into the same slot number.
+
+Stored entry
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[97:0]``
+     - compacted key: the 104 key bits less the six that the path to the leaf
+       already tested, lowest position first
+   * - ``[107:98]``
+     - action
+   * - ``[118:108]``
+     - ID; 2047 marks an empty wildcarded slot
+   * - ``[119]``
+     - consume-once flag
+   * - ``[127:120]``
+     - SEC-DED check bits over ``[119:0]``
+
+The six tested bits are the root's four cuts and the node's cuts 0 and 1 in the
+fully specified tree, and the root's two and the node's four in the wildcarded
+tree. A single flipped bit in a stored entry or node is corrected inline and
+counted; two flipped bits are detected, counted, and the entry never matches (a
+node with two flipped bits sends its keys to no fully specified leaf).
+
+Leaf header
+~~~~~~~~~~~
+
+One 32-bit header per fully specified leaf. Slot s uses bits ``[5s+4:5s]``:
+bit 5s+4 is valid and ``[5s+3:5s]`` is the signature, key bits ``[27:24]`` of the
+entry. Bits 31 to 20 are 0. Only banks whose slot is valid with a matching
+signature are read.
+
+Node row
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[6:0]``, ``[13:7]``, ``[20:14]``, ``[27:21]``
+     - key positions of cuts 0 to 3
+   * - ``[29:28]``
+     - number of cuts less one (1 to 3)
+   * - ``[36:30]``
+     - SEC-DED check bits over ``[29:0]``
+   * - ``[45:37]``
+     - 0
+
+SEC-DED code
+~~~~~~~~~~~~
+
+Both codes are extended Hamming codes. Data bit i takes the (i+1)-th integer,
+counting from 3, that is not a power of two as its code position. Check bit k
+(k below the last) is the XOR of the data bits whose code position has bit k
+set. The last check bit is the XOR of all data and other check bits. The entry
+code has 7 + 1 check bits, the node code 6 + 1.
+
+Consume-once
+------------
+
+When a key is granted a consume-once expectation, the top marks that slot as
+consumed and later deletes the entry in all eight copies. A consumed slot is
+never granted again, never reused by an insert or a split, and never copied by a
+split. Its mark is cleared only after the delete has been written and every key
+that read the slot before the delete has passed the arbiter. While a split of a
+node is in progress, a grant of a slot of that node marks both the slot and its
+sibling slot, so the copy made by the split is consumed too.
+
+Deletes of consumed entries share the maintenance windows with commands. When
+both wait, at most three consume deletes run for each command that starts. A
+consume delete takes two windows (64 cycles), so the sustained rate with no
+command waiting is one consume every 64 cycles chip-wide. While fully
+specified inserts (three windows each) keep arriving, three consumes are deleted
+for every insert, one every 96 cycles. There is no limit on the number of
+consumed slots that wait for deletion; a burst of any size is granted.
+
+Register ring
+-------------
+
+The ring carries 16-bit words on ``ring_clk`` with a valid bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 16
+     - Words into the top's ring node.
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 16
+     - Words leaving the ring.
+
+A word passes the top's ring node, engines 0, 1, 2, 3, 7, 6, 5, 4 and an output
+register in the top, so a word that no node takes leaves 10 ``ring_clk`` cycles
+after it entered. An access is a packet of two words in consecutive cycles: a
+header and a data word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Field
+   * - ``[15:14]``
+     - 1 read, 2 write, 3 response, 0 reserved
+   * - ``[13:10]``
+     - node: 0 top, 1 + e for engine e
+   * - ``[9:8]``
+     - 0
+   * - ``[7:0]``
+     - register address
+
+The addressed node takes the packet and, once the ``clk`` side has carried it
+out, sends a response packet in its place: the same header with field 3 and the
+data word holding the register's value (after the write, for a write). Other
+nodes pass packets unchanged. A request to a node that does not exist leaves the
+ring unchanged. The master keeps at most one access on the ring and waits for
+its packet to come back before it sends the next. Register values cross between
+``ring_clk`` and ``clk`` through toggle synchronizers with the data held stable.
+
+Top registers (node 0)
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - ``NODE_INFO``
+     - RO
+     - 0xA000
+     - Node type and number
+   * - 0x01
+     - ``SCRATCH``
+     - RW
+     - 0x0000
+     - No function
+   * - 0x02
+     - ``CONTROL``
+     - RW
+     - 0x0001
+     - Bit 0: counters enabled. Writing 1 to bit 1 clears every counter of
+       the node; bit 1 reads 0.
+   * - 0x03
+     - ``ECC_INJECT``
+     - RW
+     - 0x0000
+     - Bits ``[6:0]`` and ``[14:8]``: stored bit positions; bits 7 and 15
+       enable each. The next entry or node write is stored with those bits
+       flipped, and the register then reads 0.
+   * - 0x04
+     - ``INSERTS``
+     - RO
+     - 0
+     - Inserts that added an entry
+   * - 0x05
+     - ``DELETES``
+     - RO
+     - 0
+     - Delete commands that removed an entry
+   * - 0x06
+     - ``REFUSED_INSERTS``
+     - RO
+     - 0
+     - Inserts refused
+   * - 0x07
+     - ``REFUSED_CONSUMES``
+     - RO
+     - 0
+     - Keys whose offered consume-once matches were all refused
+   * - 0x08
+     - ``GRANTED_CONSUMES``
+     - RO
+     - 0
+     - Consume-once grants
+   * - 0x09
+     - ``ENTRIES_FS``
+     - RO
+     - 0
+     - Fully specified entries stored
+   * - 0x0A
+     - ``ENTRIES_WC``
+     - RO
+     - 0
+     - Wildcarded entries stored
+   * - 0x0B
+     - ``ERROR_FLAGS``
+     - W1C
+     - 0
+     - Bit 0 reserved opcode, bit 1 configure refused, bit 2 uncorrectable
+       error in a read made by the update engine
+   * - 0x0C
+     - ``SPLITS``
+     - RO
+     - 0
+     - Node splits carried out
+
+Engine registers (node 1 + e)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - ``NODE_INFO``
+     - RO
+     - 0xE000 + 1 + e
+     - Node type and number
+   * - 0x01
+     - ``SCRATCH``
+     - RW
+     - 0x0000
+     - No function
+   * - 0x02
+     - ``CONTROL``
+     - RW
+     - 0x0001
+     - As in the top
+   * - 0x04, 0x05
+     - ``LOOKUPS_LO``, ``LOOKUPS_HI``
+     - RO
+     - 0
+     - Keys accepted on the pipe, 32 bits. Reading the low half holds the high
+       half for the next read of 0x05.
+   * - 0x06, 0x07
+     - ``HITS_LO``, ``HITS_HI``
+     - RO
+     - 0
+     - Results with hit = 1, as above
+   * - 0x08
+     - ``ECC_CORRECTED``
+     - RO
+     - 0
+     - Corrected single-bit errors in entries and nodes read by lookups
+   * - 0x09
+     - ``ECC_UNCORRECTABLE``
+     - RO
+     - 0
+     - Detected double-bit errors
+   * - 0x0A
+     - ``ERROR_FLAGS``
+     - W1C
+     - 0
+     - Bit 0 corrected entry, bit 1 uncorrectable entry, bit 2 corrected node,
+       bit 3 uncorrectable node
+
+Counters of 16 bits saturate at 0xFFFF; the 32-bit counters wrap. Unused
+addresses read 0 and ignore writes. ``REFUSED_INSERTS``, ``REFUSED_CONSUMES``,
+``GRANTED_CONSUMES``, ``INSERTS``, ``DELETES`` and ``SPLITS`` are 16 bits.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Several pipes match one consume-once expectation in one cycle
+     - The lowest-numbered pipe is granted; the others take their next offered
+       consume-once match, else their best persistent match, else a miss.
+   * - A key reaches a consume-once expectation that is already granted
+     - Refused; the key falls back as above, and ``REFUSED_CONSUMES`` counts
+       the key if all its offered matches were refused.
+   * - Many consume-once grants in a short time
+     - All granted; deletes queue without limit.
+   * - A consume of an entry that a split is moving
+     - Both copies are marked consumed and deleted; no later key matches either.
+   * - A split, insert or delete against lookups of the same leaf
+     - Each lookup sees the table before or after the command.
+   * - A command against the window
+     - Commands only use windows; keys are never refused for commands.
+   * - A delete command for an entry already consumed
+     - The entry is removed; the consume delete later writes the same slot
+       empty again, and the slot is not reused until that is done.
+   * - A ring access against either reset
+     - Dropped, as in `Reset of one domain alone`_.
+   * - Keys on a pipe during reset
+     - Not accepted; ``ready`` is 0.
+
+Scan chains
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``scan_in`` and ``scan_out``
+     - Chain
+   * - 0, 1
+     - top, ``clk``
+   * - 2
+     - top, ``ring_clk``
+   * - 3 + 5e to 6 + 5e
+     - engine e, ``clk``
+   * - 7 + 5e
+     - engine e, ``ring_clk``
+
+In shift mode every clock runs at 100 MHz with ``scan_en`` = 1 and
+``test_mode`` = 1. A chain inverts the data of every scan flip-flop whose
+output is taken from QN.
+
+Engine ports
+------------
+
+``lookup_engine`` has the pipe ports without the ``pipe<p>_`` prefix replaced by
+``pipe_``, the ring ports, ``clk``, ``ring_clk``, ``scan_en``, ``test_mode``,
+``scan_in[4:0]`` and ``scan_out[4:0]`` (four ``clk`` chains, then the ring
+chain), and these ports to the top's spine. Cycle numbers count from the edge
+E0 at which a key is accepted: stage k runs in cycle k and ends at edge Ek.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``rst_n``
+     - in
+     - 1
+     - Raw ``clk`` reset: gates ``pipe_req_ready`` and feeds the ring
+       node's synchronizer
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - Raw ring reset, to the ring node's synchronizer
+   * - ``core_rst_n``
+     - in
+     - 1
+     - Synchronous reset of the ``clk`` logic, from the top
+   * - ``xing_rst_n``
+     - in
+     - 1
+     - Synchronous reset of the ``clk`` ends of the ring crossing, low while
+       either reset is asserted, from the top
+   * - ``ring_node``
+     - in
+     - 4
+     - Ring node number, tied in the top to 1 + e
+   * - ``win``
+     - in
+     - 1
+     - 1 in cycle t makes cycle t + 2 a window: ``pipe_req_ready`` is 0 then
+   * - ``maint_op``
+     - in
+     - 3
+     - Operation that occupies the window's pipeline slot, given in cycle
+       t + 1: 0 none, 1 probe, 2 read, 3 write entry, 4 merge-write wildcarded
+       slot, 5 write header, 6 write node, 7 configure
+   * - ``maint_tree``, ``maint_leaf``, ``maint_slot``
+     - in
+     - 1, 8, 2
+     - Address of read and write operations (tree 0 fully specified, 1
+       wildcarded; for a node write, ``maint_leaf[4:0]`` is the row)
+   * - ``maint_data``
+     - in
+     - 128
+     - Stored word to write, header in ``[31:0]``, node row in ``[45:0]``,
+       configure word in ``[117:0]``, or for a probe the key in ``[103:0]``
+       and the ID in ``[114:104]``
+   * - ``lk_valid``, ``lk_fs_leaf``, ``lk_wc_leaf``
+     - out
+     - 1, 8, 6
+     - The leaves that a key reaches, at the pin in cycle 3
+   * - ``cons0_valid``, ``cons0_id``, ``cons0_tree``, ``cons0_leaf``, ``cons0_slot``
+     - out
+     - 1, 11, 1, 8, 2
+     - First offered consume-once match, at the pin in cycle 7
+   * - ``cons1_*``
+     - out
+     - as cons0
+     - Second offered match, never valid without ``cons0_valid``
+   * - ``grant0``, ``grant1``
+     - in
+     - 1, 1
+     - Grant of the offer at the pin in the previous cycle, at most one set
+   * - ``rb_valid``
+     - out
+     - 1
+     - Result of a probe or read, one cycle
+   * - ``rb_hit``, ``rb_tree``, ``rb_leaf``, ``rb_slot``
+     - out
+     - 1, 1, 8, 2
+     - Probe: the entry found; read: the address read
+   * - ``rb_entry``, ``rb_ecc``
+     - out
+     - 120, 2
+     - Corrected entry; bit 0 corrected, bit 1 uncorrectable
+   * - ``rb_header``
+     - out
+     - 32
+     - Header of the fully specified leaf
+   * - ``rb_fs_leaf``, ``rb_wc_leaf``, ``rb_node``
+     - out
+     - 8, 6, 30
+     - Probe: the leaves the key reaches and the corrected fully specified node
