@@ -1,0 +1,68 @@
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name clk -period 941 [get_ports clk]
+create_clock -name ring_clk -period 4000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# functional mode
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 2 [all_outputs]
+
+# crossings between clk and ring_clk
+# The toggle synchronizers hold their data stable for two cycles of the
+# receiving clock, so the data only has to arrive within one clk period.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 941 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# raw resets
+# Both resets are asynchronous and enter through synchronizers, but rst_n
+# also gates every ready output in the cycle it falls. One clk period
+# bounds that gating and the synchronizers' first stages.
+set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# pipe ports
+set outside [at_mean_arrival clk]
+set pipe_inputs [get_ports {pipe*_req_valid pipe*_req_key[*] pipe*_req_tag[*]}]
+set pipe_outputs [get_ports {pipe*_req_ready pipe*_rsp_*}]
+set_input_delay {*}$outside -max 380 $pipe_inputs
+set_input_delay {*}$outside -min 0 $pipe_inputs
+set_output_delay {*}$outside -max 380 $pipe_outputs
+set_output_delay {*}$outside -min 0 $pipe_outputs
+
+# command port
+set command_inputs [get_ports {cmd_valid cmd_data[*]}]
+set_input_delay {*}$outside -max 500 $command_inputs
+set_input_delay {*}$outside -min 0 $command_inputs
+set_output_delay {*}$outside -max 500 [get_ports cmd_ready]
+set_output_delay {*}$outside -min 0 [get_ports cmd_ready]
+
+# register ring
+set ring_outside [at_mean_arrival ring_clk]
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
+set_input_delay {*}$ring_outside -max 2000 $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_output_delay {*}$ring_outside -max 2000 $ring_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# scan ports
+# With scan_en at 0 the chains carry no functional data, and the
+# shift mode times these ports.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]

@@ -1,0 +1,27 @@
+source flow/machias/libraries.tcl
+read_db $build/3_2_stitch.odb
+read_sdc constraints/machias_func.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# repair
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $build/3_3_placed.odb
+write_def $build/3_3_placed.def
+
+# reports
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay max -fields {fanout cap slew} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area

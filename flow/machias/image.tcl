@@ -1,0 +1,16 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set engine_lef [expr {[info exists ::env(ENGINE_LEF)] ? $::env(ENGINE_LEF) : "build/lookup_engine/abstract/lookup_engine.lef"}]
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $engine_lef
+read_def $::env(DEF)
+
+# supply straps on M8 and M9 hidden, so the cells and engines show
+set hidden {}
+foreach layer {M8 M9 V7 V8} {
+    lappend hidden -display_option [list "Layers/$layer" false]
+}
+save_image -resolution 0.5 {*}$hidden [file normalize $::env(IMAGE)]
