@@ -1,0 +1,80 @@
+# lookup_engine, scan shift mode (ps, fF)
+
+# clocks
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# shift: every flop takes its scan input, clock gates are open and the synchronized resets are held off
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# drivers and loads in the top
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set clk_edge [at_mean_arrival clk]
+set ring_edge [at_mean_arrival ring_clk]
+
+# scan chains: four on clk, one on ring_clk
+set clk_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_input_delay {*}$clk_edge -max 2000 $clk_scan_inputs
+set_input_delay {*}$clk_edge -min 0 $clk_scan_inputs
+set_output_delay {*}$clk_edge -max 2000 $clk_scan_outputs
+set_output_delay {*}$clk_edge -min 0 $clk_scan_outputs
+set_input_delay {*}$ring_edge -max 2000 [get_ports {scan_in[4]}]
+set_input_delay {*}$ring_edge -min 0 [get_ports {scan_in[4]}]
+set_output_delay {*}$ring_edge -max 2000 [get_ports {scan_out[4]}]
+set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[4]}]
+
+# functional ports keep their budgets, which the slow shift clock meets with room
+set pipe_inputs [get_ports {pipe_req_valid pipe_req_key[*] pipe_req_tag[*]}]
+set pipe_outputs [get_ports {pipe_req_ready pipe_rsp_*}]
+set_input_delay {*}$clk_edge -max 420 $pipe_inputs
+set_input_delay {*}$clk_edge -min 0 $pipe_inputs
+set_output_delay {*}$clk_edge -max 420 $pipe_outputs
+set_output_delay {*}$clk_edge -min 0 $pipe_outputs
+set spine_inputs [get_ports {win maint_* core_rst_n xing_rst_n}]
+set_input_delay {*}$clk_edge -max 450 $spine_inputs
+set_input_delay {*}$clk_edge -min 0 $spine_inputs
+set_input_delay {*}$clk_edge -max 350 [get_ports {grant0 grant1}]
+set_input_delay {*}$clk_edge -min 0 [get_ports {grant0 grant1}]
+set_output_delay {*}$clk_edge -max 700 [get_ports {cons0_* cons1_*}]
+set_output_delay {*}$clk_edge -min 0 [get_ports {cons0_* cons1_*}]
+set spine_outputs [get_ports {lk_* rb_*}]
+set_output_delay {*}$clk_edge -max 500 $spine_outputs
+set_output_delay {*}$clk_edge -min 0 $spine_outputs
+set_input_delay {*}$ring_edge -max 1500 [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay {*}$ring_edge -min 0 [get_ports {ring_in_valid ring_in_data[*]}]
+set_output_delay {*}$ring_edge -max 1500 [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay {*}$ring_edge -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
+
+# The shift clocks come from one tester but no chain crosses between them. The functional
+# crossings that remain are the ring node's toggles, bounded as in functional mode.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 941 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# The raw resets are asynchronous and only reach the ring node's synchronizers and the ready gate.
+set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# The node number is tied to a constant in the top, so its paths only need a bound.
+set_max_delay 941 -ignore_clock_latency -from [get_ports {ring_node[*]}]
+set_false_path -hold -from [get_ports {ring_node[*]}]
+
+# on-chip variation; the SRAM views are typical only and get twice the margin
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256 */fakeregfile_32x46 */fakeram7_256x32}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells

@@ -1,0 +1,33 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build build/lookup_engine
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set_thread_count $threads
+
+# physical views
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L SL R} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram_256x128 fakeram7_64x256 fakeregfile_32x46 fakeram7_256x32} {
+    read_lef $platform/lef/$macro.lef
+}
+
+# slow corner
+foreach vt {LVT SLVT RVT} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    foreach group {AO INVBUF OA SIMPLE} {
+        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+    }
+}
+foreach macro {fakeram_256x128 fakeram7_64x256 fakeregfile_32x46 fakeram7_256x32} {
+    read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# Weak drives are hard to reach on M1, and scan flops and clock gates come only from the
+# netlist and the scan swap. RVT stays out of setup repair so that it is left for hold.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* *_ASAP7_75t_R}
+
+proc read_constraints {} {
+    read_sdc constraints/lookup_engine.sdc
+    source $::platform/setRC.tcl
+}
