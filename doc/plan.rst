@@ -1,0 +1,505 @@
+Machias-EXP specification
+=========================
+
+Machias-EXP is the related-flow expectation matcher of the firewall and NAT
+ASIC. The chip's eight packet pipes send it the five-tuple of every packet that
+missed the flow table, and it answers whether an application-level gateway has
+opened an expectation for that flow. The block is built in ASAP7 for a
+1.0625 GHz clock (941 ps). The top level ``machias`` holds the command
+interface, the update engine, the consume arbiter and the top's ring node, and
+eight instances ``u_engine0`` to ``u_engine7`` of one hardened partition,
+``lookup_engine``. Engine p serves pipe p and holds its own full copy of the
+table, so each pipe gets one lookup per cycle without sharing a memory port.
+
+What is seen at the ports and registers, the word formats and the outcome
+where requests meet are given in the Machias-EXP interface manual. This
+document gives how the design works and how it is built.
+
+Physical plan
+-------------
+
+Lookup engine outline
+~~~~~~~~~~~~~~~~~~~~~
+
+The engine is sized from its eight SRAMs and its standard cells at the
+specification's 54% utilization, counting cells and macros against the core.
+The macro sizes are those of the kit's abstracts in
+``$FLOW_HOME/platforms/asap7/lef``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Size (um)
+     - Area (um²)
+   * - ``fakeram_256x128`` (fully specified banks)
+     - 4
+     - 16.72 x 84.0
+     - 5,617.9
+   * - ``fakeram7_64x256`` (wildcarded banks)
+     - 2
+     - 33.25 x 46.8
+     - 3,112.2
+   * - ``fakeregfile_32x46`` (second-level nodes)
+     - 1
+     - 6.08 x 16.8
+     - 102.1
+   * - ``fakeram7_256x32`` (leaf headers)
+     - 1
+     - 8.36 x 42.0
+     - 351.1
+   * - Standard cells
+     - 26,000
+     - 0.12 each
+     - 3,120.0
+   * - Total
+     -
+     -
+     - 12,303.4
+
+The average cell area of 0.12 um² is taken from the kit's cell abstracts
+(``asap7sc7p5t_28_R_1x_220121a.lef`` in the same folder). A scan flip-flop
+(``SDFHx1``) is 1.35 um wide and 0.27 um high, 0.365 um². The common gates,
+inverters and buffers are 0.16 to 0.49 um wide, and a typical two-input gate at
+0.30 um is 0.081 um². The engine has about 3,200 flip-flops (the pipeline
+registers, 1,024 bits of read data at stage 4, the 256-bit hold register, the
+configuration and the counters), which is one cell in eight. The mean is then
+0.116 um², rounded up to 0.12 um². This figure is an estimate until the first
+synthesis of the engine gives the real one.
+
+At 54% the core is 22,784 um², a square of 150.9 um. The side is rounded to
+151.2 um, which is 560 rows of 0.27 um and 2,800 sites of 0.054 um, and gives a
+utilization of 53.8%. The core fills the whole outline, because the engine has
+no power ring and its pins are on the outline itself. The standard cells alone
+take about 24% of the area that the macros leave free, which leaves room for
+the hold buffers in front of the SRAM inputs and for growth in placement.
+
+Engine macro placement
+~~~~~~~~~~~~~~~~~~~~~~
+
+Coordinates below are in the engine's own frame, with the pipe edge at the
+north (y = 151.2) and the spine edge at the south (y = 0). This is how the
+north row uses the abstract. Every SRAM has its signal pins on M4 along one
+edge, the 84 um edge for a fully specified bank. Each macro faces that edge
+toward the central correction and compare logic.
+
+A 151.2 um side cannot hold two 84 um banks, so the four fully specified banks
+take one side each. The banks on the north and south sides are turned a
+quarter turn. Each bank is set off from the corner that the next bank's pin
+edge faces, so that no macro stands in front of another macro's pins. The two
+wildcarded banks stand in the north-west and south-east corners. The node
+memory and the header memory stand inside the core on the pipe side of the
+compare logic, close to where the walk starts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Lower-left corner (um)
+     - Orientation
+     - Pins face
+   * - Fully specified bank 0
+     - (0, 0)
+     - MY
+     - east
+   * - Fully specified bank 1
+     - (42.0, 134.48)
+     - R90
+     - south
+   * - Fully specified bank 2
+     - (134.48, 48.8)
+     - R0
+     - west
+   * - Fully specified bank 3
+     - (25.2, 0)
+     - R270
+     - north
+   * - Wildcarded bank 0
+     - (0, 104.4)
+     - MY
+     - east
+   * - Wildcarded bank 1
+     - (117.95, 0)
+     - R0
+     - west
+   * - Header memory
+     - (44.0, 60.0)
+     - MY
+     - east
+   * - Node memory
+     - (44.0, 106.0)
+     - MY
+     - east
+
+Every macro has a halo of 2 um that is kept free of standard cells, and no two
+macros come closer than that. In front of every pin edge at least 6 um is kept
+free of other macros. The narrowest such channels are 8.5 um between bank 0
+and bank 3 and 8.8 um between bank 3 and wildcarded bank 1. Signal pins that
+face a short channel are reached on M5 and M6 over the neighbouring macro,
+because the SRAMs block only M1 to M4.
+
+``LEAF_SLOTS`` is fixed at 4 in the hardened engine. A fifth or sixth bank has
+no side left to face inward, so a larger leaf needs a new floorplan and a new
+outline.
+
+M6 band
+~~~~~~~
+
+The engine routes on M1 to M6. M6 is horizontal with a pitch of 0.064 um, so a
+151.2 um engine has 2,362 M6 tracks. A third of them, 787 tracks, form a band
+50.4 um high across the full width of the engine, from y = 0 to y = 50.4, next
+to the spine edge. The engine routes no signal on M6 inside the band. Its own
+M6 supply straps run through the band and block about a fifth of its tracks,
+which leaves about 637 tracks to the top.
+
+The top uses the band for its maintenance bus, which carries the probe keys
+and the write data to every engine. The band lies over bank 3, wildcarded
+bank 1 and the southern ends of banks 0 and 2, so an engine signal that enters
+from the spine edge above one of these macros climbs on M5 until it is clear of
+it. Because the band is next to the spine, a bus wire leaves the band on M7,
+which the top owns over the engines, and reaches the spine within 50 um.
+
+Engine pins
+~~~~~~~~~~~
+
+Pins on the north and south edges are on M5. The pipe edge carries the 145
+pipe request and response pins, spread over x = 42 to 126 above bank 1 at a
+pitch of 0.576 um. The spine edge carries every other pin, in three groups from
+west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group on the spine edge
+     - x (um)
+     - Pins
+   * - Read-back, ring, scan, ``ring_clk``, raw resets, ``ring_node``, test controls
+     - 4 to 60
+     - 264
+   * - Consume group: ``lk_*``, ``cons0_*``, ``cons1_*``, ``grant0``, ``grant1``, ``clk``
+     - 60 to 92, centred on 75.6
+     - 64
+   * - ``win``, ``maint_*``, ``core_rst_n``, ``xing_rst_n``
+     - 92 to 147
+     - 145
+
+The read-back group is at the west end of the spine edge because only engine 0
+uses it and the update engine sits at the west end of the spine. The east and
+west edges of the engine have no pins.
+
+Top outline
+~~~~~~~~~~~
+
+The top is built up from the engines outward. The two rows of four engines sit
+between a port strip at each die edge and the spine in the middle. The south
+row is the same abstract mirrored about the x axis (MX), so every engine's
+pipe edge faces its die edge, its spine edge and band face the spine, and
+pipe p + 4 has its pins at the same x as pipe p.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - y (um)
+   * - South port strip
+     - 0 to 639.9
+     - 0 to 5.4
+   * - South row, engines 4 to 7 (MX)
+     - from 16.2, 172.8, 329.4, 486.0, each 151.2 wide
+     - 5.4 to 156.6
+   * - Spine
+     - 16.2 to 637.2
+     - 156.6 to 178.2
+   * - North row, engines 0 to 3 (R0)
+     - from 16.2, 172.8, 329.4, 486.0, each 151.2 wide
+     - 178.2 to 329.4
+   * - North port strip
+     - 0 to 639.9
+     - 329.4 to 334.8
+   * - West column
+     - 0 to 16.2
+     - 0 to 334.8
+   * - East keep-out
+     - 637.2 to 639.9
+     - 0 to 334.8
+
+The die is 639.9 um by 334.8 um, 1.91 to 1, which meets the specification's
+outline of about 2:1. The width is 4 x 151.2 um of engines, three channels of
+5.4 um, the west column of 16.2 um and the east keep-out of 2.7 um. The height
+is 2 x 151.2 um of engines, the spine of 21.6 um and two port strips of 5.4 um.
+Both sides are whole numbers of sites (11,850) and rows (1,240).
+
+Each port strip holds 20 rows for the buffer that the top puts on every pipe
+port, 145 for each pipe, about 15 um² per pipe against 816 um² of strip, and
+keeps the engine's 2 um halo. The west column holds the buffers and the first
+registers of the west-edge ports (command, ring, clocks, resets and scan) and
+joins the west end of the spine. It is 16.2 um wide because a row shorter than
+14 um beside a macro receives no well tap. The east edge has no pins, so only a
+2.7 um keep-out separates engine 3 and engine 7 from it.
+
+Channels
+~~~~~~~~
+
+Nothing of the top passes between two engines of a row. Each pipe's pins are
+above its own engine, the maintenance bus uses the bands, and every other
+connection is on the spine edge. A channel is therefore only the separation of
+two abstracts, 2 um of halo on each side and 1.4 um between them, 5.4 um in
+all, within the specification's 12 um. Channels hold no rows, since rows that
+short would get no well taps.
+
+Spine
+~~~~~
+
+The spine runs from the west column to the east keep-out between the two rows.
+It holds, from west to east, the command interface and the update engine, the
+top's ring node and register block, and at its centre, x = 326.7 um in the
+middle channel's line, the consume arbiter with the consumed-slot bits, the
+window generator, the reset distribution and the maintenance bus register.
+
+The top's 16,000 cells at 0.12 um² take 1,920 um². Over the spine's 621 um
+length at 40% density that needs only 7.7 um of height, so the height is set by
+the east-west wires. The busiest cut is just west of the centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wires crossing the cut west of the centre
+     - Count
+   * - Leaves, offers and grants of engines 0, 1, 4 and 5 (63 each)
+     - 252
+   * - Ring hops from engine 1 to 2 and from engine 6 to 5 (17 each)
+     - 34
+   * - Scan chains of engines 2, 3, 6 and 7 (10 each)
+     - 40
+   * - Update engine to arbiter (consume delete queue, split state, counts)
+     - about 40
+   * - Total
+     - 366
+
+The spine's own cells use M2 and much of M4, so 40% of the M4 tracks (8.3 per
+um at 0.048 um pitch) and 80% of the M6 tracks (12.5 per um at 0.064 um pitch)
+are counted for these wires, 20.8 per um. The 366 wires need 17.6 um. The spine
+is 21.6 um (80 rows), which keeps about 20% for the clock and reset trunks and
+for detours.
+
+The maintenance bus is not counted in the spine. The update engine's copy runs
+east in the north band over engines 0 and 1 to the centre, where the bus is
+registered. The centre drives four copies, west and east in each band, and each
+copy serves the two engines it passes. Over engine 1 the north band carries 300
+bus wires against the 637 tracks left to the top, 47%. A copy reaches at most
+about 250 um from the centre, which an unbuffered M6 wire driven from the
+centre covers in about 100 ps, so no top cells are needed over the engines.
+
+Top pins
+~~~~~~~~
+
+Pins on the north and south edges are on M7. The pins of pipe p lie directly
+above or below the pipe edge pins of engine p, at the same x, so that each
+connection is a straight wire through the port strip and its buffer. Pipe 0
+to 3 are on the north edge and pipes 4 to 7 on the south edge, in pipe order
+from west to east. Pins on the west edge are on M4 and M6. The command port is
+centred on the spine's centre line (y = 167.4), with ``clk``, ``ring_clk`` and
+the resets beside it and the ring and scan pins outside them. The east edge
+has no pins.
+
+Clocking
+~~~~~~~~
+
+``clk`` enters at the west edge on the spine's centre line. A trunk runs along
+the spine to the centre, and the tree is balanced to the ``clk`` pins of the
+eight engines, at their spine edges' middles (x = 91.8, 248.4, 405.0 and
+561.6 um), and to the top's own registers. Inside the engine a tree of its own
+runs from that pin to about 3,200 flip-flops and the eight SRAM clock pins.
+Clock wires use M5 and M6 in the engine and M6 and M7 in the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock budget at SS, 0.63 V, 100 C
+     - Figure
+   * - Top, ``clk`` port to each engine's ``clk`` pin
+     - at most 300 ps
+   * - Engine, ``clk`` pin to registers and SRAM clock pins
+     - at most 250 ps
+   * - Port to any register
+     - at most 550 ps
+   * - Spread of arrival at the eight engines' ``clk`` pins
+     - at most 20 ps
+   * - Port registers of either level, from the mean arrival at all of them
+     - at most 30 ps
+
+The top's longest branch is about 560 um, from the west pin to engine 3 or 7.
+At about 0.45 ps/um for a buffered clock wire that is 250 ps, and the root
+buffer brings it to 300 ps. The engine's tree is four or five levels of buffers
+over 151 um. The insertion delay matters because the 5% derate applies to the
+part of the tree that two registers do not share, and a path from the spine
+centre to engine 0 shares only the trunk. With the budgets above the derate
+costs at most 0.05 x (300 + 250) = 28 ps on such a path.
+
+The port budgets count from the mean arrival of ``clk`` at the port registers,
+so every port register must be close to that mean. The engine is hardened with
+its port registers within 15 ps of its own mean, and the top balances its
+command and ring registers and the engines together to within 30 ps. The
+engine closes hold with 10 ps beyond the 8 ps uncertainty, because flat timing
+adds the top's wires at its pins and can read hold inside the engine a few
+picoseconds worse than the engine alone.
+
+``ring_clk`` has its own tree from the west edge along the spine to the nine
+ring nodes, about 600 flip-flops in all. Its period is 4 ns, so only the skew
+between neighbouring ring nodes is budgeted, at most 50 ps, for hold. In scan
+shift both trees carry the 100 MHz shift clock. Clock gates are the kit's
+integrated cell behind the ``clock_gate`` wrapper, and ``test_mode`` opens
+them in shift.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The engine's grid has rails on M1 and M2 along every row (0.018 um wide, a
+pair every 0.54 um), straps on M5 (0.12 um wide) and on M6 (0.288 um wide),
+with VDD and VSS alternating every 2.7 um. The M6 straps are the engine's
+supply pins. VDD straps are centred at y = 2.7 + 5.4k um and VSS straps at
+y = 5.4k um, a pattern that maps onto itself under the south row's mirror.
+The upright macros' M4 supply pins cross the M5 straps and are joined to them.
+The supply pins of the turned banks 1 and 3 run parallel to M5, so they are
+joined to the M6 straps that cross them by stacked vias.
+
+The top has straps on M8 (horizontal) and M9 (vertical), 0.96 um wide, with
+VDD and VSS alternating every 2.7 um, so each supply repeats every 5.4 um. The
+M8 straps follow the same pattern in die coordinates as the engines' M6 straps
+(VDD at y = 2.7 + 5.4k um), and because both rows start on a multiple of
+5.4 um, every M8 strap over an engine lies above an M6 strap of its own supply.
+The two are joined by via stacks through M7 wherever M9 crosses them, so no
+stack meets a strap of the other supply. Over the spine, the port strips and the west column the top has rails
+and M5 and M6 straps like the engine's. The grid is fed on the M9 straps under
+bumps that repeat every 50 um for each supply.
+
+The specification allows 3% static drop per rail. The engine takes 1.0% and the
+top 2.0%, because the two drops add at an engine's cells. The power below rests
+on the given SRAM figures and on typical-only SRAM views, so every figure in
+this table and the drops derived from it are estimates. The logic figure takes
+15% activity, 2 fF per node at 0.7 V, the clock pins at full activity and about
+1 mW of clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power (estimate)
+     - Each engine
+     - Top
+     - Die
+   * - SRAMs: 4 x 3 mW, 2 x 2 mW, 1 mW, 1 mW
+     - 18 mW
+     - none
+     - 144 mW
+   * - Logic, clock and leakage
+     - about 7 mW
+     - about 5 mW
+     - about 61 mW
+   * - Total
+     - about 25 mW
+     - about 5 mW
+     - about 205 mW
+
+An engine draws about 36 mA over 0.023 mm². Fed along its M6 straps, the
+current travels at most 2.7 um along a rail and through one strap pitch, and
+the banks' 3 mW enter through about 165 vias each. The drop inside the engine is
+about 0.2%, against its 1.0%. The die draws about 1.4 uA/um². With the M9 and
+M8 straps at 2.0 ohm a square for each supply and the feed points 50 um apart,
+the drop in the top's grid comes to about 0.7% with a single feed point for
+each bump and about 0.3% where the feed covers 16 um of strap, against its
+2.0%.
+
+Port budgets of the lookup engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine is hardened against the budgets below, in the functional mode,
+counted from the mean arrival of the clock at its port registers, with minimum
+delays of 0. A budget is the time that the outside of the engine takes, so the
+engine keeps the period less the uncertainty and the budget. The top's own
+port budgets are the specification's: 380 ps on the pipe ports, 500 ps on the
+command port and 2 ns on the ring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input (ps)
+     - Output (ps)
+     - Engine keeps (ps)
+   * - ``pipe_req_valid``, ``pipe_req_key``, ``pipe_req_tag``
+     - 420
+     -
+     - 491
+   * - ``pipe_req_ready``, ``pipe_rsp_*``
+     -
+     - 420
+     - 491
+   * - ``win``, ``maint_*``, ``core_rst_n``, ``xing_rst_n``
+     - 450
+     -
+     - 461
+   * - ``grant0``, ``grant1``
+     - 350
+     -
+     - 561
+   * - ``cons0_*``, ``cons1_*``
+     -
+     - 700
+     - 211
+   * - ``lk_*``
+     -
+     - 500
+     - 411
+   * - ``rb_*``
+     -
+     - 500
+     - 411
+   * - ``ring_in_*``, ``ring_out_*`` (``ring_clk``, 4 ns)
+     - 2,500
+     - 2,500
+     - 1,470
+   * - ``scan_in``, ``scan_out`` (shift, 10 ns)
+     - 2,000
+     - 2,000
+     - 7,970
+
+The pipe ports add 40 ps to the top's 380 ps for the top's buffer at the port
+and the few micrometres of wire through the port strip. The engine then keeps
+491 ps to register a key at E0 and to drive a result from its E8 register,
+which is ample.
+
+The spine ports are split between a register in the top and a register at the
+engine's spine edge. The maintenance bus leaves a register at the spine centre
+(about 70 ps clock to output) and reaches the farthest engine in about 100 ps
+of band wire and 50 ps of drops and fanout, so 450 ps leaves the top about
+200 ps of margin. The engine registers the bus next to its pins. A grant leaves
+the arbiter's register and travels about 250 um of buffered wire to engines 0,
+3, 4 and 7, about 200 ps at SS, and 350 ps leaves 150 ps for detours and
+derate. The engine then has 561 ps to carry the grant across its 151 um to the
+result register at the pipe edge.
+
+The offers set the critical path of the design, because the arbiter must
+decide eight engines' offers against each other within one cycle. The engine
+registers its offers at E6 next to its spine edge and must put them on the pin
+within 211 ps, a clock to output, a port buffer and under 20 um of wire. The
+top keeps 700 ps: about 180 ps of wire from the farthest engine, about 350 ps of
+ID compares and pipe-order priority in the arbiter, and its setup, with about
+130 ps to spare. The leaf indices and the read-back are registered in the top
+in the cycle after they leave, with 500 ps for up to 250 um of wire, and the
+engine keeps 411 ps, enough to cross the engine from the node memory to the
+spine edge.
+
+The ring passes from one engine to the next through the top, so both ends of a
+hop are held to these budgets and they must add up. With a hop's wire allowed
+up to 1,000 ps and each engine 1,470 ps on each side, 1,470 + 1,000 + 1,470
+and the 30 ps uncertainty come to 3,970 ps, within the 4 ns period. Each
+budget is then the far engine's time plus the wire, 2,500 ps. The longest hop,
+from engine 1 to engine 2, is about 160 um. The scan budgets leave the top
+2 ns of the 10 ns shift period for the wire from the west edge.
+
+``rst_n`` and ``ring_rst_n`` are asynchronous. ``rst_n`` gates
+``pipe_req_ready`` directly, so its path to that output is bounded by a
+maximum delay of one ``clk`` period with a written reason in the constraints.
+``ring_node`` is tied in the top and is static.
