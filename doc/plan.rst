@@ -15,6 +15,357 @@ What is seen at the ports and registers, the word formats and the outcome
 where requests meet are given in the Machias-EXP interface manual. This
 document gives how the design works and how it is built.
 
+Function
+--------
+
+Trees
+~~~~~
+
+Each engine walks two decision trees for every key, one key per cycle. The
+trees follow the node structure, the separation of wildcard rules and the leaf
+header of the AcceCuts thesis (Table 4.1, Section 5.4 and Section 5.5.3). The
+formats themselves are the design's own and are given in the Machias-EXP
+interface manual (Stored entry, Leaf header, Node row and SEC-DED code).
+
+The fully specified tree holds every expectation whose source address,
+destination address and source port are all non-zero. Its root is a register
+that cuts exactly four key bits and selects one of 16 second-level nodes.
+Node r is row r of the node memory and cuts two to four key bits. It owns
+leaves 16r to 16r + 15 and uses the first 2^c of them when it cuts c bits.
+Each leaf has ``LEAF_SLOTS`` slots, and slot s of leaf i is row i of bank s.
+
+The wildcarded tree holds every other expectation. Its root cuts exactly two
+bits and selects one of four nodes, each cutting exactly four bits, which
+gives 64 leaves of four slots. A 256-bit row of a wildcarded bank holds two
+slots, so slots 0 and 1 of a leaf are in bank 0 and slots 2 and 3 in bank 1.
+The node memory has a single read port, so only one tree's second level can
+live in it at one key per cycle. The wildcarded nodes are therefore flip-flops,
+and rows 16 to 31 of the node memory are not used. The wildcarded tree cuts
+only destination-port and protocol bits, which no expectation wildcards, so
+the wildcarded fields keep fixed positions in the stored word and a single
+masked compare serves every slot.
+
+Separating the trees keeps a wildcarded expectation in exactly one leaf, where
+a single tree would have to copy it into every leaf that its wildcard spans.
+
+Implied bits and compaction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every key that reaches a leaf has the same value at each bit that the path to
+the leaf tested, so those bits are not stored. They are the root's four cuts
+and the node's cuts 0 and 1 in the fully specified tree, and the root's two and
+the node's four cuts in the wildcarded tree. Six bits are removed either way,
+so an entry holds 98 key bits, lowest position first, beside the ID, the
+action and the consume-once flag, 120 bits and 8 check bits in all. The key is
+compacted the same way for the compare. A node's cuts 2 and 3 are added by
+splits and stay in the stored entry, so a split never changes the stored form
+of an entry it moves.
+
+Leaf header
+~~~~~~~~~~~
+
+Each fully specified leaf has a 32-bit header with a valid bit and a 4-bit
+signature (key bits 27 to 24) for each slot. Stage 3 reads only the banks
+whose slot is valid and whose signature matches the key, which saves most of
+the bank reads of a lookup and makes the header, not the bank, the place where
+an entry becomes visible.
+
+Leaf size
+~~~~~~~~~
+
+``LEAF_SLOTS`` sets the fully specified capacity at 256 x ``LEAF_SLOTS``
+entries, 768 to 1,536 for the accepted 3 to 6, beside 256 wildcarded entries.
+Every slot is its own bank read in parallel, so throughput and latency do not
+change with it. Each slot costs a 256x128 bank, a comparator and 5 header bits
+(30 of 32 bits at 6). Following the leaf size trade of the AcceCuts thesis
+(Section 4.4.2), a larger leaf also splits less often. The engine's floorplan
+holds exactly one bank on each side, so ``LEAF_SLOTS`` is 4 in the hardened
+engine, giving 1,024 fully specified entries.
+
+Match and priority
+~~~~~~~~~~~~~~~~~~
+
+Stage 5 corrects every slot that was read and compares it with the compacted
+key. A fully specified slot matches when its header slot is valid with a
+matching signature, the word is not uncorrectable and all 98 bits are equal.
+A wildcarded slot matches when its ID is not 2047, the word is not
+uncorrectable and every field is equal, where an all-zero source address,
+destination address or source port in the entry matches any value. Stage 6
+orders the matches as the interface manual's Result section gives and picks
+the result, with up to two consume-once offers for the arbiter.
+
+Lookup pipeline
+---------------
+
+Cycles count from the edge E0 at which a key is accepted, and stage k ends at
+edge Ek.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 0
+     - Key and tag are registered from the pins when valid and ready are both
+       1. In a window cycle the maintenance operation is loaded instead.
+   * - 1
+     - The fully specified root selects node row r and the node memory is
+       read. The wildcarded root selects node n, whose cuts come from
+       flip-flops. Node writes and configure commit here.
+   * - 2
+     - The node is decoded and corrected, giving leaf 16r + offset. The
+       wildcarded leaf is 16n + offset. The header is read and both compacted
+       keys are formed. The two leaf numbers are registered for the arbiter
+       (``lk_*``). Header writes commit here.
+   * - 3
+     - Valid slots with matching signatures enable their banks. Both
+       wildcarded banks are read at the wildcarded leaf. Entry writes and
+       wildcarded merge-writes commit here.
+   * - 4
+     - Read data is registered with its syndromes. A wildcarded read in a
+       window also loads the 256-bit hold register.
+   * - 5
+     - Correction and the eight masked compares.
+   * - 6
+     - Priority select. The offers are registered at the spine edge, and the
+       best persistent match is held. A probe or read registers its read-back.
+   * - 7
+     - The arbiter in the top decides and registers its grants.
+   * - 8
+     - The result is the granted offer, else the best persistent match, else a
+       miss. It is registered at the pipe edge.
+
+The result is at the pin in cycle 9, nine cycles after acceptance. A key that
+is valid at the pin in a window cycle is accepted in the next cycle, so the
+worst case from a key valid at the pin to its result is 10 cycles, the
+specification's limit.
+
+Table maintenance
+-----------------
+
+Maintenance window
+~~~~~~~~~~~~~~~~~~
+
+The top's window generator counts modulo 32 from the end of the
+initialization sweep, and one cycle in 32 is a window on all eight pipes at
+once. The top asserts ``win`` two cycles ahead and gives the operation on
+``maint_*`` one cycle ahead. In the window ``pipe<p>_req_ready`` is low, and the
+operation takes the empty pipeline slot. It reaches each memory at that
+memory's own stage, in a cycle in which no key uses that memory, so a table
+write never meets a lookup read of the same memory. Node writes also commit
+only in windows, at stage 1, for the same reason.
+
+A window carries exactly one operation: a write, a probe, an addressed read,
+or the read half of a read-merge-write. The maintenance bus is registered at
+the spine centre and again at each engine's spine edge, so all eight copies
+take the same operation in the same cycle.
+
+Probes and addressed reads
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The update engine finds an entry by sending a probe, a key and an ID, down the
+lookup pipeline. A probe compares zero fields as values, not as wildcards, and
+requires the ID to match, so it finds exactly one entry. An addressed read
+names a tree, a leaf and a slot, bypasses the header filter and returns that
+corrected slot. Both return, in cycle 7, the entry and its address, the leaf's
+header, and for a probe the two leaves that the key reaches and the corrected
+fully specified node. Every engine carries out the operation, but only engine
+0's read-back port is connected.
+
+Read-merge-write
+~~~~~~~~~~~~~~~~
+
+The memories have no write mask. A wildcarded row holds two slots, so a
+wildcarded write is done in two windows. The first reads the row into every
+engine's hold register, and the next writes it back with one half replaced.
+Nothing else writes that row in between, because the update engine carries out
+one sequence at a time. Headers are merged in the top instead, from the header
+that every probe and read returns, and written whole.
+
+Insert
+~~~~~~
+
+An insert starts with a probe. A hit means the expectation is already stored,
+and the insert ends without a count. Otherwise the key is classified. A fully
+specified insert looks for a slot whose header bit is clear and whose consumed
+bit is clear. It writes the entry in one window and the header in the next, so
+the entry becomes visible only with the header, three windows in all. A
+wildcarded insert reads the leaf's two rows to find a slot with ID 2047 and a
+clear consumed bit, and merge-writes it. A full wildcarded leaf, a full fully
+specified leaf that cannot split, and ID 2047 refuse the insert, which is
+counted in ``REFUSED_INSERTS``.
+
+Split
+~~~~~
+
+A full fully specified leaf L of node r with c cuts is split when c is below
+four. The update engine reads the leaf's four slots and takes as the new cut
+the lowest key position, other than those already cut, at which the four
+stored keys and the new key are not all equal. If there is none, the insert is
+refused. The new cut becomes bit c of the node's leaf offset, so every leaf j of
+the node gets the sibling j + 2^c, which is always empty because the node has
+not used it yet.
+
+The sequence is:
+
+1. Mark the split of node r active at the arbiter.
+2. For each used leaf j of the node and each valid slot, read the entry. If
+   its bit at the new cut is 1 and its consumed bit is clear, write it to slot
+   s of leaf j + 2^c.
+3. Write the header of each sibling.
+4. Write node r with c + 1 cuts in one window.
+5. Wait one window, by which time every key that read the old node has passed
+   the arbiter.
+6. Rewrite the header of each leaf j with the moved slots cleared.
+7. Clear the split mark and retry the insert from its probe.
+
+A key sees either the old tree or the new one. Before step 4 it reaches leaf j
+and finds every entry there. After step 4 a key with new bit 1 reaches the
+copy in j + 2^c. The old copy in j cannot match a key that the new node sends
+to j, because its stored bit at the new cut is 1 and that key's bit is 0. All
+256 leaves can be filled this way. A split of a node with three cuts takes up
+to about 85 windows, about 2,700 cycles, during which ``cmd_ready`` stays low.
+
+Delete
+~~~~~~
+
+A delete probes with the command's key and ID. A miss ends it. A fully
+specified hit is deleted by writing the leaf's header with that slot cleared.
+A wildcarded hit is read into the hold register and merge-written as an empty
+word with ID 2047.
+
+Configure
+~~~~~~~~~
+
+Configure writes the root cuts of both trees and the four wildcarded nodes,
+which are flip-flops in every engine, at stage 1 of a window. It is carried
+out only while ``ENTRIES_FS`` and ``ENTRIES_WC`` are both zero and every
+position is valid, because the stored form of every entry depends on the cuts.
+
+Initialization sweep
+~~~~~~~~~~~~~~~~~~~~
+
+After the reset of the ``clk`` domain ends, every engine writes in 256 cycles
+every header as zero, every wildcarded row as two empty words, and every node
+row as the default node (cuts at key positions 72 and 73, count field 1) with
+valid check bits. No SRAM row is therefore read before it is written. The
+roots and wildcarded nodes take their defaults from reset. ``ready`` stays low
+and no window is generated until the sweep ends. The kit's SRAM simulation
+models OR new data into a row, so every SRAM type has its own model that
+replaces the row.
+
+Consume-once
+------------
+
+A consume-once expectation must match exactly one key chip-wide. The arbiter
+at the spine centre holds one consumed bit per slot, four for each of the 256
+fully specified leaves and four for each of the 64 wildcarded leaves, 1,280 in
+all. No grant needs a free entry anywhere, so no consume is refused for lack
+of room and a burst of any size is granted.
+
+Each engine sends its two leaf numbers (``lk_*``) in cycle 3, and the arbiter
+reads those leaves' consumed bits early. In cycle 7 the offers arrive. A slot
+counts as consumed if its bit is set or a grant made since the early read named
+the same ID. Grants are made in pipe order. Offer k of pipe p is granted if
+its slot is not consumed, no lower-numbered pipe was granted the same ID in
+the cycle, and, for the second offer, the first offer of the pipe was not
+granted. A grant sets the slot's bit. While a split of the slot's node is
+active it also sets the bit of the same slot in the sibling leaf, so the copy
+that the split makes is consumed too. Grants are registered at E7 and reach
+the engines in cycle 8.
+
+A key offers only its two best consume-once matches that rank above its best
+persistent match. If both are refused it takes the persistent match or a miss,
+even when a third consume-once expectation would match. This is a listed
+limitation of the design.
+
+A consumed slot is deleted by the update engine, which reads the slot and then
+clears it, in two windows, as a delete command would. The consumed bit is
+cleared 16 cycles after the clearing write is issued, when every key that read
+the slot before the write has passed the arbiter. Until then inserts and
+splits treat the slot as occupied, so a consume delete can never erase a newer
+expectation. When commands and consume deletes both wait, at most three
+consume deletes run for each command that starts. The rates that follow are
+given in the interface manual's Consume-once section.
+
+Register ring
+-------------
+
+The ring carries 16-bit words and a valid bit on ``ring_clk``. It enters at the
+west edge, passes the top's ring node, engines 0, 1, 2, 3, 7, 6, 5 and 4 and
+an output register in the top, and leaves at the west edge. This order keeps
+every hop short, as the ring goes east along the north row, crosses the spine
+at the east end and returns along the south row. Each node adds one register.
+A node that is addressed takes the request, passes it to its ``clk`` side by a
+toggle synchronizer with the address and data held stable, and sends the
+response when the toggle returns. The registers and the packet format are
+given in the interface manual's Register ring section.
+
+Resets
+------
+
+``rst_n`` is synchronized to ``clk`` once, in the top, and reaches every
+engine as ``core_rst_n`` through one register at the spine centre and one
+register at each engine. The top's own logic takes its reset at the same
+depth, so the top and all eight engines leave reset in the same cycle. The
+window generator and the sweep counter are in the top and drive every engine,
+so the engines' windows can never be out of step. ``ring_rst_n`` is
+synchronized in each ring node.
+
+A reset of the ``clk`` domain alone resets the table, the configuration, the
+counters, the pipelines, the update engine and the command interface, and then
+runs the sweep. The ring keeps passing words. An access addressed to a node
+whose crossing is held in reset is dropped and gets no response.
+
+A reset of the ``ring_clk`` domain alone leaves lookups, commands and the
+table untouched, and the ``clk`` side keeps its register values. Every ring
+node drops all words and keeps ``ring_out_valid`` low until its own
+synchronized reset is over.
+
+Both ends of every toggle crossing are held in reset while either reset is
+asserted. The ring end takes the ``clk`` reset through a synchronizer to
+``ring_clk``, and the ``clk`` end takes ``xing_rst_n``, which the top forms from
+the synchronized ``rst_n`` and a ``clk`` synchronizer of ``ring_rst_n``. No
+toggle is therefore left half-way, and an access caught by either reset is
+dropped.
+
+No port accepts a transfer while the logic behind it is in reset. Every
+``pipe<p>_req_ready`` and ``cmd_ready`` is the AND of a registered ready and the
+raw ``rst_n``, so it falls in the cycle in which ``rst_n`` falls, two cycles
+before the synchronized reset arrives. The path from ``rst_n`` to these outputs
+is bounded by a maximum delay with a written reason. The ring node likewise
+takes a word at ``ring_in`` only while the raw ``ring_rst_n`` is high. After a
+reset the first key, command or ring word is taken normally in the first cycle
+in which the port accepts again. ``test_mode`` holds every synchronized reset
+inactive.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is a scan flip-flop. ASAP7's scan flip-flops have no
+asynchronous reset, so each domain's reset is synchronized and used
+synchronously, and datapath registers have no reset. Each engine has four
+``clk`` chains and one ``ring_clk`` chain, and the top has two and one, 43 in
+all. A chain never mixes clocks, and every chain comes out unmerged at the top's
+west edge. Chains are stitched by location after the first placement. In shift
+mode every clock runs at 100 MHz with ``scan_en`` and ``test_mode`` at 1.
+
+Clock gates are the kit's integrated clock gate with a test enable, behind the
+``clock_gate`` wrapper, and ``test_mode`` holds them open. They gate at least
+the wildcarded hold register, the configuration registers and the register
+blocks, which load rarely. SRAMs, clock gates and synchronizers are always
+instantiated through wrappers.
+
+Performance
+-----------
+
+Every pipe offers one key per cycle, and ready is low only in one window cycle
+in 32. The eight pipes together accept 8 x 1.0625 GHz x 31/32 = 8.23 G lookups
+per second. The testbench measures this as lookups accepted per 1,000 cycles
+over whole 32-cycle window periods after the sweep, at least 8,000 x 31/32 =
+7,750. Latency is 9 cycles from acceptance to result and at most 10 from a key
+valid at the pin, as derived under Lookup pipeline.
+
 Physical plan
 -------------
 
@@ -503,3 +854,45 @@ from engine 1 to engine 2, is about 160 um. The scan budgets leave the top
 ``pipe_req_ready`` directly, so its path to that output is bounded by a
 maximum delay of one ``clk`` period with a written reason in the constraints.
 ``ring_node`` is tied in the top and is static.
+
+Sign-off targets
+----------------
+
+The targets are the specification's limits. They are checked by the sign-off
+command at each level, and the project's own scripts check the flat timing
+across both levels, the scan shift, the four-state reset simulation and the
+targets that the command does not measure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+   * - ``clk``
+     - 941 ps at SS, 0.63 V, 100 C, hold also at FF, uncertainty 30 ps setup
+       and 8 ps hold, 5% derate
+   * - ``ring_clk``, scan shift
+     - 4 ns, 10 ns
+   * - Top port budgets
+     - 380 ps pipe, 500 ps command, 2 ns ring
+   * - Static IR drop
+     - 1.0% in the engine, 2.0% in the top, 3% per rail together
+   * - Routing layers
+     - M1 to M6 in the engine, to M7 in the top, M8 and M9 for power
+   * - Cells
+     - at most 52,000 per engine and 32,000 in the top
+   * - SLVT share
+     - at most 32% of cells
+   * - Throughput
+     - at least 7,750 lookups per 1,000 cycles
+   * - Latency
+     - at most 10 cycles, pin to pin
+
+References
+----------
+
+T. Stimpfling, *AcceCuts: un algorithme de classification de paquets conçu pour
+traiter les nouveaux paradigmes des réseaux définis par logiciel*, master's
+thesis, École Polytechnique de Montréal, 2013. Table 4.1 (node data
+structure), Section 4.4.2 (leaf size modulation), Section 5.4 (analysis of
+EffiCuts) and Section 5.5.3 (leaf structure modification).
