@@ -46,9 +46,9 @@ set_output_delay {*}$clk_edge -max 500 $spine_outputs
 set_output_delay {*}$clk_edge -min 0 $spine_outputs
 
 # register ring
-set_input_delay {*}$ring_edge -max 1500 [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay {*}$ring_edge -max 2500 [get_ports {ring_in_valid ring_in_data[*]}]
 set_input_delay {*}$ring_edge -min 0 [get_ports {ring_in_valid ring_in_data[*]}]
-set_output_delay {*}$ring_edge -max 1500 [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay {*}$ring_edge -max 2500 [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$ring_edge -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # scan ports carry no data in this mode, and get the pipe budget so that the chain ends stay short
@@ -58,9 +58,9 @@ set_input_delay {*}$clk_edge -max 420 $clk_scan_inputs
 set_input_delay {*}$clk_edge -min 0 $clk_scan_inputs
 set_output_delay {*}$clk_edge -max 420 $clk_scan_outputs
 set_output_delay {*}$clk_edge -min 0 $clk_scan_outputs
-set_input_delay {*}$ring_edge -max 1500 [get_ports {scan_in[4]}]
+set_input_delay {*}$ring_edge -max 2500 [get_ports {scan_in[4]}]
 set_input_delay {*}$ring_edge -min 0 [get_ports {scan_in[4]}]
-set_output_delay {*}$ring_edge -max 1500 [get_ports {scan_out[4]}]
+set_output_delay {*}$ring_edge -max 2500 [get_ports {scan_out[4]}]
 set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[4]}]
 
 # clk and ring_clk are asynchronous. Their only paths are the ring node's toggle crossings, whose

@@ -50,9 +50,9 @@ set_output_delay {*}$clk_edge -min 0 [get_ports {cons0_* cons1_*}]
 set spine_outputs [get_ports {lk_* rb_*}]
 set_output_delay {*}$clk_edge -max 500 $spine_outputs
 set_output_delay {*}$clk_edge -min 0 $spine_outputs
-set_input_delay {*}$ring_edge -max 1500 [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay {*}$ring_edge -max 2500 [get_ports {ring_in_valid ring_in_data[*]}]
 set_input_delay {*}$ring_edge -min 0 [get_ports {ring_in_valid ring_in_data[*]}]
-set_output_delay {*}$ring_edge -max 1500 [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay {*}$ring_edge -max 2500 [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$ring_edge -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # The shift clocks come from one tester but no chain crosses between them. The functional

@@ -3,7 +3,7 @@ set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "2_2_grid"}]
 read_db $build/$stage.odb
 
 # Every layer in use is blocked over the whole engine, but for the top's band on M6, which
-# the engine's own M6 obstruction marks.
+# the engine's own M6 blockages mark. The supply straps in the band stay as pins.
 file mkdir $build/abstract
 set blocked $build/abstract/lookup_engine_blocked.lef
 write_abstract_lef -bloat_occupied_layers $blocked
@@ -13,11 +13,11 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set band {}
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    if {[[$box getTechLayer] getName] eq "M6"} {
-        set band [list [expr {[$box yMin] / $dbu}] [expr {[$box yMax] / $dbu}]]
-    }
+    if {[[$box getTechLayer] getName] ne "M6"} continue
+    lappend band [expr {[$box yMin] / $dbu}] [expr {[$box yMax] / $dbu}]
 }
 if {![llength $band]} { error "abstract: no M6 band in $stage" }
+set band [list [tcl::mathfunc::min {*}$band] [tcl::mathfunc::max {*}$band]]
 lassign $band band_low band_high
 
 set file [open $blocked]

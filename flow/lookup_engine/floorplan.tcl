@@ -5,9 +5,9 @@ link_design lookup_engine
 read_constraints
 
 # outline
-# The engine is square, sized for 54% of the core under macros and cells together, on a
-# 1.08 um grid that holds whole rows and sites.
-set side 158.76
+# 151.2 um a side is 560 rows and 2,800 sites, the square that holds the macros and the cells
+# at 54%. The core fills the outline, since the engine has no ring and its pins lie on it.
+set side 151.2
 initialize_floorplan -die_area "0 0 $side $side" -core_area "0 0 $side $side" -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
@@ -26,60 +26,44 @@ proc instances_of {master} {
 
 # macros
 # Every macro has its pins on one long edge, which faces the compare logic in the middle.
-# The fully specified banks take one side each, bank 0 west and then clockwise. The
-# wildcarded banks stand above the west and east banks. The header and node memories share
-# the pipe edge (north) with bank 1, where the walk starts, and the node memory keeps open
-# core in front of its dense pins.
+# The fully specified banks take one side each, bank 0 west and then clockwise, each set off
+# from the corner that the next bank's pin edge faces. The wildcarded banks fill the north-west
+# and south-east corners. The node and header memories stand inside the core on the pipe side,
+# where the walk starts, facing east across the middle.
 lassign [instances_of fakeram_256x128] bank0 bank1 bank2 bank3
 lassign [instances_of fakeram7_64x256] wild0 wild1
 set node [instances_of fakeregfile_32x46]
 set header [instances_of fakeram7_256x32]
 
-set gap 2.0
-place_macro -macro_name $bank0 -location [list 0 0] -orientation MY
-place_macro -macro_name $wild0 -location [list 0 [expr {84 + $gap}]] -orientation MY
-place_macro -macro_name $bank2 -location [list [expr {$side - 16.72}] 0] -orientation R0
-place_macro -macro_name $wild1 -location [list [expr {$side - 33.25}] [expr {84 + $gap}]] -orientation R0
-place_macro -macro_name $bank3 -location [list [expr {($side - 84) / 2}] 0] -orientation R270
-place_macro -macro_name $header -location [list 0 [expr {$side - 8.36}]] -orientation R90
-place_macro -macro_name $bank1 -location [list [expr {$side - 84}] [expr {$side - 16.72}]] -orientation R90
-set node_x [expr {(42 + $side - 84) / 2 - 8.4}]
-place_macro -macro_name $node -location [list $node_x [expr {$side - 6.08}]] -orientation R90
+place_macro -macro_name $bank0 -location {0 0} -orientation MY
+place_macro -macro_name $bank1 -location {42.0 134.48} -orientation R90
+place_macro -macro_name $bank2 -location {134.48 48.8} -orientation R0
+place_macro -macro_name $bank3 -location {25.2 0} -orientation R270
+place_macro -macro_name $wild0 -location {0 104.4} -orientation MY
+place_macro -macro_name $wild1 -location {117.95 0} -orientation R0
+place_macro -macro_name $header -location {44.0 60.0} -orientation MY
+place_macro -macro_name $node -location {44.0 106.0} -orientation MY
 
 # keep-outs
-# A 2 um halo keeps cells off every macro edge. The strips beside the node memory are too
-# narrow for rows with taps, so they are blocked as well.
-proc keep_out {x1 y1 x2 y2} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set die [$block getDieArea]
-    odb::dbBlockage_create $block \
-        [expr {max([$die xMin], round($x1 * $dbu))}] [expr {max([$die yMin], round($y1 * $dbu))}] \
-        [expr {min([$die xMax], round($x2 * $dbu))}] [expr {min([$die yMax], round($y2 * $dbu))}]
-}
+# A 2 um halo keeps cells off every macro edge.
 set halo 2.0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    keep_out [expr {[$box xMin] / double($dbu) - $halo}] [expr {[$box yMin] / double($dbu) - $halo}] \
-        [expr {[$box xMax] / double($dbu) + $halo}] [expr {[$box yMax] / double($dbu) + $halo}]
+    odb::dbBlockage_create $block \
+        [expr {max(0, [$box xMin] - round($halo * $dbu))}] [expr {max(0, [$box yMin] - round($halo * $dbu))}] \
+        [expr {min(round($side * $dbu), [$box xMax] + round($halo * $dbu))}] \
+        [expr {min(round($side * $dbu), [$box yMax] + round($halo * $dbu))}]
 }
-keep_out 42 [expr {$side - 6.08 - $halo}] [expr {$side - 84}] $side
-
-# top's band on M6
-# The middle third of the M6 tracks is left to the top's key and write buses. M6 stays
-# with the engine over the north and south macros, whose turned supply pins it meets.
-set third [expr {round($side / 3 / 0.064) * 0.064}]
-odb::dbObstruction_create $block [$tech findLayer M6] 0 [expr {round($third * $dbu)}] \
-    [expr {round($side * $dbu)}] [expr {round(2 * $third * $dbu)}]
 set_routing_layers -signal M2-M6 -clock M4-M6
 
 # pins
-# Pins stand on M5 tracks, the pipe on the north edge and the spine on the south edge. Spine
-# pins keep clear of the corner banks so that their wires start in open core.
+# Pins stand on M5 tracks, the pipe over bank 1 on the north edge and everything else on the
+# south edge. The spine edge holds three groups: read-back with the ring, scan and raw resets
+# to the west, towards the update engine; the consume offers and grants round the clock at the
+# middle; and the maintenance bus to the east.
 proc edge_pins {names y x_from x_to} {
-    set count [llength $names]
-    set pitch [expr {($x_to - $x_from) / double($count)}]
+    set pitch [expr {($x_to - $x_from) / double([llength $names])}]
     set index 0
     foreach name $names {
         set x [expr {$x_from + ($index + 0.5) * $pitch}]
@@ -96,28 +80,22 @@ proc bus {name high {low 0}} {
 
 set pipe [concat pipe_req_valid pipe_req_ready [bus pipe_req_key 103] [bus pipe_req_tag 7] \
     pipe_rsp_valid pipe_rsp_hit [bus pipe_rsp_id 10] [bus pipe_rsp_action 9] [bus pipe_rsp_tag 7]]
-edge_pins $pipe $side 1.0 [expr {$side - 1.0}]
+edge_pins $pipe $side 42.0 126.0
 
-# The consume offers and grants sit at the middle of the spine edge with the clock between
-# them. Read-back goes west towards the update engine, the maintenance bus east.
-set consume [concat cons0_valid [bus cons0_id 10] cons0_tree [bus cons0_leaf 7] [bus cons0_slot 1] \
-    grant0 clk grant1 \
-    cons1_valid [bus cons1_id 10] cons1_tree [bus cons1_leaf 7] [bus cons1_slot 1]]
-set west [concat scan_en test_mode [bus scan_in 4] [bus scan_out 4] ring_rst_n ring_clk \
-    ring_in_valid [bus ring_in_data 15] \
+set west [concat scan_en test_mode [bus scan_in 4] [bus scan_out 4] rst_n ring_rst_n ring_clk \
+    [bus ring_node 3] ring_in_valid [bus ring_in_data 15] ring_out_valid [bus ring_out_data 15] \
     rb_valid rb_hit rb_tree [bus rb_leaf 7] [bus rb_slot 1] [bus rb_ecc 1] [bus rb_fs_leaf 7] \
-    [bus rb_wc_leaf 5] [bus rb_node 29] [bus rb_header 31] [bus rb_entry 119] \
-    lk_valid [bus lk_fs_leaf 7] [bus lk_wc_leaf 5]]
-set east [concat core_rst_n xing_rst_n rst_n win [bus maint_op 2] maint_tree [bus maint_leaf 7] \
-    [bus maint_slot 1] [bus maint_data 127] [bus ring_node 3] \
-    ring_out_valid [bus ring_out_data 15]]
-set middle [expr {$side / 2}]
-set consume_half [expr {[llength $consume] * 0.1}]
-set spine_from [expr {16.72 + $halo + 1.0}]
-set spine_to [expr {$side - 16.72 - $halo - 1.0}]
-edge_pins $consume 0 [expr {$middle - $consume_half}] [expr {$middle + $consume_half}]
-edge_pins $west 0 $spine_from [expr {$middle - $consume_half - 0.5}]
-edge_pins $east 0 [expr {$middle + $consume_half + 0.5}] $spine_to
+    [bus rb_wc_leaf 5] [bus rb_node 29] [bus rb_header 31] [bus rb_entry 119]]
+set consume [concat [bus lk_fs_leaf 7] \
+    cons0_valid [bus cons0_id 10] cons0_tree [bus cons0_leaf 7] [bus cons0_slot 1] grant0 \
+    clk \
+    grant1 cons1_valid [bus cons1_id 10] cons1_tree [bus cons1_leaf 7] [bus cons1_slot 1] \
+    lk_valid [bus lk_wc_leaf 5]]
+set east [concat core_rst_n xing_rst_n win [bus maint_op 2] maint_tree [bus maint_leaf 7] \
+    [bus maint_slot 1] [bus maint_data 127]]
+edge_pins $west 0 4.0 60.0
+edge_pins $consume 0 60.0 92.0
+edge_pins $east 0 92.0 147.0
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

@@ -1,6 +1,7 @@
 source flow/lookup_engine/libraries.tcl
 read_db $build/2_1_floorplan.odb
 read_constraints
+set tech [[ord::get_db] getTech]
 
 # taps
 # Every row end and every 25 um of row gets a tap, so no cell is more than 30 um from one.
@@ -14,20 +15,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# Rails on M1 and M2 under every row, M5 straps over the whole engine and M6 straps outside
-# the top's band. The top feeds the engine from its M7 grid onto the M6 straps, which are the
-# block's supply pins, and M5 carries the supply across the band.
-set block [ord::get_db_block]
-set side [expr {[[$block getDieArea] dy] / double([$block getDbUnitsPerMicron])}]
-set third [expr {round($side / 3 / 0.064) * 0.064}]
-set strap_pitch 5.4
-define_pdn_grid -name core -voltage_domains CORE -pins {M5 M6}
+# Rails on M1 and M2 under every row, and straps on M5 and M6 with VDD centred at 2.7 + 5.4k um
+# and VSS at 5.4k um. The M6 straps are the block's supply pins, and the pattern maps onto
+# itself under the south row's mirror, so the top's M8 straps land on them in both rows.
+define_pdn_grid -name core -voltage_domains CORE -pins {M6}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.5 \
-    -number_of_straps [expr {int(($third - 0.5 - 0.672) / $strap_pitch) + 1}]
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset [expr {2 * $third + 0.5}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 2.64 -starts_with POWER
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 2.556 -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -45,6 +40,34 @@ add_pdn_connect -grid turned_macros -layers {M4 M6}
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# top's band on M6
+# The third of the M6 tracks next to the spine edge, y = 0 to 50.4, carries the top's
+# maintenance bus, so the engine routes no signal on M6 there. The blockage fills the gaps
+# between the supply straps, which stay.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set width [[$block getDieArea] xMax]
+set band_top [expr {round(50.4 * $dbu)}]
+set straps {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} continue
+            if {[$box yMin] < $band_top} { lappend straps [list [$box yMin] [$box yMax]] }
+        }
+    }
+}
+set low 0
+foreach strap [lsort -integer -index 0 -unique $straps] {
+    lassign $strap strap_low strap_high
+    if {$strap_low > $low} {
+        odb::dbObstruction_create $block [$tech findLayer M6] 0 $low $width [expr {min($strap_low, $band_top)}]
+    }
+    set low [expr {max($low, $strap_high)}]
+}
+if {$low < $band_top} { odb::dbObstruction_create $block [$tech findLayer M6] 0 $low $width $band_top }
 
 write_db $build/2_2_grid.odb
 write_def $build/2_2_grid.def
