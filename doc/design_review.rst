@@ -1,0 +1,175 @@
+Machias-EXP design review
+=========================
+
+The plan of Machias-EXP was reviewed before design work by reviewers who had
+only the requirements and the plan. Each finding below came with a failing
+case, and the specification was changed as the table says. The first table
+holds the findings on the plan (R1 to R13). The second holds the cases found
+when the changes were reviewed again (S1 to S6). Bench runs are those of the
+top-level testbench, and the floorplan check is the flow's check of the
+engine's placed design against its floorplan targets.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A split or a wildcarded insert has only a key probe, which returns one
+       match, so the entries to move and a free wildcarded slot cannot be
+       found.
+     - high
+     - Addressed read of a tree, leaf and slot that bypasses the header filter
+       and returns the corrected slot with the header.
+     - bench run splits
+   * - R2
+     - Deleting a narrow wildcarded expectation probes its key, a broader one
+       in the same leaf also matches and wins on a lower ID, and the broad one
+       is removed instead.
+     - high
+     - A probe compares zero fields as values and requires the ID to match.
+     - bench run workload, with a narrow and a broad expectation in one leaf
+   * - R3
+     - Splitting a whole node at once leaves 8 leaves that can never be used,
+       248 of 256.
+     - medium
+     - Node r owns leaves 16r to 16r + 15, a new cut is the top bit of the
+       offset, and only entries whose new bit is 1 move, to an empty sibling.
+     - bench run splits, filling all 256 leaves
+   * - R4
+     - A key whose consume-once match is lost gets a miss although a
+       persistent expectation matches it.
+     - medium
+     - The best persistent match is carried to stage 8 and returned when no
+       offer is granted.
+     - bench run consume
+   * - R5
+     - Two grants in one cycle overflow a consume tracker with one free entry,
+       and the untracked ID is consumed twice.
+     - medium
+     - Superseded by S2. There is no tracker: every granted slot has its own
+       consumed bit, so nothing can overflow.
+     - bench run consume
+   * - R6
+     - A reset of one domain alone returns one end of a toggle crossing to 0,
+       so the other end sees a false toggle and loads a reset value or repeats
+       an access.
+     - high
+     - Both ends of every crossing are held in reset while either reset is
+       asserted, and an access caught by a reset is dropped.
+     - bench runs resets and ring
+   * - R7
+     - The sweep did not write the node rows, so the first key reads an
+       unwritten row, unknown in four-state simulation and a node error in
+       silicon.
+     - high
+     - The sweep writes every node row as a default node with valid check
+       bits, and every SRAM type has a model that replaces the row.
+     - bench runs xcheck and resets
+   * - R8
+     - A key that read an entry before a split's node write consumes the old
+       copy only, and the moved copy stays live for a second grant.
+     - high
+     - A split never copies a consumed slot, and while a split is active a
+       grant also marks the sibling slot (see S1).
+     - bench runs splits and consume
+   * - R9
+     - With only a synchronized reset, ready stays high for two edges after
+       ``rst_n`` falls and transfers in those edges are lost.
+     - medium
+     - Every ready output is gated by its domain's raw reset under a bounded
+       maximum delay. The rest of the logic resets synchronously, because the
+       kit's scan flip-flops have no asynchronous reset.
+     - bench run resets
+   * - R10
+     - A key that meets a two-cycle window takes 11 cycles from pin to pin.
+     - high
+     - One window cycle in 32, with a read-merge-write split over two
+       windows, so the worst case is 10. Merging stages 7 and 8 was not taken,
+       because the offer and grant wires alone take about 760 ps of the
+       941 ps.
+     - bench run workload (``latency_max_cycles``)
+   * - R11
+     - The throughput figure depends on where the count starts, 7,744 in one
+       window of 1,000 cycles against the 7,750 required.
+     - medium
+     - The count starts after the sweep and runs over whole 32-cycle periods.
+     - bench run workload (``lookups_per_kcycle``)
+   * - R12
+     - Consume deletes drain one tracker entry every two windows, so further
+       consumes are refused and queued deletes starve commands.
+     - medium
+     - Superseded by S2. A consumed slot waits in its own bit, so no consume
+       is refused while deletes drain. Consume deletes and commands still
+       share the windows at most three to one, so commands progress.
+     - bench run consume
+   * - R13
+     - At about 150 um a side, two 84 um banks cannot share a side, so a fifth
+       or sixth bank has no place with its pins facing inward.
+     - medium
+     - ``LEAF_SLOTS`` is fixed at 4 in the hardened engine, and 5 or 6 need a
+       new floorplan. Macro halos of 2 um are set in the floorplan.
+     - engine floorplan check
+
+Findings on the revised design
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A split copies an entry that was already consumed, and the copy can be
+       granted again.
+     - high
+     - A split never copies a slot whose consumed bit is set, and while a
+       split is active a grant marks the sibling slot too.
+     - bench runs splits and consume
+   * - S2
+     - A full 16-entry consume tracker refuses grants, so valid first matches
+       become misses.
+     - high
+     - The tracker is replaced by one consumed bit per slot at the arbiter,
+       1,280 in all, so no grant needs a free entry.
+     - bench run consume, with bursts of more than 16 grants
+   * - S3
+     - A node write outside the window meets a lookup reading the same row.
+     - high
+     - Node writes commit only in the window, at the node memory's stage,
+       where no lookup reads.
+     - bench run splits
+   * - S4
+     - A queued consume delete clears a slot that an insert has meanwhile
+       reused for a new expectation.
+     - high
+     - A slot whose consumed bit is set counts as occupied for inserts and
+       splits until its delete is written and every earlier key has passed
+       the arbiter.
+     - bench run consume
+   * - S5
+     - A key whose best consume-once match is already consumed misses a second
+       live consume-once match.
+     - medium
+     - Each key offers its two best consume-once matches, and the arbiter
+       grants the first that is neither consumed nor taken by a lower pipe. A
+       third match is not offered, which is a listed limitation.
+     - bench run consume
+   * - S6
+     - Separate reset synchronizers let the engines leave reset in different
+       cycles, so their windows are out of step and the copies diverge.
+     - high
+     - ``rst_n`` is synchronized once in the top and distributed at equal
+       depth, and the window is generated once in the top for every engine.
+     - bench run resets
