@@ -65,8 +65,9 @@ Reset of one domain alone
    * - ``ring_rst_n`` low, ``rst_n`` high
      - Lookups and commands go on undisturbed. Register values in the ``clk``
        domain keep their values; only the crossing ends are held in reset.
-     - Every ring node drops all words and drives ``ring_out_valid`` low until
-       its own synchronized reset is over.
+     - Every ring node drops all words, from the first ``ring_clk`` edge at
+       which ``ring_rst_n`` is low, and drives ``ring_out_valid`` low until its
+       own synchronized reset is over.
    * - Both low
      - As for ``rst_n``.
      - As for ``ring_rst_n``.
@@ -174,8 +175,9 @@ either persistent or consume-once and granted:
 A key that matches nothing in that list is a miss. A consume-once expectation
 matches exactly one key chip-wide. Among keys that reach the consume arbiter in
 the same cycle, the lowest-numbered pipe wins. A consume-once expectation that
-was granted earlier is never granted again; keys that reach it later skip it and
-take the next expectation in the order above. Each key offers at most its two
+was granted earlier is never granted again; a key that reaches it later is
+refused that expectation and takes its other offered match or its fallback, as
+follows. Each key offers at most its two
 best consume-once matches that rank above its best persistent match; a key
 whose two offered consume-once matches are both refused takes its best
 persistent match, or a miss, even if a third consume-once expectation would
