@@ -1,0 +1,146 @@
+include = "signoff/lookup_engine.limits.toml"
+design = "designs/lookup_engine.json"
+
+[files]
+synth = "build/lookup_engine/synth/lookup_engine.v"
+def = "build/lookup_engine/6_final.def"
+gds = "build/lookup_engine/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lookup_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lookup_engine_shift.sdc"]
+
+# port budgets of the specification, against the mean clock arrival
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "pipe_req_valid"
+input_ns = [0.0, 0.42]
+
+[[timing.port]]
+name = "pipe_req_key*"
+input_ns = [0.0, 0.42]
+
+[[timing.port]]
+name = "pipe_req_tag*"
+input_ns = [0.0, 0.42]
+
+[[timing.port]]
+name = "pipe_req_ready"
+output_ns = [0.0, 0.42]
+
+[[timing.port]]
+name = "pipe_rsp_*"
+output_ns = [0.0, 0.42]
+
+[[timing.port]]
+name = "win"
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "maint_*"
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "core_rst_n"
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "xing_rst_n"
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "grant*"
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "cons*"
+output_ns = [0.0, 0.70]
+
+[[timing.port]]
+name = "lk_*"
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = "rb_*"
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = "ring_in_*"
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "ring_out_*"
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "scan_in[4]"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "scan_out[4]"
+modes = ["func"]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.42]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.42]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["sim/macros/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/macros/fakeram7_256x32.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "every flop becomes a scan flop after the floorplan, and the five chains are stitched by place after global placement"
+
+[[crossing]]
+scheme = "static"
+from = ["ring_node"]
+reason = "the ring node number is tied to a constant in the top"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "the raw resets are synchronized in the ring node before any register uses them"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode holds the synchronized resets inactive while the chains shift"
