@@ -1,0 +1,45 @@
+module top_command_port (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         raw_rst_n,
+    input  wire         test_mode,
+    input  wire         swept,
+
+    input  wire         cmd_valid,
+    output wire         cmd_ready,
+    input  wire [127:0] cmd_data,
+
+    output reg          pending,
+    output reg  [127:0] word,
+    input  wire         done
+);
+
+    reg  ready;
+    wire accept = cmd_valid && ready;
+    wire word_clk;
+
+    assign cmd_ready = ready && raw_rst_n;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            ready <= 1'b0;
+            pending <= 1'b0;
+        end else begin
+            pending <= accept || (pending && !done);
+            ready <= swept && !accept && !(pending && !done);
+        end
+    end
+
+    // the word follows the pins while the port is idle and holds from acceptance on
+    clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (ready),
+        .test_enable (test_mode),
+        .gated_clk   (word_clk)
+    );
+
+    always @(posedge word_clk) begin
+        word <= cmd_data;
+    end
+
+endmodule
