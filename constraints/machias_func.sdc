@@ -10,6 +10,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # functional mode
+# Scan shift and the test overrides of resets and clock gates are off.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
@@ -19,7 +20,7 @@ set_timing_derate -late 1.05
 
 # drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-set_load 2 [all_outputs]
+set_load 5 [all_outputs]
 
 # crossings between clk and ring_clk
 # The toggle synchronizers hold their data stable for two cycles of the
@@ -61,8 +62,18 @@ set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 2000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
-# scan ports
-# With scan_en at 0 the chains carry no functional data, and the
-# shift mode times these ports.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# scan chains
+# The chains carry no data in this mode. Their ports keep a delay of 0 on
+# their own clock, so the paths from the west edge to the engines stay timed.
+set ring_chains {2}
+for {set engine 0} {$engine < 8} {incr engine} {
+    lappend ring_chains [expr {7 + 5 * $engine}]
+}
+for {set chain 0} {$chain < 43} {incr chain} {
+    set chain_outside $outside
+    if {$chain in $ring_chains} {
+        set chain_outside $ring_outside
+    }
+    set_input_delay {*}$chain_outside 0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$chain_outside 0 [get_ports "scan_out\[$chain\]"]
+}

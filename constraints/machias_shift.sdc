@@ -10,6 +10,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # shift mode
+# Every flop shifts, with the synchronized resets held inactive and the
+# clock gates open.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
@@ -19,7 +21,7 @@ set_timing_derate -late 1.05
 
 # drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-set_load 2 [all_outputs]
+set_load 5 [all_outputs]
 
 # crossings between clk and ring_clk
 # No chain mixes the two clocks, so shift data never crosses. The
@@ -53,16 +55,15 @@ set_output_delay {*}$ring_outside -max 2000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # scan chains
-# Chains 0 and 1 are the top's clk chains and chain 2 its ring_clk chain.
-# Engine e follows from chain 3 + 5e, four clk chains and then one
-# ring_clk chain.
 set ring_chains {2}
 for {set engine 0} {$engine < 8} {incr engine} {
     lappend ring_chains [expr {7 + 5 * $engine}]
 }
 for {set chain 0} {$chain < 43} {incr chain} {
-    set clock [expr {$chain in $ring_chains ? "ring_clk" : "clk"}]
-    set chain_outside [at_mean_arrival $clock]
+    set chain_outside $outside
+    if {$chain in $ring_chains} {
+        set chain_outside $ring_outside
+    }
     set_input_delay {*}$chain_outside -max 2000 [get_ports "scan_in\[$chain\]"]
     set_input_delay {*}$chain_outside -min 0 [get_ports "scan_in\[$chain\]"]
     set_output_delay {*}$chain_outside -max 2000 [get_ports "scan_out\[$chain\]"]

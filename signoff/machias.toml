@@ -2,6 +2,10 @@ include = "signoff/machias.limits.toml"
 design = "designs/machias.json"
 patience = 3
 
+[vars]
+abstract = "build/lookup_engine/abstract/lookup_engine.lef"
+views = "build/lookup_engine/views"
+
 [files]
 synth = "build/machias/synth/machias.v"
 def = "build/machias/6_final.def"
@@ -15,11 +19,28 @@ sdc = ["constraints/machias_func.sdc"]
 name = "shift"
 sdc = ["constraints/machias_shift.sdc"]
 
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 [[macro]]
 name = "lookup_engine"
-lef = "build/lookup_engine/abstract/lookup_engine.lef"
+lef = "$abstract"
 gds = "build/lookup_engine/6_final.gds"
-lib = { slow = "build/lookup_engine/views/lookup_engine_ss.lib", typical = "build/lookup_engine/views/lookup_engine_tt.lib", fast = "build/lookup_engine/views/lookup_engine_ff.lib" }
+lib = { slow = "$views/lookup_engine_ss.lib", typical = "$views/lookup_engine_tt.lib", fast = "$views/lookup_engine_ff.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

@@ -7,18 +7,22 @@ read_sdc constraints/machias_func.sdc
 source $platform/setRC.tcl
 
 # outline
-# Engine columns step by a multiple of 1.728 um, the common pitch of the
-# sites and the vertical tracks, so every copy lands its pins on track.
+# The columns of the Machias-EXP specification (Top outline) start at
+# 16.2 um and step by 156.6 um. Each is moved up to a multiple of 0.432 um,
+# the common pitch of the sites and of M1, M3 and M5, so that the engines'
+# M5 pins land on the top's tracks.
 set block [ord::get_db_block]
 set engine [[ord::get_db] findMaster lookup_engine]
 set engine_width [ord::dbu_to_microns [$engine getWidth]]
 set engine_height [ord::dbu_to_microns [$engine getHeight]]
-set edge_x 5.184
-set edge_y 5.4
-set spine 32.4
-set column [expr {ceil(($engine_width + 10.0) / 1.728) * 1.728}]
-set die_width [expr {ceil((2 * $edge_x + 3 * $column + $engine_width) / 0.216) * 0.216}]
-set die_height [expr {ceil((2 * $edge_y + 2 * $engine_height + $spine) / 0.27) * 0.27}]
+set port_strip 5.4
+
+# The spine is twice the height in the specification (Spine), so that the
+# consume arbiter and its slot bits form a block at the centre rather than
+# a strip along the spine.
+set spine 43.2
+set die_width 639.9
+set die_height [expr {2 * $port_strip + 2 * $engine_height + $spine}]
 initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area "0 0 $die_width $die_height" \
     -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
@@ -26,10 +30,10 @@ source $platform/openRoad/make_tracks.tcl
 # engines
 # Engines 0 to 3 face the north edge as drawn and 4 to 7 are mirrored
 # about the x axis, so every pipe edge faces the die edge.
-set south_y $edge_y
-set north_y [expr {$die_height - $edge_y - $engine_height}]
+set south_y $port_strip
+set north_y [expr {$port_strip + $engine_height + $spine}]
 for {set pipe 0} {$pipe < 8} {incr pipe} {
-    set x [expr {$edge_x + ($pipe % 4) * $column}]
+    set x [expr {ceil((16.2 + ($pipe % 4) * 156.6) / 0.432) * 0.432}]
     if {$pipe < 4} {
         place_macro -macro_name u_engine$pipe -location "$x $north_y" -orientation R0 -exact
     } else {
@@ -39,22 +43,41 @@ for {set pipe 0} {$pipe < 8} {incr pipe} {
 }
 
 # rows and taps
-# Row pieces in the channels and beside the outer engines are too narrow
-# for a tap and are dropped, so the channels carry wires only.
+# Row pieces in the channels and at the east edge are too narrow for a
+# tap and are dropped, so the channels carry wires only.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x 2 -halo_width_y 2 -row_min_width 14
 
-# pins
+# pipe pins
+# Each pipe pin sits on the M7 track nearest its engine pin, so the
+# connection is a straight drop through the port strip.
 for {set pipe 0} {$pipe < 8} {incr pipe} {
-    set box [[$block findInst u_engine$pipe] getBBox]
-    set left [ord::dbu_to_microns [$box xMin]]
-    set right [ord::dbu_to_microns [$box xMax]]
-    set side [expr {$pipe < 4 ? "top" : "bottom"}]
-    set_io_pin_constraint -pin_names [get_ports pipe${pipe}_*] -region $side:$left-$right
+    set inst [$block findInst u_engine$pipe]
+    set edge_y [expr {$pipe < 4 ? $die_height : 0}]
+    foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {![string match pipe_* $name]} continue
+        set box [$iterm getBBox]
+        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set x [expr {0.016 + round(($x - 0.016) / 0.064) * 0.064}]
+        place_pin -pin_name [string map [list pipe_ pipe${pipe}_] $name] -layer M7 \
+            -location "$x $edge_y" -pin_size {0.032 0.4} -force_to_die_boundary
+    }
 }
-set_io_pin_constraint -pin_names [get_ports {cmd_* ring_* clk ring_clk rst_n ring_rst_n scan_* test_mode}] \
-    -region left:*
-place_pins -hor_layers M4 -ver_layers M5 -exclude right:*
+
+# west pins
+# The command port is centred on the spine's centre line with the clocks,
+# resets and test controls beside it, and the ring and scan pins outside.
+set centre [expr {$port_strip + $engine_height + $spine / 2}]
+set_io_pin_constraint -pin_names [get_ports {cmd_*}] \
+    -region left:[expr {$centre - 9.5}]-[expr {$centre + 9.5}]
+set_io_pin_constraint -pin_names [get_ports {clk ring_clk rst_n ring_rst_n scan_en test_mode}] \
+    -region left:[expr {$centre + 9.5}]-[expr {$centre + 11.5}]
+set_io_pin_constraint -pin_names [get_ports {ring_in_* ring_out_*}] \
+    -region left:[expr {$centre + 11.5}]-[expr {$centre + 20}]
+set_io_pin_constraint -pin_names [get_ports {scan_in* scan_out*}] \
+    -region left:[expr {$centre - 26}]-[expr {$centre - 9.5}]
+place_pins -hor_layers {M4 M6} -ver_layers M7 -exclude right:* -exclude top:* -exclude bottom:*
 
 write_db $build/2_1_floorplan.odb
 write_def $build/2_1_floorplan.def

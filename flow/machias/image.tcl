@@ -8,9 +8,10 @@ foreach vt {R L SL} {
 read_lef $engine_lef
 read_def $::env(DEF)
 
-# supply straps on M8 and M9 hidden, so the cells and engines show
+# supply nets hidden, so the cells and engines show
 set hidden {}
-foreach layer {M8 M9 V7 V8} {
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
     lappend hidden -display_option [list "Layers/$layer" false]
 }
-save_image -resolution 0.5 {*}$hidden [file normalize $::env(IMAGE)]
+lappend hidden -display_option [list "Heat Maps/Placement Density" true]
+save_image -resolution 0.4 {*}$hidden [file normalize $::env(IMAGE)]

@@ -23,4 +23,4 @@ read_liberty $engine_lib
 
 # The smallest drives are hard to route and the scan twins and clock gates
 # come only from the netlist and the scan swap.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}

@@ -83,22 +83,38 @@ proc stitch {chain flops clock} {
         set previous [$output getNet]
     }
 
-    # the scan output leaves its tie cell for the last flop
+    # the scan output, tied low in the netlist, takes the last flop
+    # The port keeps the buffer that synthesis gave it, and only the tie
+    # cell in front of it goes.
     set port [$block findBTerm "scan_out\[$chain\]"]
-    set old [$port getNet]
-    if {$old ne "NULL"} {
-        $port disconnect
-        foreach iterm [$old getITerms] {
-            set inst [$iterm getInst]
-            if {[string match TIE* [[$inst getMaster] getName]] && [llength [$old getITerms]] == 1} {
-                odb::dbInst_destroy $inst
-            }
-        }
-        if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-            odb::dbNet_destroy $old
+    set sink "NULL"
+    set tied [$port getNet]
+    foreach iterm [$tied getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set sink [[$iterm getInst] findITerm A]
+            set tied [$sink getNet]
         }
     }
-    $port connect $previous
+    foreach iterm [$tied getITerms] {
+        if {[$iterm isOutputSignal] && ![string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+            error "scan_out\[$chain\] is driven by [[$iterm getInst] getName], not by a tie cell"
+        }
+    }
+    if {$sink eq "NULL"} {
+        $port disconnect
+        $port connect $previous
+    } else {
+        $sink disconnect
+        $sink connect $previous
+    }
+    foreach iterm [$tied getITerms] {
+        if {[string match TIELO* [[[$iterm getInst] getMaster] getName]] && [llength [$tied getITerms]] == 1} {
+            odb::dbInst_destroy [$iterm getInst]
+        }
+    }
+    if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
+        odb::dbNet_destroy $tied
+    }
     puts "chain $chain ($clock): [llength $flops] flops"
 }
 
