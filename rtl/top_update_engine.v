@@ -307,7 +307,8 @@ module top_update_engine (
     wire [6:0]  drop3 = cmd_fs ? cfg[27:21] : {2'd0, wc_node_cut1};
     wire [6:0]  drop4 = cmd_fs ? node_word[6:0] : {2'd0, wc_node_cut2};
     wire [6:0]  drop5 = cmd_fs ? node_word[13:7] : {2'd0, wc_node_cut3};
-    wire [97:0] compact;
+    wire [97:0] compact_key;
+    reg  [97:0] compact;
 
     key_compact u_compact (
         .key     (cmd_key),
@@ -317,8 +318,13 @@ module top_update_engine (
         .pos3    (drop3),
         .pos4    (drop4),
         .pos5    (drop5),
-        .compact (compact)
+        .compact (compact_key)
     );
+
+    // the positions settle at the probe's evaluation, many cycles before any use
+    always @(posedge clk) begin
+        compact <= compact_key;
+    end
 
     // lowest compacted bit in which a stored entry differs from the new key
     wire [97:0] difference = rb_entry_q[97:0] ^ compact;
@@ -333,6 +339,7 @@ module top_update_engine (
         end
     end
 
+    wire [127:0] cut_source = {30'd0, rb_entry_q[97:0]};
     wire        cut_candidate = header_valid[slot] && !consumed_fs[slot] && !rb_bad_q;
     wire [6:0]  cut_choice = (cut_candidate && (first_difference < cut_index)) ? first_difference : cut_index;
 
@@ -693,7 +700,7 @@ module top_update_engine (
 
                     // copy entries whose bit at the new cut is 1 to the sibling, same slot
                     ST_SPLIT_READ: begin
-                        if (header_valid[slot] && !consumed_fs[slot] && !rb_bad_q && rb_entry_q[cut_index]) begin
+                        if (header_valid[slot] && !consumed_fs[slot] && !rb_bad_q && cut_source[cut_index]) begin
                             moved[{branch, slot}] <= 1'b1;
                             prepare(OP_ENTRY, 1'b0, sibling_leaf, slot, SRC_COPY);
                             state <= ST_SPLIT_COPY;
