@@ -215,6 +215,39 @@ proc clock_of {inst} {
     }
     return ""
 }
+# nets that a net reaches through the buffers and inverters that repair put in
+proc through_buffers {net} {
+    set found [list $net]
+    set queue [list $net]
+    while {[llength $queue] && [llength $found] < 200} {
+        set queue [lassign $queue current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} continue
+            foreach output [[$iterm getInst] getITerms] {
+                set next [$output getNet]
+                if {[$output isOutputSignal] && $next ne "NULL" && $next ni $found} {
+                    lappend found $next
+                    lappend queue $next
+                }
+            }
+        }
+    }
+    return $found
+}
+proc scan_input {net} {
+    foreach reached [through_buffers $net] {
+        foreach iterm [$reached getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SI"} { return $iterm }
+        }
+    }
+    return "NULL"
+}
+proc reaches_port {net name} {
+    foreach reached [through_buffers $net] {
+        if {$name in [lmap bterm [$reached getBTerms] {$bterm getName}]} { return 1 }
+    }
+    return 0
+}
 set flops 0
 foreach inst [$block getInsts] { if {[string match SDFH* [[$inst getMaster] getName]]} { incr flops } }
 set plain 0
@@ -228,10 +261,7 @@ foreach index {0 1 2 3 4} {
     set clocks {}
     set last ""
     while {$net ne "NULL"} {
-        set next "NULL"
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SI"} { set next $iterm; break }
-        }
+        set next [scan_input $net]
         if {$next eq "NULL"} break
         set last [$next getInst]
         incr length
@@ -239,7 +269,7 @@ foreach index {0 1 2 3 4} {
         set net [[$last findITerm QN] getNet]
         if {$length > $flops} break
     }
-    set ends [expr {$net ne "NULL" && [lsearch -exact [lmap b [$net getBTerms] {$b getName}] "scan_out\[$index\]"] >= 0}]
+    set ends [reaches_port $net "scan_out\[$index\]"]
     if {!$length || !$ends} {
         fail "chain $index does not run from scan_in\[$index\] to scan_out\[$index\]"
     } elseif {[dict keys $clocks] ne [list $wanted]} {

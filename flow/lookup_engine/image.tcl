@@ -8,9 +8,9 @@ foreach macro {fakeram_256x128 fakeram7_64x256 fakeregfile_32x46 fakeram7_256x32
 }
 read_def $::env(DEF)
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M1" visible true
-gui::set_display_controls "Layers/M5" visible true
-gui::set_display_controls "Layers/M6" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -resolution 0.1 $::env(IMAGE)
+# cells and macros over the die, without the supply wires that would hide them
+set options {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+    lappend options -display_option [list Layers/$layer false]
+}
+save_image -resolution 0.1 {*}$options $::env(IMAGE)

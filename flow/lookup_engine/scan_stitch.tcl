@@ -100,16 +100,26 @@ foreach inst [$block getInsts] {
 }
 if {$all != $stitched} { error "scan stitch: $all scan flops, $stitched in chains" }
 
-# tie cells that drove the unstitched scan outputs
-foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} continue
-    set used 0
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$iterm isInputSignal] || [$iterm getSigType] in {POWER GROUND}} continue
-        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} { set used 1 }
+# the tie cells and buffers that drove the unstitched scan outputs
+set removed 1
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(TIE|BUF|INV)} [[$inst getMaster] getName]]} continue
+        set loads 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+            incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        }
+        if {!$loads} {
+            odb::dbInst_destroy $inst
+            incr removed
+        }
     }
-    if {!$used} { odb::dbInst_destroy $inst }
+}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
 }
 
 write_db $build/3_2_stitch.odb
