@@ -275,9 +275,14 @@ Configure word
        bits, each 0 to 23
      - 10, 11, 12, 13 for every node
 
-The positions within the fully specified root must differ, and so must the two
-of the wildcarded root and each node's four together with the root's two. A
-configure word that breaks this is refused like a non-empty table.
+The configure word is bits ``[117:0]`` of the command word. The positions
+within the fully specified root must differ, and so must the two of the
+wildcarded root and each node's four together with the root's two. A
+configure word that breaks this is refused like a non-empty table. The fully
+specified root's positions must also differ from every cut of the second-level
+nodes (72 and 73 after reset, and any cut that a split has added). The top does
+not check this rule, and the lookup results of a table configured against it
+are undefined.
 
 Table
 -----
@@ -594,6 +599,8 @@ Where requests meet
      - Dropped, as in `Reset of one domain alone`_.
    * - Keys on a pipe during reset
      - Not accepted; ``ready`` is 0.
+   * - Several consumed slots waiting for deletion
+     - The order in which they are deleted is free.
 
 Scan chains
 -----------
@@ -678,7 +685,8 @@ E0 at which a key is accepted: stage k runs in cycle k and ends at edge Ek.
    * - ``lk_valid``, ``lk_fs_leaf``, ``lk_wc_leaf``
      - out
      - 1, 8, 6
-     - The leaves that a key reaches, at the pin in cycle 3
+     - The leaves that a key reaches, at the pin in cycle 3. In the window's
+       pipeline slot they are not read by the top
    * - ``cons0_valid``, ``cons0_id``, ``cons0_tree``, ``cons0_leaf``, ``cons0_slot``
      - out
      - 1, 11, 1, 8, 2
@@ -690,11 +698,15 @@ E0 at which a key is accepted: stage k runs in cycle k and ends at edge Ek.
    * - ``grant0``, ``grant1``
      - in
      - 1, 1
-     - Grant of the offer at the pin in the previous cycle, at most one set
+     - Grant of the offer at the pin in the previous cycle, at most one set.
+       The top decides by slot address (``consN_tree``, ``consN_slot`` and the
+       leaf from ``lk_*`` four cycles earlier); ``consN_id`` and
+       ``consN_leaf`` are not read by the top
    * - ``rb_valid``
      - out
      - 1
-     - Result of a probe or read, one cycle
+     - Result of a probe or read, one cycle, at the pin in cycle 7 of the
+       operation
    * - ``rb_hit``, ``rb_tree``, ``rb_leaf``, ``rb_slot``
      - out
      - 1, 1, 8, 2
