@@ -63,7 +63,7 @@ set_output_delay {*}$ring_outside -max 2000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # scan chains
-# The chains carry no data in this mode. Their ports keep a delay of 0 on
+# The chains carry no data in this mode. Their ports keep a small delay on
 # their own clock, so the paths from the west edge to the engines stay timed.
 set ring_chains {2}
 for {set engine 0} {$engine < 8} {incr engine} {
@@ -74,6 +74,8 @@ for {set chain 0} {$chain < 43} {incr chain} {
     if {$chain in $ring_chains} {
         set chain_outside $ring_outside
     }
-    set_input_delay {*}$chain_outside 0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$chain_outside 0 [get_ports "scan_out\[$chain\]"]
+    set_input_delay {*}$chain_outside -max 100 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$chain_outside -min 0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$chain_outside -max 100 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$chain_outside -min 0 [get_ports "scan_out\[$chain\]"]
 }

@@ -8,7 +8,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # repair
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -skip_pin_swap
+# Pin swaps and rebuilt cones are allowed, since they took the consume
+# arbiter from -58 ps to -6 ps. The gates in front of reset inputs stay as
+# written, for the register-by-register checks.
+set_opt_config -keep_reset_gates 1
+repair_timing -setup
 
 detailed_placement
 optimize_mirroring
