@@ -9,6 +9,7 @@ export ENGINE_LEF ENGINE_LIB
 
 TOP_FLOW := flow/machias/libraries.tcl
 TOP_SDC := constraints/machias_func.sdc
+TOP_RTL := $(filter-out rtl/lookup_engine.v,$(wildcard rtl/*.v))
 
 .PHONY: top-synth top-place top-check top-image top-early
 
@@ -16,9 +17,9 @@ top-synth: $(TOP_BUILD)/synth/machias.v
 top-place: $(TOP_BUILD)/3_3_placed.odb
 
 # the engine stands as a hard macro, read from its timing view
-$(TOP_BUILD)/synth/machias.v: $(wildcard rtl/*.v) $(TOP_SDC) tools/synth.tcl $(ENGINE_LIB)
+$(TOP_BUILD)/synth/machias.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(ENGINE_LIB)
 	mkdir -p $(TOP_LOGS)
-	gatesyn tools/synth.tcl top=machias sdc=$(TOP_SDC) out=$(TOP_BUILD)/synth \
+	gatesyn tools/synth.tcl top=machias sdc=$(TOP_SDC) out=$(TOP_BUILD)/synth "files=$(TOP_RTL)" \
 	    blackbox=lookup_engine libs=$(ENGINE_LIB) threads=$(TOP_THREADS) > $(TOP_LOGS)/1_synth.log 2>&1
 
 $(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/synth/machias.v flow/machias/floorplan.tcl $(TOP_FLOW) $(TOP_SDC) $(ENGINE_LEF)
