@@ -13,5 +13,4 @@ set hidden {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
     lappend hidden -display_option [list "Layers/$layer" false]
 }
-lappend hidden -display_option [list "Heat Maps/Placement Density" true]
-save_image -resolution 0.4 {*}$hidden [file normalize $::env(IMAGE)]
+save_image -resolution 0.25 {*}$hidden [file normalize $::env(IMAGE)]
