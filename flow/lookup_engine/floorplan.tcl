@@ -29,18 +29,20 @@ proc instances_of {master} {
 # The fully specified banks take one side each, bank 0 west and then clockwise, each set off
 # from the corner that the next bank's pin edge faces. The wildcarded banks fill the north-west
 # and south-east corners. The node and header memories stand inside the core on the pipe side,
-# where the walk starts, facing east across the middle.
+# where the walk starts, facing east across the middle. Bank 0 and wildcarded bank 1 stand
+# end for end (R180, MX) so that their read data pins, which crowd one end of the pin edge,
+# face open core and not the 8.5 um channels beside bank 3.
 lassign [instances_of fakeram_256x128] bank0 bank1 bank2 bank3
 lassign [instances_of fakeram7_64x256] wild0 wild1
 set node [instances_of fakeregfile_32x46]
 set header [instances_of fakeram7_256x32]
 
-place_macro -macro_name $bank0 -location {0 0} -orientation MY
+place_macro -macro_name $bank0 -location {0 0} -orientation R180
 place_macro -macro_name $bank1 -location {42.0 134.48} -orientation R90
 place_macro -macro_name $bank2 -location {134.48 48.8} -orientation R0
 place_macro -macro_name $bank3 -location {25.2 0} -orientation R270
 place_macro -macro_name $wild0 -location {0 104.4} -orientation MY
-place_macro -macro_name $wild1 -location {117.95 0} -orientation R0
+place_macro -macro_name $wild1 -location {117.95 0} -orientation MX
 place_macro -macro_name $header -location {44.0 60.0} -orientation MY
 place_macro -macro_name $node -location {44.0 106.0} -orientation MY
 
