@@ -132,8 +132,9 @@ module ring_node (
     end
 
     // output stage: passing words, or the response in a free slot
+    // the raw reset also clears it, so that words stop at the first edge of a ring reset
     always @(posedge ring_clk) begin
-        if (!ring_rst_sync_n) begin
+        if (!ring_rst_n || !ring_rst_sync_n) begin
             out_valid <= 1'b0;
         end else begin
             out_valid <= (in_valid && !take_header && !taking_data) || send_header || sending_data;
