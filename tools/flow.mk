@@ -8,7 +8,7 @@ ENGINE_RTL := $(filter-out rtl/machias.v rtl/top_%.v,$(wildcard rtl/*.v))
 ENGINE_FLOW := flow/lookup_engine/libraries.tcl $(ENGINE_SDC)
 ENGINE_PNR := THREADS=$(ENGINE_THREADS) laypnr -threads $(ENGINE_THREADS) -no_splash -exit
 
-.PHONY: engine-synth engine-floorplan engine-abstract engine-place engine-report engine-image engine-check engine-vt engine-early
+.PHONY: engine-synth engine-floorplan engine-abstract engine-place engine-report engine-views engine-image engine-check engine-vt engine-early
 
 engine-synth: $(ENGINE_BUILD)/synth/lookup_engine.v
 engine-floorplan: $(ENGINE_BUILD)/2_2_grid.odb
@@ -44,6 +44,12 @@ $(ENGINE_BUILD)/3_3_placed.odb: $(ENGINE_BUILD)/3_2_stitch.odb flow/lookup_engin
 engine-report: $(ENGINE_BUILD)/3_3_placed.odb flow/lookup_engine/report_placed.tcl
 	$(ENGINE_PNR) flow/lookup_engine/report_placed.tcl > $(ENGINE_LOGS)/3_3_report.log 2>&1
 	grep -E '^(worst slack|tns|Design area)' $(ENGINE_LOGS)/3_3_report.log
+
+# preliminary timing views of the placed engine for the top, one corner a session
+engine-views: $(ENGINE_BUILD)/3_3_placed.odb flow/lookup_engine/views.tcl
+	for corner in SS TT FF; do \
+	    CORNER=$$corner $(ENGINE_PNR) flow/lookup_engine/views.tcl > $(ENGINE_LOGS)/views_$$corner.log 2>&1 || exit 1; \
+	done
 
 # laypnr draws no picture and its databases don't open in openroad, so both read the DEF
 engine-image: $(ENGINE_BUILD)/3_3_placed.odb
