@@ -67,6 +67,7 @@ module lookup_engine #(
 
     localparam SLOTS = LEAF_SLOTS + 4;
     localparam [2:0] WC_BASE = LEAF_SLOTS;
+    localparam [1:0] WC_OFFSET = WC_BASE[1:0];
 
     localparam [2:0] OP_PROBE = 3'd1;
     localparam [2:0] OP_READ = 3'd2;
@@ -265,7 +266,7 @@ module lookup_engine #(
 
     sram_header u_header_memory (
         .clk        (clk),
-        .enable     (sweeping || ((s2_valid || s2_op) && (addressed || node_ok))),
+        .enable     (sweeping || ((s2_valid || (s2_op && is_probe)) && node_ok) || (s2_op && (is_read || (op_q == OP_HEADER)))),
         .write      (sweeping || (s2_op && (op_q == OP_HEADER))),
         .address    (sweeping ? sweep_row : ((s2_op && addressed) ? leaf_q : fs_leaf)),
         .write_data (sweeping ? 32'd0 : data_q[31:0]),
@@ -554,7 +555,7 @@ module lookup_engine #(
     reg              picked_uncorrectable;
     reg  [2:0]       picked_index;
     wire             picked_tree;
-    wire [2:0]       picked_offset;
+    wire [1:0]       picked_offset;
     wire             picked_valid;
     wire             rb_entry_clk;
 
@@ -589,7 +590,7 @@ module lookup_engine #(
     end
 
     assign picked_tree = (picked_index >= WC_BASE);
-    assign picked_offset = picked_tree ? picked_index - WC_BASE : picked_index;
+    assign picked_offset = picked_tree ? picked_index[1:0] - WC_OFFSET : picked_index[1:0];
     assign picked_valid = tree_q ? (picked_data[118:108] != 11'd2047) : rb_header[5 * slot_q + 4];
 
     clock_gate u_rb_entry_gate (
@@ -611,7 +612,7 @@ module lookup_engine #(
             rb_hit <= |slot_match;
             rb_tree <= picked_tree;
             rb_leaf <= picked_tree ? {2'd0, s5_wc_leaf} : s5_fs_leaf;
-            rb_slot <= picked_offset[1:0];
+            rb_slot <= picked_offset;
         end
     end
 
@@ -640,8 +641,8 @@ module lookup_engine #(
     wire [9:0]          persist_action;
     wire                offer0_tree;
     wire                offer1_tree;
-    wire [2:0]          offer0_offset;
-    wire [2:0]          offer1_offset;
+    wire [1:0]          offer0_offset;
+    wire [1:0]          offer1_offset;
 
     always @(posedge clk) begin
         if (!core_rst_n) begin
@@ -697,8 +698,8 @@ module lookup_engine #(
 
     assign offer0_tree = (offer0_slot >= WC_BASE);
     assign offer1_tree = (offer1_slot >= WC_BASE);
-    assign offer0_offset = offer0_tree ? offer0_slot - WC_BASE : offer0_slot;
-    assign offer1_offset = offer1_tree ? offer1_slot - WC_BASE : offer1_slot;
+    assign offer0_offset = offer0_tree ? offer0_slot[1:0] - WC_OFFSET : offer0_slot[1:0];
+    assign offer1_offset = offer1_tree ? offer1_slot[1:0] - WC_OFFSET : offer1_slot[1:0];
 
     // stage 7: offers at the spine edge while the arbiter decides
     reg          s7_valid;
@@ -729,12 +730,12 @@ module lookup_engine #(
             cons0_id <= offer0_id;
             cons0_tree <= offer0_tree;
             cons0_leaf <= offer0_valid ? (offer0_tree ? {2'd0, s6_wc_leaf} : s6_fs_leaf) : 8'd0;
-            cons0_slot <= offer0_offset[1:0];
+            cons0_slot <= offer0_offset;
             cons1_valid <= s6_valid && offer1_valid;
             cons1_id <= offer1_id;
             cons1_tree <= offer1_tree;
             cons1_leaf <= offer1_valid ? (offer1_tree ? {2'd0, s6_wc_leaf} : s6_fs_leaf) : 8'd0;
-            cons1_slot <= offer1_offset[1:0];
+            cons1_slot <= offer1_offset;
             rb_valid <= s6_op && (is_probe || is_read);
         end
     end
