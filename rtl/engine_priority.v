@@ -20,7 +20,7 @@ module engine_priority #(
 
     localparam COUNT = FS_SLOTS + 4;
 
-    // fully specified slots come first and rank first; within a tree the lower ID, then the lower slot
+    // fully specified slots rank first, then the lower ID, then the lower slot
     reg [COUNT-1:0] ahead [0:COUNT-1];
     reg [COUNT-1:0] persistent;
     reg [COUNT-1:0] consume;

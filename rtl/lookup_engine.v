@@ -447,6 +447,8 @@ module lookup_engine #(
         hold <= wc_row[slot_q[1]];
     end
 
+    // the root cuts are read from the configuration here, three stages after the walk used them.
+    // a configure is accepted only on an empty table, so a key in flight across it matches nothing either way.
     key_compact u_fs_compact (
         .key     (s4_key),
         .pos0    (config_word[6:0]),
