@@ -25,8 +25,8 @@ module top_consumed_bits (
 
     reg  [1023:0] consumed_fs;
     reg  [255:0]  consumed_wc;
-    reg  [1023:0] next_fs;
-    reg  [255:0]  next_wc;
+    wire [1023:0] next_fs;
+    wire [255:0]  next_wc;
 
     // rows are cleared one a cycle after reset, so the array itself needs no reset
     reg  [8:0]  sweep_row;
@@ -78,26 +78,33 @@ module top_consumed_bits (
     end
 
     // marks set, clears applied
-    always @* begin
-        for (row = 0; row < 256; row = row + 1) begin
-            for (index = 0; index < 4; index = index + 1) begin
-                next_fs[4 * row + index] = consumed_fs[4 * row + index]
-                                         && !((clear_row == row[8:0]) && clear_slots[index]);
-                for (pipe = 0; pipe < 8; pipe = pipe + 1) begin
-                    next_fs[4 * row + index] = next_fs[4 * row + index] || (fs_row[pipe][row] && fs_slot[pipe][index]);
+    genvar bit_row;
+    genvar bit_slot;
+    genvar bit_pipe;
+
+    generate
+        for (bit_row = 0; bit_row < 256; bit_row = bit_row + 1) begin : g_fs_row
+            for (bit_slot = 0; bit_slot < 4; bit_slot = bit_slot + 1) begin : g_fs_slot
+                wire [7:0] marks;
+                for (bit_pipe = 0; bit_pipe < 8; bit_pipe = bit_pipe + 1) begin : g_fs_pipe
+                    assign marks[bit_pipe] = fs_row[bit_pipe][bit_row] && fs_slot[bit_pipe][bit_slot];
                 end
+                wire cleared = (clear_row == bit_row) && clear_slots[bit_slot];
+                assign next_fs[4 * bit_row + bit_slot] = (consumed_fs[4 * bit_row + bit_slot] && !cleared) || (|marks);
             end
         end
-        for (row = 0; row < 64; row = row + 1) begin
-            for (index = 0; index < 4; index = index + 1) begin
-                next_wc[4 * row + index] = consumed_wc[4 * row + index]
-                                         && !((clear_row == 9'd256 + row[8:0]) && clear_slots[index]);
-                for (pipe = 0; pipe < 8; pipe = pipe + 1) begin
-                    next_wc[4 * row + index] = next_wc[4 * row + index] || (wc_row[pipe][row] && wc_slot[pipe][index]);
+
+        for (bit_row = 0; bit_row < 64; bit_row = bit_row + 1) begin : g_wc_row
+            for (bit_slot = 0; bit_slot < 4; bit_slot = bit_slot + 1) begin : g_wc_slot
+                wire [7:0] marks;
+                for (bit_pipe = 0; bit_pipe < 8; bit_pipe = bit_pipe + 1) begin : g_wc_pipe
+                    assign marks[bit_pipe] = wc_row[bit_pipe][bit_row] && wc_slot[bit_pipe][bit_slot];
                 end
+                wire cleared = (clear_row == 256 + bit_row) && clear_slots[bit_slot];
+                assign next_wc[4 * bit_row + bit_slot] = (consumed_wc[4 * bit_row + bit_slot] && !cleared) || (|marks);
             end
         end
-    end
+    endgenerate
 
     always @(posedge clk) begin
         consumed_fs <= next_fs;
