@@ -34,6 +34,23 @@ module secded_enc_entry (
         end
     endfunction
 
+    // overall parity taken from the data alone: a data bit counts once for itself
+    // and once for every check bit it feeds, so only even-weight positions remain
+    function [119:0] overall_mask;
+        input integer unused;
+        integer index;
+        reg [7:0] position;
+        begin
+            overall_mask = {120{1'b0}};
+            for (index = 0; index < 120; index = index + 1) begin
+                position = code_position(index);
+                overall_mask[index] = ~^position;
+            end
+        end
+    endfunction
+
+    localparam [119:0] OVERALL = overall_mask(0);
+
     genvar bit_number;
 
     generate
@@ -43,6 +60,6 @@ module secded_enc_entry (
         end
     endgenerate
 
-    assign check[7] = ^{data, check[6:0]};
+    assign check[7] = ^(data & OVERALL);
 
 endmodule
