@@ -553,7 +553,9 @@ Engine registers (node 1 + e)
      - ``ECC_CORRECTED``
      - RO
      - 0
-     - Corrected single-bit errors in entries and nodes read by lookups
+     - Corrected single-bit errors in entries and nodes read by lookups.
+       Every error counts at every lookup that reads it, wildcarded empty
+       slots included
    * - 0x09
      - ``ECC_UNCORRECTABLE``
      - RO
@@ -651,7 +653,9 @@ E0 at which a key is accepted: stage k runs in cycle k and ends at edge Ek.
    * - ``core_rst_n``
      - in
      - 1
-     - Synchronous reset of the ``clk`` logic, from the top
+     - Synchronous reset of the ``clk`` logic, from the top. It must fall
+       within 8 ``clk`` cycles of ``rst_n``, because keys taken in those
+       cycles are flushed by it
    * - ``xing_rst_n``
      - in
      - 1
@@ -690,7 +694,8 @@ E0 at which a key is accepted: stage k runs in cycle k and ends at edge Ek.
    * - ``cons0_valid``, ``cons0_id``, ``cons0_tree``, ``cons0_leaf``, ``cons0_slot``
      - out
      - 1, 11, 1, 8, 2
-     - First offered consume-once match, at the pin in cycle 7
+     - First offered consume-once match, at the pin in cycle 7. A wildcarded
+       offer has its leaf in ``consN_leaf[5:0]`` with bits 7 and 6 at 0
    * - ``cons1_*``
      - out
      - as cons0
@@ -710,11 +715,14 @@ E0 at which a key is accepted: stage k runs in cycle k and ends at edge Ek.
    * - ``rb_hit``, ``rb_tree``, ``rb_leaf``, ``rb_slot``
      - out
      - 1, 1, 8, 2
-     - Probe: the entry found; read: the address read
+     - Probe: the entry found, all 0 after a probe that finds nothing. Read:
+       the address read, with ``rb_hit`` = 1 when the slot holds an entry
+       (valid header bit in tree 0, an ID other than 2047 in tree 1)
    * - ``rb_entry``, ``rb_ecc``
      - out
      - 120, 2
-     - Corrected entry; bit 0 corrected, bit 1 uncorrectable
+     - Corrected entry; bit 0 corrected, bit 1 uncorrectable; 0 after a
+       probe that finds nothing
    * - ``rb_header``
      - out
      - 32
