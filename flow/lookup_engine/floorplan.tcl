@@ -46,6 +46,24 @@ place_macro -macro_name $wild1 -location {117.95 0} -orientation MX
 place_macro -macro_name $header -location {44.0 60.0} -orientation MY
 place_macro -macro_name $node -location {44.0 106.0} -orientation MY
 
+# every macro inside the die and clear of the others
+set die [$block getDieArea]
+set placed {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+        error "floorplan: [$inst getName] lies outside the die"
+    }
+    foreach other $placed {
+        set next [$other getBBox]
+        if {[$box xMin] < [$next xMax] && [$next xMin] < [$box xMax] && [$box yMin] < [$next yMax] && [$next yMin] < [$box yMax]} {
+            error "floorplan: [$inst getName] overlaps [$other getName]"
+        }
+    }
+    lappend placed $inst
+}
+
 # keep-outs
 # A 2 um halo keeps cells off every macro edge.
 set halo 2.0
