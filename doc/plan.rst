@@ -33,6 +33,8 @@ that cuts exactly four key bits and selects one of 16 second-level nodes.
 Node r is row r of the node memory and cuts two to four key bits. It owns
 leaves 16r to 16r + 15 and uses the first 2^c of them when it cuts c bits.
 Each leaf has ``LEAF_SLOTS`` slots, and slot s of leaf i is row i of bank s.
+A node's count field holds the number of cuts less one. A count of 0, which
+no write produces, is read as two cuts.
 
 The wildcarded tree holds every other expectation. Its root cuts exactly two
 bits and selects one of four nodes, each cutting exactly four bits, which
@@ -40,10 +42,12 @@ gives 64 leaves of four slots. A 256-bit row of a wildcarded bank holds two
 slots, so slots 0 and 1 of a leaf are in bank 0 and slots 2 and 3 in bank 1.
 The node memory has a single read port, so only one tree's second level can
 live in it at one key per cycle. The wildcarded nodes are therefore flip-flops,
-and rows 16 to 31 of the node memory are not used. The wildcarded tree cuts
-only destination-port and protocol bits, which no expectation wildcards, so
-the wildcarded fields keep fixed positions in the stored word and a single
-masked compare serves every slot.
+and lookups never read rows 16 to 31 of the node memory. The wildcarded tree
+cuts only destination-port and protocol bits, which no expectation wildcards,
+so the wildcarded fields keep fixed positions in the stored word and a single
+masked compare serves every slot. Its 5-bit cut positions index
+``key[23:0]``, and the update engine refuses a configure word that holds a
+wildcarded position from 24 to 31.
 
 Separating the trees keeps a wildcarded expectation in exactly one leaf, where
 a single tree would have to copy it into every leaf that its wildcard spans.
@@ -60,6 +64,11 @@ action and the consume-once flag, 120 bits and 8 check bits in all. The key is
 compacted the same way for the compare. A node's cuts 2 and 3 are added by
 splits and stay in the stored entry, so a split never changes the stored form
 of an entry it moves.
+
+The compaction is done at stage 4, and it takes the root cuts from the
+configuration registers in that cycle, three stages after the walk used them.
+A configure between the two cannot change a result, because configure is
+carried out only on an empty table.
 
 Leaf header
 ~~~~~~~~~~~
@@ -92,7 +101,19 @@ A wildcarded slot matches when its ID is not 2047, the word is not
 uncorrectable and every field is equal, where an all-zero source address,
 destination address or source port in the entry matches any value. Stage 6
 orders the matches as the interface manual's Result section gives and picks
-the result, with up to two consume-once offers for the arbiter.
+the result, with up to two consume-once offers for the arbiter. Two matches of
+equal ID in one tree rank by slot, the lower slot first.
+
+Error correction
+~~~~~~~~~~~~~~~~
+
+Entries and nodes are corrected inline. The entry code has a 7-bit syndrome
+and its data and check bits take code positions 1 to 127, so every syndrome
+with odd overall parity names a stored bit and is corrected. The node code has
+a 6-bit syndrome but only positions 1 to 36, so odd parity with a syndrome
+above 36 (three or more flipped bits) is treated as uncorrectable. An
+uncorrectable entry never matches and is never chosen by a probe. A key whose
+node is uncorrectable reads no header and reaches no fully specified slot.
 
 Lookup pipeline
 ---------------
@@ -111,19 +132,20 @@ edge Ek.
    * - 1
      - The fully specified root selects node row r and the node memory is
        read. The wildcarded root selects node n, whose cuts come from
-       flip-flops. Node writes and configure commit here.
+       flip-flops, and forms the wildcarded leaf 16n + offset. Node writes and
+       configure commit here.
    * - 2
-     - The node is decoded and corrected, giving leaf 16r + offset. The
-       wildcarded leaf is 16n + offset. The header is read and both compacted
-       keys are formed. The two leaf numbers are registered for the arbiter
+     - The node is decoded and corrected, giving leaf 16r + offset. The header
+       is read. The two leaf numbers are registered for the arbiter
        (``lk_*``). Header writes commit here.
    * - 3
      - Valid slots with matching signatures enable their banks. Both
        wildcarded banks are read at the wildcarded leaf. Entry writes and
        wildcarded merge-writes commit here.
    * - 4
-     - Read data is registered with its syndromes. A wildcarded read in a
-       window also loads the 256-bit hold register.
+     - Read data is registered with its syndromes, and both compacted keys are
+       formed. A wildcarded addressed read also loads the 256-bit hold
+       register.
    * - 5
      - Correction and the eight masked compares.
    * - 6
@@ -146,85 +168,140 @@ Table maintenance
 Maintenance window
 ~~~~~~~~~~~~~~~~~~
 
-The top's window generator counts modulo 32 from the end of the
-initialization sweep, and one cycle in 32 is a window on all eight pipes at
-once. The top asserts ``win`` two cycles ahead and gives the operation on
-``maint_*`` one cycle ahead. In the window ``pipe<p>_req_ready`` is low, and the
-operation takes the empty pipeline slot. It reaches each memory at that
-memory's own stage, in a cycle in which no key uses that memory, so a table
-write never meets a lookup read of the same memory. Node writes also commit
-only in windows, at stage 1, for the same reason.
+One cycle in 32 is a window on all eight pipes at once. The top counts the
+phase of the 32-cycle period from the cycle in which the top and the engines
+leave reset (phase 0), and every maintenance step falls on a fixed phase.
 
-A window carries exactly one operation: a write, a probe, an addressed read,
-or the read half of a read-merge-write. The maintenance bus is registered at
-the spine centre and again at each engine's spine edge, so all eight copies
-take the same operation in the same cycle.
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Step
+   * - 20
+     - The update engine starts its next job, a command or a consume delete.
+   * - 31
+     - The job's operation is registered at the west end of the spine.
+   * - 0
+     - ``win`` is at every engine's pins, and the operation is registered at
+       the spine centre.
+   * - 1
+     - The operation is at every engine's ``maint_*`` pins.
+   * - 2
+     - The window. ``pipe<p>_req_ready`` is low and the operation takes the
+       empty pipeline slot as its stage 0.
+   * - 5
+     - The arbiter takes the operation's leaf in place of engine 0's
+       ``lk_*``.
+   * - 9
+     - The read-back is at engine 0's pins, and the arbiter returns the
+       consumed bits of the operation's leaf.
+   * - 10
+     - The update engine takes the result and prepares the job's next
+       operation.
+
+The operation reaches each memory at that memory's own stage, in a cycle in
+which no key uses that memory, so a table write never meets a lookup read of
+the same memory. Node writes also commit only in windows, at stage 1, for the
+same reason. The engines' sweep fills cycles 0 to 255 after reset, and the
+first window is in cycle 290.
+
+A window carries exactly one operation: a probe, an addressed read, an entry
+write, a wildcarded merge-write, a header write, a node write or a configure.
+The maintenance bus is registered at the spine centre and again at each
+engine's spine edge, so all eight copies take the same operation in the same
+cycle. The update engine carries out one job at a time and issues at most one
+operation a window, so every job advances by whole 32-cycle periods.
 
 Probes and addressed reads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The update engine finds an entry by sending a probe, a key and an ID, down the
 lookup pipeline. A probe compares zero fields as values, not as wildcards, and
-requires the ID to match, so it finds exactly one entry. An addressed read
-names a tree, a leaf and a slot, bypasses the header filter and returns that
-corrected slot. Both return, in cycle 7, the entry and its address, the leaf's
-header, and for a probe the two leaves that the key reaches and the corrected
-fully specified node. Every engine carries out the operation, but only engine
-0's read-back port is connected.
+requires the ID to match, so it finds exactly one entry. It returns the first
+match in the order fully specified slots 0 to 3, then wildcarded slots 0 to 3.
+An addressed read names a tree, a leaf and a slot, bypasses the header filter
+and returns that corrected slot. Both return, in cycle 7, the entry and its
+address, the leaf's header, and for a probe the two leaves that the key
+reaches and the corrected fully specified node. Every engine carries out the
+operation, but only engine 0's read-back port is connected.
+
+The header memory is read only for lookups and probes whose node is
+correctable, for addressed reads of either tree and for header writes. Other
+cycles leave it idle.
 
 Read-merge-write
 ~~~~~~~~~~~~~~~~
 
 The memories have no write mask. A wildcarded row holds two slots, so a
-wildcarded write is done in two windows. The first reads the row into every
-engine's hold register, and the next writes it back with one half replaced.
-Nothing else writes that row in between, because the update engine carries out
-one sequence at a time. Headers are merged in the top instead, from the header
-that every probe and read returns, and written whole.
+wildcarded write is done in two windows. The first is an addressed read of the
+slot, which loads the whole raw row, check bits included, into every engine's
+hold register. The next writes the row back with the addressed half replaced.
+Only an addressed read of the wildcarded tree loads the hold register, and
+nothing else writes that row in between, because the update engine carries out
+one job at a time. The other half is written back as it was read, so a
+correctable error in it stays in the row rather than being corrected. Headers
+are merged in the top instead, from the header that every probe and read
+returns, and written whole.
 
 Insert
 ~~~~~~
 
 An insert starts with a probe. A hit means the expectation is already stored,
-and the insert ends without a count. Otherwise the key is classified. A fully
-specified insert looks for a slot whose header bit is clear and whose consumed
-bit is clear. It writes the entry in one window and the header in the next, so
-the entry becomes visible only with the header, three windows in all. A
-wildcarded insert reads the leaf's two rows to find a slot with ID 2047 and a
-clear consumed bit, and merge-writes it. A full wildcarded leaf, a full fully
-specified leaf that cannot split, and ID 2047 refuse the insert, which is
-counted in ``REFUSED_INSERTS``.
+and the insert ends without a count. This includes a consume-once entry that
+has been granted and still waits for its delete, so such an insert is dropped
+and the expectation is gone once the consume delete runs.
+
+A fully specified insert writes the entry into the lowest slot whose header
+valid bit is 0. The consumed bits that the arbiter returns in the same window
+(phase 9) then show whether that slot waits for a consume delete. If it does
+not, the next window writes the header and the entry becomes visible with it.
+If it does, the slot counts as occupied and the entry is written again into
+the next slot that is neither valid nor consumed, at the cost of one more
+window. A leaf with no such slot is full and goes to a split.
+
+A wildcarded insert reads slots 0 to 3 of its leaf in order, one window each,
+and merge-writes the first slot whose ID is 2047 and which is neither consumed
+nor uncorrectable. A leaf with no such slot refuses the insert. ID 2047, a
+full wildcarded leaf, and a full fully specified leaf that cannot split refuse
+the insert, which is counted in ``REFUSED_INSERTS``.
 
 Split
 ~~~~~
 
 A full fully specified leaf L of node r with c cuts is split when c is below
 four. The update engine reads the leaf's four slots and takes as the new cut
-the lowest key position, other than those already cut, at which the four
-stored keys and the new key are not all equal. If there is none, the insert is
-refused. The new cut becomes bit c of the node's leaf offset, so every leaf j of
-the node gets the sibling j + 2^c, which is always empty because the node has
-not used it yet.
+the lowest key position at which a valid, unconsumed and correctable entry of
+L differs from the new key. Positions already cut never differ, because every
+entry of L and the new key agree there. If no entry differs, the insert is
+refused. The new cut becomes bit c of the node's leaf offset, so every leaf j
+of the node gets the sibling j + 2^c, which is always empty because the node
+has not used it yet.
 
 The sequence is:
 
 1. Mark the split of node r active at the arbiter.
-2. For each used leaf j of the node and each valid slot, read the entry. If
-   its bit at the new cut is 1 and its consumed bit is clear, write it to slot
-   s of leaf j + 2^c.
-3. Write the header of each sibling.
+2. For each used leaf j of the node, read every valid slot. Write each entry
+   whose bit at the new cut is 1, that is not consumed and that is
+   correctable to the same slot of leaf j + 2^c.
+3. After the copies of each leaf, write the sibling's header with the copied
+   slots.
 4. Write node r with c + 1 cuts in one window.
-5. Wait one window, by which time every key that read the old node has passed
-   the arbiter.
-6. Rewrite the header of each leaf j with the moved slots cleared.
-7. Clear the split mark and retry the insert from its probe.
+5. For each leaf j that had entries copied, read its header in one window and
+   write it back with the copied slots cleared in the next. The read is also
+   the wait by which every key that read the old node has passed the arbiter.
+6. Clear the split mark and retry the insert from its probe.
 
 A key sees either the old tree or the new one. Before step 4 it reaches leaf j
 and finds every entry there. After step 4 a key with new bit 1 reaches the
 copy in j + 2^c. The old copy in j cannot match a key that the new node sends
 to j, because its stored bit at the new cut is 1 and that key's bit is 0. All
-256 leaves can be filled this way. A split of a node with three cuts takes up
-to about 85 windows, about 2,700 cycles, during which ``cmd_ready`` stays low.
+256 leaves can be filled this way.
+
+Consumed and uncorrectable entries are never copied. A consumed entry stays
+in leaf j until its consume delete clears it. An uncorrectable entry stays
+where it is, because no probe can find it for a delete and no insert or split
+reuses its slot, so it keeps its slot and its count in ``ENTRIES_FS`` until
+the next reset.
 
 Delete
 ~~~~~~
@@ -232,27 +309,73 @@ Delete
 A delete probes with the command's key and ID. A miss ends it. A fully
 specified hit is deleted by writing the leaf's header with that slot cleared.
 A wildcarded hit is read into the hold register and merge-written as an empty
-word with ID 2047.
+word with ID 2047. A delete that finds a consume-once entry still waiting for
+its consume delete removes it and is counted in ``DELETES``, and the consume
+delete later finds the slot empty and leaves ``ENTRIES_FS`` and
+``ENTRIES_WC`` as they are.
 
 Configure
 ~~~~~~~~~
 
 Configure writes the root cuts of both trees and the four wildcarded nodes,
 which are flip-flops in every engine, at stage 1 of a window. It is carried
-out only while ``ENTRIES_FS`` and ``ENTRIES_WC`` are both zero and every
-position is valid, because the stored form of every entry depends on the cuts.
+out only while ``ENTRIES_FS`` and ``ENTRIES_WC`` are both zero, the four fully
+specified root positions are distinct and at most 103, and the two wildcarded
+root positions and each node's four are distinct and at most 23. The update
+engine keeps its own copy of the configuration, which it loads when the
+configure is done, to compact new keys.
+
+Windows per job
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job
+     - Windows
+   * - Fully specified insert
+     - 3 (probe, entry, header), and 1 more for each consumed slot tried
+   * - Wildcarded insert
+     - 3 to 6 (probe, one to four reads, merge-write)
+   * - Fully specified delete
+     - 2 (probe, header)
+   * - Wildcarded delete
+     - 3 (probe, read, merge-write)
+   * - Duplicate insert, delete that finds nothing
+     - 1
+   * - Configure
+     - 1
+   * - Refused ID 2047, refused configure, reserved opcode
+     - 0
+   * - Consume delete
+     - 2 (read, write)
+   * - Split before the insert is retried, node with three cuts
+     - up to 93 (4 reads of the full leaf, up to 32 reads, 32 copies and 8
+       sibling headers, the node, 16 header reads and writes)
+
+An insert that splits a node with three cuts therefore takes up to about 97
+windows, about 3,100 cycles, during which ``cmd_ready`` stays low and no
+consume delete runs.
 
 Initialization sweep
 ~~~~~~~~~~~~~~~~~~~~
 
-After the reset of the ``clk`` domain ends, every engine writes in 256 cycles
-every header as zero, every wildcarded row as two empty words, and every node
-row as the default node (cuts at key positions 72 and 73, count field 1) with
-valid check bits. No SRAM row is therefore read before it is written. The
-roots and wildcarded nodes take their defaults from reset. ``ready`` stays low
-and no window is generated until the sweep ends. The kit's SRAM simulation
-models OR new data into a row, so every SRAM type has its own model that
-replaces the row.
+After the reset of the ``clk`` domain ends, every engine writes in cycles 0 to
+255 every header as zero, every wildcarded row as two empty words, and all 32
+node rows as the default node (cuts at key positions 72 and 73, count field 1)
+with valid check bits. No SRAM row is therefore read before it is written. The
+roots and wildcarded nodes take their defaults from reset. ``pipe<p>_req_ready``
+rises in cycle 256 and ``cmd_ready`` in cycle 257. The kit's SRAM simulation
+models OR new data into a row, so every SRAM type has its own model. Each
+model replaces the row on a write, returns the old row on a read in the same
+cycle and holds its output while the chip enable is low. The register file's
+model honours its write mask, which the wrapper ties to all ones.
+
+The top clears its consumed bits by a sweep of its own, one row of four bits a
+cycle over 320 rows (256 fully specified leaves, then 64 wildcarded leaves),
+in cycles 0 to 319. No consume delete is chosen during this sweep. A mark can
+only come from a match, and the first wildcarded entry cannot be written
+before cycle 357, so the sweep erases no mark.
 
 Consume-once
 ------------
@@ -263,30 +386,52 @@ fully specified leaves and four for each of the 64 wildcarded leaves, 1,280 in
 all. No grant needs a free entry anywhere, so no consume is refused for lack
 of room and a burst of any size is granted.
 
-Each engine sends its two leaf numbers (``lk_*``) in cycle 3, and the arbiter
-reads those leaves' consumed bits early. In cycle 7 the offers arrive. A slot
-counts as consumed if its bit is set or a grant made since the early read named
-the same ID. Grants are made in pipe order. Offer k of pipe p is granted if
-its slot is not consumed, no lower-numbered pipe was granted the same ID in
-the cycle, and, for the second offer, the first offer of the pipe was not
-granted. A grant sets the slot's bit. While a split of the slot's node is
-active it also sets the bit of the same slot in the sibling leaf, so the copy
-that the split makes is consumed too. Grants are registered at E7 and reach
-the engines in cycle 8.
+The arbiter works on slot addresses (tree, leaf and slot), not on IDs. Each
+engine sends its two leaf numbers (``lk_*``) at the pin in cycle 3. The
+arbiter delays them to cycle 6 and reads both leaves' consumed bits then,
+including the marks written at the end of that cycle, so the read is complete
+up to the grants of cycle 5. In cycle 7 the offers arrive with their tree and
+slot, and the leaf is taken from the same key's ``lk_*``. A slot counts as
+consumed if its bit was read as set or a grant of cycle 6 named the same
+tree, leaf and slot. Grants are made in pipe order. Offer k of pipe p is
+granted if its slot is not consumed, no lower-numbered pipe is granted the
+same slot in the cycle, and, for the second offer, the first offer of the pipe
+was not granted. Grants are registered at E7 and reach the engines in cycle 8.
+The grant also registers a mark, which sets the slot's bit at the end of
+cycle 8. While a split of the slot's node is active, the mark also sets the
+bit of the same slot in the sibling leaf, and the comparison with the previous
+cycle's grants ignores the new cut bit, so the copy that the split makes is
+consumed too.
+
+In the window's pipeline slot no key reaches the arbiter, so the leaves and
+offers of that slot are ignored. Engine 0's read port instead reads the
+operation's leaf, and the update engine takes those consumed bits in phase 9.
+This is how every insert, split and consume delete learns which slots wait for
+deletion.
 
 A key offers only its two best consume-once matches that rank above its best
 persistent match. If both are refused it takes the persistent match or a miss,
 even when a third consume-once expectation would match. This is a listed
 limitation of the design.
 
-A consumed slot is deleted by the update engine, which reads the slot and then
-clears it, in two windows, as a delete command would. The consumed bit is
-cleared 16 cycles after the clearing write is issued, when every key that read
-the slot before the write has passed the arbiter. Until then inserts and
-splits treat the slot as occupied, so a consume delete can never erase a newer
-expectation. When commands and consume deletes both wait, at most three
-consume deletes run for each command that starts. The rates that follow are
-given in the interface manual's Consume-once section.
+A consumed slot is deleted by a consume delete, which reads the slot in one
+window and writes it in the next, whether or not the slot still holds the
+entry. A fully specified slot is cleared by a header write, a wildcarded one
+by a merge-write of an empty word. ``ENTRIES_FS`` or ``ENTRIES_WC`` drops only
+if the slot still held the entry (a valid header bit, or a wildcarded word
+that is uncorrectable or has an ID other than 2047). The consumed bit is
+cleared in phase 11 of the write's period, when every key that read the slot
+before the write has passed the arbiter. Until then inserts and splits treat
+the slot as occupied, so a consume delete can never erase a newer expectation.
+
+Consume deletes are taken lowest address first: the lowest fully specified
+leaf with a consumed slot (and in it the lowest slot), then the wildcarded
+slots in order of leaf and slot. A wildcarded slot can therefore wait behind a
+steady stream of fully specified grants. When a command waits, at most three
+consume deletes are started before it. Only consume deletes started while a
+command waits count towards the three, and with no command waiting consume
+deletes go first. The rates that follow are given in the interface manual's
+Consume-once section.
 
 Register ring
 -------------
@@ -296,21 +441,71 @@ west edge, passes the top's ring node, engines 0, 1, 2, 3, 7, 6, 5 and 4 and
 an output register in the top, and leaves at the west edge. This order keeps
 every hop short, as the ring goes east along the north row, crosses the spine
 at the east end and returns along the south row. Each node adds one register.
-A node that is addressed takes the request, passes it to its ``clk`` side by a
-toggle synchronizer with the address and data held stable, and sends the
-response when the toggle returns. The registers and the packet format are
-given in the interface manual's Register ring section.
+The registers and the packet format are given in the interface manual's
+Register ring section.
+
+A node that is addressed removes the request from the ring, passes it to its
+``clk`` side by a toggle synchronizer with the address and data held stable,
+and sends the response when the toggle returns. The response header carries
+the node's own number and bits 9 and 8 at 0. A request that reaches a node
+still busy with an access is removed and dropped without a response. The
+response leaves only in a cycle in which no word arrives at the node. This
+relies on the rule that the master keeps one access on the ring at a time, so
+a free cycle always comes.
+
+Register blocks
+~~~~~~~~~~~~~~~
+
+The register blocks behave as follows where the interface manual leaves the
+detail open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Behaviour
+   * - ``CONTROL``
+     - Only bit 0 is stored. Writing 1 to bit 1 clears the node's counters,
+       and in an engine also the held ``LOOKUPS_HI`` and ``HITS_HI``, but not
+       ``ERROR_FLAGS``.
+   * - ``ERROR_FLAGS``
+     - A write returns the flags with the written ones cleared. Events of the
+       write's cycle are kept and show at the next read.
+   * - ``LOOKUPS_LO``
+     - Counts in the cycle after the key is accepted.
+   * - ``ECC_CORRECTED``, ``ECC_UNCORRECTABLE``
+     - Count lookups only, adding the number of errors in a cycle (up to 9,
+       the node and eight slots). Wildcarded slots count even when empty, and
+       fully specified slots only when the header selected them. A stored
+       error counts again at every lookup that reads it.
+   * - Engine ``ERROR_FLAGS``
+     - Set by lookups only, not by probes or addressed reads.
+   * - ``ECC_INJECT``
+     - Applies to the next entry write, wildcarded merge-write or node write
+       (operations 3, 4 and 6), split copies and wildcarded consume deletes
+       included. Header writes do not take it. The positions index the
+       128-bit stored word, or the 46-bit node row, where positions 46 and up
+       flip nothing.
+   * - Top ``ERROR_FLAGS`` bit 2
+     - Set by a read-back flagged uncorrectable. A probe never returns such a
+       slot, because an uncorrectable slot never matches, so in practice only
+       addressed reads set it.
+   * - ``GRANTED_CONSUMES``, ``REFUSED_CONSUMES``
+     - Updated one cycle later than the other top counters, because the
+       grants of a cycle are summed in a register first.
+   * - ``ENTRIES_FS``, ``ENTRIES_WC``
+     - Not counters. ``CONTROL`` neither stops nor clears them.
 
 Resets
 ------
 
-``rst_n`` is synchronized to ``clk`` once, in the top, and reaches every
-engine as ``core_rst_n`` through one register at the spine centre and one
-register at each engine. The top's own logic takes its reset at the same
-depth, so the top and all eight engines leave reset in the same cycle. The
+``rst_n`` is synchronized to ``clk`` once, in the top. The synchronized reset passes one register shared at the spine centre
+and then one register for each engine (``core_rst_n``) and one for the top's
+own logic, so the top and all eight engines leave reset in the same cycle. The
 window generator and the sweep counter are in the top and drive every engine,
 so the engines' windows can never be out of step. ``ring_rst_n`` is
-synchronized in each ring node.
+synchronized in each ring node. ``test_mode`` is ORed onto every synchronized
+reset, so shift mode never resets a flip-flop.
 
 A reset of the ``clk`` domain alone resets the table, the configuration, the
 counters, the pipelines, the update engine and the command interface, and then
@@ -319,25 +514,27 @@ whose crossing is held in reset is dropped and gets no response.
 
 A reset of the ``ring_clk`` domain alone leaves lookups, commands and the
 table untouched, and the ``clk`` side keeps its register values. Every ring
-node drops all words and keeps ``ring_out_valid`` low until its own
-synchronized reset is over.
+node clears its output register on the raw ``ring_rst_n`` as well as on its
+synchronized reset, so it stops passing words at the first ``ring_clk`` edge
+at which ``ring_rst_n`` is low, and it passes none until its synchronized
+reset is over. The top's output register is cleared by a ``ring_clk``
+synchronizer of ``ring_rst_n``. It can therefore still pass, one cycle after
+that first edge, the word that engine 4 sent in the cycle before it.
 
 Both ends of every toggle crossing are held in reset while either reset is
-asserted. The ring end takes the ``clk`` reset through a synchronizer to
-``ring_clk``, and the ``clk`` end takes ``xing_rst_n``, which the top forms from
-the synchronized ``rst_n`` and a ``clk`` synchronizer of ``ring_rst_n``. No
-toggle is therefore left half-way, and an access caught by either reset is
-dropped.
+asserted. The ring end takes ``rst_n`` through a synchronizer to ``ring_clk``
+in each ring node. The ``clk`` end takes ``xing_rst_n``, the AND of the
+synchronized ``rst_n`` and a ``clk`` synchronizer of ``ring_rst_n``, which the
+top distributes at the same depth as ``core_rst_n``. No toggle is therefore
+left half-way, and an access caught by either reset is dropped.
 
 No port accepts a transfer while the logic behind it is in reset. Every
 ``pipe<p>_req_ready`` and ``cmd_ready`` is the AND of a registered ready and the
-raw ``rst_n``, so it falls in the cycle in which ``rst_n`` falls, two cycles
-before the synchronized reset arrives. The path from ``rst_n`` to these outputs
-is bounded by a maximum delay with a written reason. The ring node likewise
-takes a word at ``ring_in`` only while the raw ``ring_rst_n`` is high. After a
-reset the first key, command or ring word is taken normally in the first cycle
-in which the port accepts again. ``test_mode`` holds every synchronized reset
-inactive.
+raw ``rst_n``, so it falls in the cycle in which ``rst_n`` falls, before the
+synchronized reset arrives. The path from ``rst_n`` to these outputs is bounded
+by a maximum delay with a written reason. After a reset the first key, command
+or ring word is taken normally in the first cycle in which the port accepts
+again.
 
 Scan and clock gating
 ---------------------
@@ -347,14 +544,37 @@ asynchronous reset, so each domain's reset is synchronized and used
 synchronously, and datapath registers have no reset. Each engine has four
 ``clk`` chains and one ``ring_clk`` chain, and the top has two and one, 43 in
 all. A chain never mixes clocks, and every chain comes out unmerged at the top's
-west edge. Chains are stitched by location after the first placement. In shift
+west edge. Chains are stitched by location after global placement. In shift
 mode every clock runs at 100 MHz with ``scan_en`` and ``test_mode`` at 1.
 
-Clock gates are the kit's integrated clock gate with a test enable, behind the
-``clock_gate`` wrapper, and ``test_mode`` holds them open. They gate at least
-the wildcarded hold register, the configuration registers and the register
-blocks, which load rarely. SRAMs, clock gates and synchronizers are always
-instantiated through wrappers.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``clk`` chains
+     - ``ring_clk`` chain
+     - Flip-flops
+   * - ``lookup_engine``
+     - 4 of 796 or 797
+     - 56
+     - 3,243
+   * - ``machias`` (own logic)
+     - 2 of 1,612 or 1,613
+     - 75
+     - 3,300
+
+The chain lengths are those of the placed databases. The longest chain,
+1,613 flip-flops, shifts in about 16.1 us at 100 MHz.
+
+Clock gates are the kit's integrated clock gate ``ICGx1_ASAP7_75t_R`` behind
+the ``clock_gate`` wrapper, with ``test_mode`` on its test enable, so shift
+mode holds every gate open. Synthesis maps to LVT and SLVT cells only, so this
+gate is the only RVT cell in the synthesized netlists. The engine gates its
+maintenance operation register, its three read-back registers, the wildcarded
+hold register, the configuration and the register block. The top gates the
+command word, the update engine's read-back capture, its configuration copy
+and operation register, and the maintenance bus register at the spine centre.
+SRAMs, clock gates and synchronizers are always instantiated through wrappers.
 
 Performance
 -----------
