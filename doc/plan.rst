@@ -589,6 +589,37 @@ valid at the pin, as derived under Lookup pipeline.
 Physical plan
 -------------
 
+Size
+~~~~
+
+The requirements estimate 26,000 cells for an engine and 16,000 for the top.
+Synthesis of the RTL as built gives the sizes below, and the planned sizes
+are corrected to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - First estimate
+     - Synthesized
+     - Planned
+   * - ``lookup_engine``
+     - 26,000
+     - 18,742 to 19,500
+     - 19,500
+   * - ``machias`` (own logic)
+     - 16,000
+     - 31,700 to 34,700
+     - 35,000
+
+The engine has the 3,243 flip-flops that were planned for it, but its logic
+takes fewer cells than estimated. The top is twice its estimate because the
+1,280 consumed-slot bits, with eight read ports and eight mark ports, replaced
+the 16-entry consume tracker of the first plan. That unit alone synthesizes to
+22,118 cells. The sign-off configuration keeps 52,000 and 32,000 as the
+planned sizes of the two levels, and its size check allows synthesis 1.5 times
+these, so both levels pass it.
+
 Lookup engine outline
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -620,31 +651,34 @@ The macro sizes are those of the kit's abstracts in
      - 1
      - 8.36 x 42.0
      - 351.1
-   * - Standard cells
+   * - Standard cells, planned
      - 26,000
      - 0.12 each
      - 3,120.0
-   * - Total
+   * - Standard cells, placed
+     - 22,717
+     -
+     - 3,098.7
+   * - Total, placed
      -
      -
-     - 12,303.4
+     - 12,282.0
 
-The average cell area of 0.12 um² is taken from the kit's cell abstracts
+The planned average cell area of 0.12 um² came from the kit's cell abstracts
 (``asap7sc7p5t_28_R_1x_220121a.lef`` in the same folder). A scan flip-flop
-(``SDFHx1``) is 1.35 um wide and 0.27 um high, 0.365 um². The common gates,
-inverters and buffers are 0.16 to 0.49 um wide, and a typical two-input gate at
-0.30 um is 0.081 um². The engine has about 3,200 flip-flops (the pipeline
-registers, 1,024 bits of read data at stage 4, the 256-bit hold register, the
-configuration and the counters), which is one cell in eight. The mean is then
-0.116 um², rounded up to 0.12 um². This figure is an estimate until the first
-synthesis of the engine gives the real one.
+(``SDFHx1``) is 1.35 um wide and 0.27 um high, 0.365 um², and a typical
+two-input gate is 0.081 um². With one cell in eight a flip-flop, the mean is
+0.116 um², rounded up to 0.12 um². The placed engine holds the 18,742 cells of
+synthesis, 2,586 taps and about 1,400 cells from placement repair, within 1%
+of the planned cell area, so the outline stands.
 
 At 54% the core is 22,784 um², a square of 150.9 um. The side is rounded to
-151.2 um, which is 560 rows of 0.27 um and 2,800 sites of 0.054 um, and gives a
-utilization of 53.8%. The core fills the whole outline, because the engine has
-no power ring and its pins are on the outline itself. The standard cells alone
-take about 24% of the area that the macros leave free, which leaves room for
-the hold buffers in front of the SRAM inputs and for growth in placement.
+151.2 um, which is 560 rows of 0.27 um and 2,800 sites of 0.054 um. As placed,
+cells and macros take 12,282 um², 53.7% of the core. The core fills the whole
+outline, because the engine has no power ring and its pins are on the outline
+itself. The standard cells take 23% of the area that the macros leave free,
+which leaves room for the hold buffers in front of the SRAM inputs and for the
+clock tree.
 
 Engine macro placement
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -672,14 +706,14 @@ compare logic, close to where the walk starts.
      - Pins face
    * - Fully specified bank 0
      - (0, 0)
-     - MY
+     - R180
      - east
    * - Fully specified bank 1
      - (42.0, 134.48)
      - R90
      - south
    * - Fully specified bank 2
-     - (134.48, 48.8)
+     - (134.48, 48.816)
      - R0
      - west
    * - Fully specified bank 3
@@ -692,7 +726,7 @@ compare logic, close to where the walk starts.
      - east
    * - Wildcarded bank 1
      - (117.95, 0)
-     - R0
+     - MX
      - west
    * - Header memory
      - (44.0, 60.0)
@@ -703,12 +737,21 @@ compare logic, close to where the walk starts.
      - MY
      - east
 
-Every macro has a halo of 2 um that is kept free of standard cells, and no two
-macros come closer than that. In front of every pin edge at least 6 um is kept
-free of other macros. The narrowest such channels are 8.5 um between bank 0
-and bank 3 and 8.8 um between bank 3 and wildcarded bank 1. Signal pins that
-face a short channel are reached on M5 and M6 over the neighbouring macro,
-because the SRAMs block only M1 to M4.
+Placement snaps these corners to its grid, by at most 0.032 um (bank 2 is
+asked for at y = 48.8).
+
+The read-data pins of a bank crowd one end of its pin edge. Bank 0 and
+wildcarded bank 1 therefore stand end for end (R180 and MX rather than MY and
+R0), so that those pins face open core and not the 8.5 um channels beside
+bank 3. A trial global route of the placed engine had 677 overflowing edges in
+the first orientations and 22 after the turn.
+
+Every macro has a hard halo of 2 um that is kept free of standard cells, and
+no two macros come closer than that. In front of every pin edge at least 6 um
+is kept free of other macros. The narrowest such channels are 8.5 um between
+bank 0 and bank 3 and 8.8 um between bank 3 and wildcarded bank 1. Signal
+pins that face a short channel are reached on M5 and M6 over the neighbouring
+macro, because the SRAMs block only M1 to M4.
 
 ``LEAF_SLOTS`` is fixed at 4 in the hardened engine. A fifth or sixth bank has
 no side left to face inward, so a larger leaf needs a new floorplan and a new
@@ -749,7 +792,7 @@ west to east.
      - 4 to 60
      - 264
    * - Consume group: ``lk_*``, ``cons0_*``, ``cons1_*``, ``grant0``, ``grant1``, ``clk``
-     - 60 to 92, centred on 75.6
+     - 60 to 92, with ``clk`` at 76.2
      - 64
    * - ``win``, ``maint_*``, ``core_rst_n``, ``xing_rst_n``
      - 92 to 147
@@ -778,35 +821,37 @@ pipe p + 4 has its pins at the same x as pipe p.
      - 0 to 639.9
      - 0 to 5.4
    * - South row, engines 4 to 7 (MX)
-     - from 16.2, 172.8, 329.4, 486.0, each 151.2 wide
+     - from 16.416, 172.8, 329.616, 486.0, each 151.2 wide
      - 5.4 to 156.6
    * - Spine
-     - 16.2 to 637.2
-     - 156.6 to 178.2
+     - 16.416 to 637.2
+     - 156.6 to 199.8
    * - North row, engines 0 to 3 (R0)
-     - from 16.2, 172.8, 329.4, 486.0, each 151.2 wide
-     - 178.2 to 329.4
+     - from 16.416, 172.8, 329.616, 486.0, each 151.2 wide
+     - 199.8 to 351.0
    * - North port strip
      - 0 to 639.9
-     - 329.4 to 334.8
+     - 351.0 to 356.4
    * - West column
-     - 0 to 16.2
-     - 0 to 334.8
+     - 0 to 16.416
+     - 0 to 356.4
    * - East keep-out
      - 637.2 to 639.9
-     - 0 to 334.8
+     - 0 to 356.4
 
-The die is 639.9 um by 334.8 um, 1.91 to 1, which meets the specification's
-outline of about 2:1. The width is 4 x 151.2 um of engines, three channels of
-5.4 um, the west column of 16.2 um and the east keep-out of 2.7 um. The height
-is 2 x 151.2 um of engines, the spine of 21.6 um and two port strips of 5.4 um.
-Both sides are whole numbers of sites (11,850) and rows (1,240).
+The die is 639.9 um by 356.4 um, 1.80 to 1. The width is 4 x 151.2 um of
+engines, the three channels, the west column and the east keep-out of 2.7 um.
+The height is 2 x 151.2 um of engines, the spine of 43.2 um and two port strips
+of 5.4 um. Both sides are whole numbers of sites (11,850) and rows (1,320).
+The engine columns start from 16.2 + 156.6k um and are moved up to the next
+multiple of 0.432 um, the common pitch of the sites and of the M1, M3 and M5
+tracks, so that the engines' M5 pins land on the top's M5 tracks.
 
 Each port strip holds 20 rows for the buffer that the top puts on every pipe
 port, 145 for each pipe, about 15 um² per pipe against 816 um² of strip, and
 keeps the engine's 2 um halo. The west column holds the buffers and the first
 registers of the west-edge ports (command, ring, clocks, resets and scan) and
-joins the west end of the spine. It is 16.2 um wide because a row shorter than
+joins the west end of the spine. It is 16.4 um wide because a row shorter than
 14 um beside a macro receives no well tap. The east edge has no pins, so only a
 2.7 um keep-out separates engine 3 and engine 7 from it.
 
@@ -816,8 +861,9 @@ Channels
 Nothing of the top passes between two engines of a row. Each pipe's pins are
 above its own engine, the maintenance bus uses the bands, and every other
 connection is on the spine edge. A channel is therefore only the separation of
-two abstracts, 2 um of halo on each side and 1.4 um between them, 5.4 um in
-all, within the specification's 12 um. Channels hold no rows, since rows that
+two abstracts, 2 um of halo on each side and the remainder of the 0.432 um
+column grid between them. The channels are 5.184, 5.616 and 5.184 um from west
+to east, within the specification's 12 um. They hold no rows, since rows that
 short would get no well taps.
 
 Spine
@@ -825,35 +871,59 @@ Spine
 
 The spine runs from the west column to the east keep-out between the two rows.
 It holds, from west to east, the command interface and the update engine, the
-top's ring node and register block, and at its centre, x = 326.7 um in the
-middle channel's line, the consume arbiter with the consumed-slot bits, the
-window generator, the reset distribution and the maintenance bus register.
+top's ring node and register block, and at its centre the consume arbiter with
+the consumed-slot bits, the window generator, the reset distribution and the
+maintenance bus register.
 
-The top's 16,000 cells at 0.12 um² take 1,920 um². Over the spine's 621 um
-length at 40% density that needs only 7.7 um of height, so the height is set by
-the east-west wires. The busiest cut is just west of the centre.
+The spine's wires alone need about 12 um of height. The busiest cut is just
+west of the centre.
 
 .. list-table::
    :header-rows: 1
 
    * - Wires crossing the cut west of the centre
      - Count
-   * - Leaves, offers and grants of engines 0, 1, 4 and 5 (63 each)
-     - 252
+   * - Leaves, offer trees and slots, and grants of engines 0, 1, 4 and 5 (25
+       each)
+     - 100
    * - Ring hops from engine 1 to 2 and from engine 6 to 5 (17 each)
      - 34
    * - Scan chains of engines 2, 3, 6 and 7 (10 each)
      - 40
-   * - Update engine to arbiter (consume delete queue, split state, counts)
-     - about 40
+   * - Update engine to arbiter and window generator (consume delete
+       candidate, clears, split state, consumed bits, phases, counts)
+     - about 70
    * - Total
-     - 366
+     - about 244
 
 The spine's own cells use M2 and much of M4, so 40% of the M4 tracks (8.3 per
 um at 0.048 um pitch) and 80% of the M6 tracks (12.5 per um at 0.064 um pitch)
-are counted for these wires, 20.8 per um. The 366 wires need 17.6 um. The spine
-is 21.6 um (80 rows), which keeps about 20% for the clock and reset trunks and
-for detours.
+are counted for these wires, 20.8 per um, and 244 wires need 11.7 um.
+
+The height is set instead by the placement of the consume arbiter and its
+consumed-slot bits, about 26,500 of the top's cells, which must stand as one
+block at the centre to close the offer-to-grant path. With the 21.6 um spine of
+the first plan, placement strung them over about 460 um of the spine. The
+spine was raised until the placed top came close to meeting the clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spine height
+     - Placed worst setup slack, slow corner (estimate)
+   * - 21.6 um
+     - -113 ps
+   * - 32.4 um
+     - -51 ps
+   * - 43.2 um
+     - -8 ps
+
+These slacks were taken from placement of the top against the engine's
+preliminary timing views (the placed engine with ideal clocks and typical-only
+SRAM views), so they are estimates. The spine is 43.2 um (160 rows). The top's
+35,000 planned cells at about 0.10 um² take about 3,600 um², 13% of the
+spine's area, which leaves the clock and reset trunks and repair buffers
+ample room.
 
 The maintenance bus is not counted in the spine. The update engine's copy runs
 east in the north band over engines 0 and 1 to the centre, where the bus is
@@ -866,24 +936,38 @@ centre covers in about 100 ps, so no top cells are needed over the engines.
 Top pins
 ~~~~~~~~
 
-Pins on the north and south edges are on M7. The pins of pipe p lie directly
-above or below the pipe edge pins of engine p, at the same x, so that each
-connection is a straight wire through the port strip and its buffer. Pipe 0
+Pins on the north and south edges are on M7. Each pin of pipe p lies on the
+M7 track nearest the matching pipe edge pin of engine p, so that each
+connection is a straight wire through the port strip and its buffer. Pipes 0
 to 3 are on the north edge and pipes 4 to 7 on the south edge, in pipe order
-from west to east. Pins on the west edge are on M4 and M6. The command port is
-centred on the spine's centre line (y = 167.4), with ``clk``, ``ring_clk`` and
-the resets beside it and the ring and scan pins outside them. The east edge
-has no pins.
+from west to east. Pins on the west edge are on M4 and M6, grouped about the
+spine's centre line (y = 178.2). The east edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - West-edge group
+     - y (um)
+   * - ``ring_in_*``, ``ring_out_*``
+     - 189.7 to 198.2
+   * - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_en``,
+       ``test_mode``
+     - 187.7 to 189.7
+   * - ``cmd_valid``, ``cmd_ready``, ``cmd_data``
+     - 168.7 to 187.7
+   * - ``scan_in``, ``scan_out``
+     - 152.2 to 168.7
 
 Clocking
 ~~~~~~~~
 
-``clk`` enters at the west edge on the spine's centre line. A trunk runs along
-the spine to the centre, and the tree is balanced to the ``clk`` pins of the
-eight engines, at their spine edges' middles (x = 91.8, 248.4, 405.0 and
-561.6 um), and to the top's own registers. Inside the engine a tree of its own
-runs from that pin to about 3,200 flip-flops and the eight SRAM clock pins.
-Clock wires use M5 and M6 in the engine and M6 and M7 in the top.
+``clk`` enters at the west edge just above the command port. A trunk runs
+along the spine to the centre, and the tree is balanced to the ``clk`` pins of
+the eight engines on their spine edges (x = 92.7, 249.0, 405.9 and 562.2 um,
+at y = 199.8 in the north row and y = 156.6 in the south row) and to the top's
+own registers. Inside the engine a tree of its own runs from that pin to 3,187
+flip-flops and the nine SRAM clock pins (the node memory has separate read and
+write clocks). Clock wires use M4 to M6 in the engine and M4 to M7 in the top.
 
 .. list-table::
    :header-rows: 1
@@ -901,13 +985,14 @@ Clock wires use M5 and M6 in the engine and M6 and M7 in the top.
    * - Port registers of either level, from the mean arrival at all of them
      - at most 30 ps
 
-The top's longest branch is about 560 um, from the west pin to engine 3 or 7.
-At about 0.45 ps/um for a buffered clock wire that is 250 ps, and the root
+The top's longest branch is about 570 um, from the west pin to engine 3 or 7.
+At about 0.45 ps/um for a buffered clock wire that is 255 ps, and the root
 buffer brings it to 300 ps. The engine's tree is four or five levels of buffers
 over 151 um. The insertion delay matters because the 5% derate applies to the
 part of the tree that two registers do not share, and a path from the spine
 centre to engine 0 shares only the trunk. With the budgets above the derate
-costs at most 0.05 x (300 + 250) = 28 ps on such a path.
+costs at most 0.05 x (300 + 250) = 28 ps on such a path. No clock tree has been
+built yet, so these are budgets and not results.
 
 The port budgets count from the mean arrival of ``clk`` at the port registers,
 so every port register must be close to that mean. The engine is hardened with
@@ -918,11 +1003,10 @@ adds the top's wires at its pins and can read hold inside the engine a few
 picoseconds worse than the engine alone.
 
 ``ring_clk`` has its own tree from the west edge along the spine to the nine
-ring nodes, about 600 flip-flops in all. Its period is 4 ns, so only the skew
-between neighbouring ring nodes is budgeted, at most 50 ps, for hold. In scan
-shift both trees carry the 100 MHz shift clock. Clock gates are the kit's
-integrated cell behind the ``clock_gate`` wrapper, and ``test_mode`` opens
-them in shift.
+ring nodes, 523 flip-flops in all (56 in each engine and 75 in the top). Its
+period is 4 ns, so only the skew between neighbouring ring nodes is budgeted,
+at most 50 ps, for hold. In scan shift both trees carry the 100 MHz shift
+clock.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -930,28 +1014,34 @@ Power grid and IR drop
 The engine's grid has rails on M1 and M2 along every row (0.018 um wide, a
 pair every 0.54 um), straps on M5 (0.12 um wide) and on M6 (0.288 um wide),
 with VDD and VSS alternating every 2.7 um. The M6 straps are the engine's
-supply pins. VDD straps are centred at y = 2.7 + 5.4k um and VSS straps at
-y = 5.4k um, a pattern that maps onto itself under the south row's mirror.
+supply pins. VDD straps are centred at 2.7 + 5.4k um and VSS straps at
+5.4k um, a pattern that maps onto itself under the south row's mirror.
 The upright macros' M4 supply pins cross the M5 straps and are joined to them.
 The supply pins of the turned banks 1 and 3 run parallel to M5, so they are
 joined to the M6 straps that cross them by stacked vias.
 
 The top has straps on M8 (horizontal) and M9 (vertical), 0.96 um wide, with
-VDD and VSS alternating every 2.7 um, so each supply repeats every 5.4 um. The
-M8 straps follow the same pattern in die coordinates as the engines' M6 straps
-(VDD at y = 2.7 + 5.4k um), and because both rows start on a multiple of
-5.4 um, every M8 strap over an engine lies above an M6 strap of its own supply.
-The two are joined by via stacks through M7 wherever M9 crosses them, so no
-stack meets a strap of the other supply. Over the spine, the port strips and the west column the top has rails
-and M5 and M6 straps like the engine's. The grid is fed on the M9 straps under
-bumps that repeat every 50 um for each supply.
+VDD and VSS alternating every 2.7 um, VDD centred at 2.7 + 5.4k um and VSS at
+5.4k um in die coordinates. The M9 straps are the top's supply pins. Both rows
+of engines start on a multiple of 5.4 um, so every M8 strap over an engine
+lies above an engine M6 strap of its own supply. Wherever an M9 strap crosses
+an engine M6 strap of the same supply, a via stack through M8 and M7 joins
+them, 28 x 28 = 784 stacks for each supply and engine, and no stack meets a
+strap of the other supply. Over the spine, the port strips and the west
+column the top has M1 and M2 rails and M5 straps in the engine's pattern, and
+via stacks lift the M5 straps straight to the M8 straps. The top has no M6
+straps. This leaves the spine's M6 to the east-west buses, and in a trial with
+M6 straps under M8 straps of the same supply the grid generator dropped every
+M6 strap. The grid is fed on the M9 straps under bumps that repeat every 50 um
+for each supply.
 
 The specification allows 3% static drop per rail. The engine takes 1.0% and the
 top 2.0%, because the two drops add at an engine's cells. The power below rests
 on the given SRAM figures and on typical-only SRAM views, so every figure in
-this table and the drops derived from it are estimates. The logic figure takes
-15% activity, 2 fF per node at 0.7 V, the clock pins at full activity and about
-1 mW of clock tree.
+this table and the drops derived from it are estimates. The logic figure was
+first worked out for the estimated sizes (15% activity, 2 fF per node at
+0.7 V, the clock pins at full activity and about 1 mW of clock tree) and is
+scaled here to the planned sizes.
 
 .. list-table::
    :header-rows: 1
@@ -965,22 +1055,22 @@ this table and the drops derived from it are estimates. The logic figure takes
      - none
      - 144 mW
    * - Logic, clock and leakage
-     - about 7 mW
      - about 5 mW
-     - about 61 mW
+     - about 11 mW
+     - about 51 mW
    * - Total
-     - about 25 mW
-     - about 5 mW
-     - about 205 mW
+     - about 23 mW
+     - about 11 mW
+     - about 195 mW
 
-An engine draws about 36 mA over 0.023 mm². Fed along its M6 straps, the
+An engine draws about 33 mA over 0.023 mm². Fed along its M6 straps, the
 current travels at most 2.7 um along a rail and through one strap pitch, and
 the banks' 3 mW enter through about 165 vias each. The drop inside the engine is
-about 0.2%, against its 1.0%. The die draws about 1.4 uA/um². With the M9 and
+about 0.2%, against its 1.0%. The die draws about 1.2 uA/um². With the M9 and
 M8 straps at 2.0 ohm a square for each supply and the feed points 50 um apart,
-the drop in the top's grid comes to about 0.7% with a single feed point for
+the drop in the top's grid comes to about 0.6% with a single feed point for
 each bump and about 0.3% where the feed covers 16 um of strap, against its
-2.0%.
+2.0%. No IR-drop analysis has been run on either grid yet.
 
 Port budgets of the lookup engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1031,6 +1121,14 @@ command port and 2 ns on the ring.
      - 2,500
      - 2,500
      - 1,470
+   * - ``scan_in[3:0]``, ``scan_out[3:0]`` (functional)
+     - 420
+     - 420
+     - 491
+   * - ``scan_in[4]``, ``scan_out[4]`` (functional, ``ring_clk``)
+     - 2,500
+     - 2,500
+     - 1,470
    * - ``scan_in``, ``scan_out`` (shift, 10 ns)
      - 2,000
      - 2,000
@@ -1056,7 +1154,7 @@ decide eight engines' offers against each other within one cycle. The engine
 registers its offers at E6 next to its spine edge and must put them on the pin
 within 211 ps, a clock to output, a port buffer and under 20 um of wire. The
 top keeps 700 ps: about 180 ps of wire from the farthest engine, about 350 ps of
-ID compares and pipe-order priority in the arbiter, and its setup, with about
+slot-address compares and pipe-order priority in the arbiter, and its setup, with about
 130 ps to spare. The leaf indices and the read-back are registered in the top
 in the cycle after they leave, with 500 ps for up to 250 um of wire, and the
 engine keeps 411 ps, enough to cross the engine from the node memory to the
@@ -1068,7 +1166,9 @@ up to 1,000 ps and each engine 1,470 ps on each side, 1,470 + 1,000 + 1,470
 and the 30 ps uncertainty come to 3,970 ps, within the 4 ns period. Each
 budget is then the far engine's time plus the wire, 2,500 ps. The longest hop,
 from engine 1 to engine 2, is about 160 um. The scan budgets leave the top
-2 ns of the 10 ns shift period for the wire from the west edge.
+2 ns of the 10 ns shift period for the wire from the west edge. In the
+functional mode the scan ports carry no data and take the budget of their
+clock's other ports, which keeps the chain ends close to their pins.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous. ``rst_n`` gates
 ``pipe_req_ready`` directly, so its path to that output is bounded by a
@@ -1099,8 +1199,8 @@ targets that the command does not measure.
      - 1.0% in the engine, 2.0% in the top, 3% per rail together
    * - Routing layers
      - M1 to M6 in the engine, to M7 in the top, M8 and M9 for power
-   * - Cells
-     - at most 52,000 per engine and 32,000 in the top
+   * - Cells at synthesis
+     - planned 52,000 per engine and 32,000 in the top, 1.5 times allowed
    * - SLVT share
      - at most 32% of cells
    * - Throughput
