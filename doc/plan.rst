@@ -13,7 +13,8 @@ table, so each pipe gets one lookup per cycle without sharing a memory port.
 
 What is seen at the ports and registers, the word formats and the outcome
 where requests meet are given in the Machias-EXP interface manual. This
-document gives how the design works and how it is built.
+document gives how the design works and how it is built, and the Machias-EXP
+integration notes give what chip integration needs to place the block.
 
 Function
 --------
@@ -499,13 +500,14 @@ detail open.
 Resets
 ------
 
-``rst_n`` is synchronized to ``clk`` once, in the top. The synchronized reset passes one register shared at the spine centre
-and then one register for each engine (``core_rst_n``) and one for the top's
-own logic, so the top and all eight engines leave reset in the same cycle. The
-window generator and the sweep counter are in the top and drive every engine,
-so the engines' windows can never be out of step. ``ring_rst_n`` is
-synchronized in each ring node. ``test_mode`` is ORed onto every synchronized
-reset, so shift mode never resets a flip-flop.
+``rst_n`` is synchronized to ``clk`` once, in the top. The synchronized reset
+passes one register shared at the spine centre and then one register for each
+engine (``core_rst_n``) and one for the top's own logic, so the top and all
+eight engines leave reset in the same cycle. The window generator and the sweep
+counter are in the top and drive every engine, so the engines' windows can
+never be out of step. ``ring_rst_n`` is synchronized in each ring node.
+``test_mode`` is ORed onto every synchronized reset, so shift mode never resets
+a flip-flop.
 
 A reset of the ``clk`` domain alone resets the table, the configuration, the
 counters, the pipelines, the update engine and the command interface, and then
