@@ -1,0 +1,300 @@
+Machias-EXP integration notes
+=============================
+
+``machias`` is delivered to chip integration as one hard block of 639.9 um by
+356.4 um in ASAP7, placed in R0 between the packet pipes and the flow table.
+Pipes 0 to 3 connect on its north edge and pipes 4 to 7 on its south edge,
+the ALG's command port, the register ring, clocks, resets and scan on its west
+edge, and the east edge, which faces the flow table, has no pins. The block
+holds eight instances of the hardened ``lookup_engine`` and routes signals on
+M1 to M7, with its power grid on M8 and M9. The ports and their behaviour are
+given in the Machias-EXP interface manual, and how the block is built in the
+Machias-EXP specification.
+
+Hand-off views
+--------------
+
+Every view is written by make under ``build/``, which is never committed. The
+make targets are listed in the Tools description. The routed views do not
+exist yet, because the flow currently ends with a placed database at both
+levels. Their paths below are the ones that the sign-off configuration reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Path
+     - Make target
+     - State
+   * - Top netlist, engines as macros
+     - ``build/machias/synth/machias.v``
+     - ``top-synth``
+     - built
+   * - Top placed database and DEF
+     - ``build/machias/3_3_placed.odb``, ``.def``
+     - ``top-place``
+     - built
+   * - Top routed DEF and GDS with the eight engines merged
+     - ``build/machias/6_final.def``, ``6_final.gds``
+     - none yet
+     - not built
+   * - Top abstract (LEF), timing views (Liberty) and SPEF
+     - none yet
+     - none yet
+     - not built
+   * - Constraints of the functional and shift modes
+     - ``constraints/machias_func.sdc``, ``constraints/machias_shift.sdc``
+     - in the repository
+     - written
+   * - Engine netlist
+     - ``build/lookup_engine/synth/lookup_engine.v``
+     - ``engine-synth``
+     - built
+   * - Engine abstract
+     - ``build/lookup_engine/abstract/lookup_engine.lef``
+     - ``engine-abstract``
+     - built from the engine's power grid stage
+   * - Engine timing views at SS, TT and FF
+     - ``build/lookup_engine/views/lookup_engine_ss.lib`` (``_tt``, ``_ff``)
+     - ``engine-views``
+     - built from the placed engine, estimates
+   * - Engine placed database and DEF
+     - ``build/lookup_engine/3_3_placed.odb``, ``.def``
+     - ``engine-place``
+     - built
+   * - Engine GDS
+     - ``build/lookup_engine/6_final.gds``
+     - none yet
+     - not built
+
+Pins
+----
+
+The block has 1,416 signal pins. Pipe pins are on M7, each on the M7 track
+nearest the matching pin of the engine below it, so each pipe's group lies
+over its own engine. Within a group the order from west to east is
+``req_valid``, ``req_ready``, ``req_key[103:0]``, ``req_tag[7:0]``,
+``rsp_valid``, ``rsp_hit``, ``rsp_id[10:0]``, ``rsp_action[9:0]`` and
+``rsp_tag[7:0]``, the most significant bit first, in both rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Position (um)
+   * - ``pipe0_*``, ``pipe4_*``
+     - north, south
+     - M7
+     - x = 58.7 to 142.2
+   * - ``pipe1_*``, ``pipe5_*``
+     - north, south
+     - M7
+     - x = 215.1 to 298.5
+   * - ``pipe2_*``, ``pipe6_*``
+     - north, south
+     - M7
+     - x = 371.9 to 455.3
+   * - ``pipe3_*``, ``pipe7_*``
+     - north, south
+     - M7
+     - x = 528.3 to 611.7
+   * - ``ring_in_*``, ``ring_out_*``
+     - west
+     - M4, M6
+     - y = 189.7 to 198.2
+   * - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_en``,
+       ``test_mode``
+     - west
+     - M4, M6
+     - y = 187.7 to 189.7
+   * - ``cmd_valid``, ``cmd_ready``, ``cmd_data[127:0]``
+     - west
+     - M4, M6
+     - y = 168.7 to 187.7, centred on the spine at y = 178.2
+   * - ``scan_in[42:0]``, ``scan_out[42:0]``
+     - west
+     - M4, M6
+     - y = 152.2 to 168.7
+
+The positions are those of the placed database. A pipe pin is 0.032 um by
+0.4 um, and a west pin 0.084 um by 0.024 um on M4 or 0.069 um by 0.032 um on
+M6.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Functional mode
+     - Shift mode
+   * - ``clk``
+     - 941 ps (1.0625 GHz)
+     - 10 ns
+   * - ``ring_clk``
+     - 4 ns (250 MHz), asynchronous to ``clk``
+     - 10 ns
+   * - ``rst_n``, ``ring_rst_n``
+     - asynchronous, active low
+     - ignored, ``test_mode`` holds every synchronized reset inactive
+   * - ``scan_en``, ``test_mode``
+     - 0
+     - 1
+
+Both clocks enter at the west edge and have their own trees in the block. No
+clock tree has been built yet, so the block's insertion delay is given only by
+the budgets of the specification (Clocking), at most 300 ps from the ``clk``
+port to an engine and 550 ps to any register.
+
+Both resets may be asserted and released at any time, because each is
+synchronized inside the block before any register uses it. Note that ``rst_n``
+also reaches every ``pipe<p>_req_ready`` and ``cmd_ready`` through a gate with
+no register, so that no transfer is accepted in a cycle in which ``rst_n`` is
+low. Inside the block every path from a reset pin is bounded at one ``clk``
+period (941 ps), which covers that gate and the first stage of each
+synchronizer. The chip must time the path from its own ``rst_n`` source
+through the block to the pipes' and the ALG's ready inputs.
+
+After ``rst_n`` is released, the block takes four ``clk`` cycles to
+synchronize and distribute its reset and then 256 cycles to sweep its
+memories, so ``pipe<p>_req_ready`` rises about 260 cycles after the release
+and ``cmd_ready`` one cycle later.
+
+Power
+-----
+
+The block's supply pins are its M9 straps, 0.96 um wide, vertical, with VDD
+centred at x = 2.7 + 5.4k um and VSS at x = 5.4k um over the full height. Below
+them M8 straps of the same width run horizontally, VDD at y = 2.7 + 5.4k um and
+VSS at y = 5.4k um. The chip feeds the block on the M9 straps, and the block's
+IR estimate assumes a feed point every 50 um along the straps of each supply.
+Inside the block, via stacks from M9 through M8 and M7 land on each engine's
+M6 supply straps, 784 for each supply and engine, and the top's own rows are
+fed from M8 through M5 straps.
+
+The specification's 3% static drop per rail is taken entirely inside the
+block, 2.0% in the top's grid and 1.0% in an engine, counted from the M9
+straps. The chip's supply to those straps is not part of that budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power at SS (estimate)
+     - Figure
+   * - Each engine
+     - about 23 mW, of which 18 mW in SRAMs
+   * - Top's own logic
+     - about 11 mW
+   * - Block
+     - about 195 mW, about 280 mA at 0.7 V
+
+Routing over the block
+----------------------
+
+The block uses M1 to M7 for signals and M8 and M9 for its grid over its whole
+outline, so the chip routes no signal over it.
+
+Inside the block, each engine leaves a band of M6 to the top's maintenance
+bus. The band covers the third of the engine's M6 tracks next to its spine
+edge, 50.4 um high across the engine's full width, which is y = 199.8 to 250.2
+in the north row and y = 106.2 to 156.6 in the south row. The engine's
+abstract shows M6 open there except for its own supply straps.
+
+Scan chains
+-----------
+
+The block has 43 scan chains, each with its own ``scan_in`` and ``scan_out``
+pin at the west edge. The chains are numbered and assigned to clocks as the
+interface manual gives (Scan chains). In shift mode ``scan_en`` and
+``test_mode`` are 1 and both clocks run at 100 MHz. No chain mixes the two
+clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops each
+   * - 0, 1 (top)
+     - ``clk``
+     - 1,612 and 1,613
+   * - 2 (top)
+     - ``ring_clk``
+     - 75
+   * - 3 + 5e to 6 + 5e (engine e)
+     - ``clk``
+     - 796 or 797
+   * - 7 + 5e (engine e)
+     - ``ring_clk``
+     - 56
+
+The lengths are those of the placed databases, since chains are stitched by
+placement location. A full load of the longest chain takes 1,613 shift cycles,
+about 16.1 us.
+
+Port budgets
+------------
+
+The budgets below are the time that the chip takes outside the block, counted
+from the mean arrival of the block's clock at its port registers. Minimum
+delays are 0. Every input is timed as driven by a ``BUFx4_ASAP7_75t_L`` and
+every output with a 5 fF load. The block keeps the rest of the period, less the
+uncertainty of 30 ps for setup and 8 ps for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Clock
+     - Input, output (ps)
+   * - ``pipe<p>_*``
+     - functional
+     - ``clk``
+     - 380
+   * - ``cmd_*``
+     - functional
+     - ``clk``
+     - 500
+   * - ``ring_in_*``, ``ring_out_*``
+     - functional
+     - ``ring_clk``
+     - 2,000
+   * - ``scan_in``, ``scan_out``
+     - functional
+     - the chain's clock
+     - 100
+   * - every port
+     - shift
+     - 10 ns shift clock
+     - 2,000
+
+``clk`` and ``ring_clk`` have no path between them outside the block's own
+crossings. ``rst_n`` and ``ring_rst_n`` are bounded as given under Clocks and
+resets.
+
+Estimates and open checks
+-------------------------
+
+The following figures are estimates, and the checks below have not been run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure or check
+     - Basis
+   * - Engine timing views
+     - The placed engine with ideal clocks and estimated wires. The SRAM
+       timing views are typical-only and carry a 10% derate.
+   * - Top placed timing
+     - Placement against the engine's timing views above.
+   * - Power and IR drop
+     - The specification's SRAM power figures and typical-only SRAM views.
+       No IR-drop analysis has been run.
+   * - Clock insertion delay and skew
+     - Budgets only. No clock tree has been built.
+   * - Routing, extraction, flat timing across both levels, DRC and LVS
+     - Not run. The flow ends at placement.
