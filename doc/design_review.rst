@@ -7,7 +7,9 @@ case, and the specification was changed as the table says. The first table
 holds the findings on the plan (R1 to R13). The second holds the cases found
 when the changes were reviewed again (S1 to S6). Bench runs are those of the
 top-level testbench, and the floorplan check is the flow's check of the
-engine's placed design against its floorplan targets.
+engine's placed design against its floorplan targets. The bench runs are
+written, but none has yet been recorded as passing in the run table, so the
+last column names the run that is to show each fix.
 
 Findings on the plan
 --------------------
@@ -35,14 +37,14 @@ Findings on the plan
        is removed instead.
      - high
      - A probe compares zero fields as values and requires the ID to match.
-     - bench run workload, with a narrow and a broad expectation in one leaf
+     - bench run splits, with a narrow and a broad expectation in one leaf
    * - R3
      - Splitting a whole node at once leaves 8 leaves that can never be used,
        248 of 256.
      - medium
      - Node r owns leaves 16r to 16r + 15, a new cut is the top bit of the
        offset, and only entries whose new bit is 1 move, to an empty sibling.
-     - bench run splits, filling all 256 leaves
+     - bench run fill, which fills all 256 leaves
    * - R4
      - A key whose consume-once match is lost gets a miss although a
        persistent expectation matches it.
@@ -95,7 +97,7 @@ Findings on the plan
        windows, so the worst case is 10. Merging stages 7 and 8 was not taken,
        because the offer and grant wires alone take about 760 ps of the
        941 ps.
-     - bench run workload (``latency_max_cycles``)
+     - bench runs workload and latency (``latency_max_cycles``)
    * - R11
      - The throughput figure depends on where the count starts, 7,744 in one
        window of 1,000 cycles against the 7,750 required.
@@ -173,3 +175,37 @@ Findings on the revised design
      - ``rst_n`` is synchronized once in the top and distributed at equal
        depth, and the window is generated once in the top for every engine.
      - bench run resets
+
+Changes after the review
+------------------------
+
+The changes below were made after the two rounds above, while the design was
+built, and have not yet been through the same review. The Machias-EXP
+specification gives each of them in full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 45 20
+
+   * - Change
+     - Reason
+     - Specification section
+   * - The consume arbiter decides by slot address (tree, leaf and slot)
+       instead of by ID, with the leaf taken from the key's ``lk_*`` and the
+       previous cycle's grants bypassed by comparing leaves.
+     - The consumed bits are kept per slot (S2), so every mark, and every
+       comparison with a mark, must name a slot.
+     - Consume-once
+   * - The top's planned size is 35,000 cells instead of 16,000.
+     - The 1,280 consumed-slot bits with eight read and eight mark ports
+       (S2) take about 22,000 cells.
+     - Size
+   * - The spine is 43.2 um high instead of 21.6 um, and the die 356.4 um
+       (1.80 to 1).
+     - With 21.6 um, placement strung the arbiter and its bits along the
+       spine and the placed worst slack was -113 ps (estimate).
+     - Spine
+   * - Bank 0 and wildcarded bank 1 stand end for end (R180 and MX).
+     - Their read-data pins faced the 8.5 um channels beside bank 3, and a
+       trial global route had 677 overflowing edges against 22 after the turn.
+     - Engine macro placement
