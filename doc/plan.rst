@@ -113,8 +113,11 @@ and its data and check bits take code positions 1 to 127, so every syndrome
 with odd overall parity names a stored bit and is corrected. The node code has
 a 6-bit syndrome but only positions 1 to 36, so odd parity with a syndrome
 above 36 (three or more flipped bits) is treated as uncorrectable. An
-uncorrectable entry never matches and is never chosen by a probe. A key whose
-node is uncorrectable reads no header and reaches no fully specified slot.
+uncorrectable entry never matches, in a lookup or in a probe. A key whose node
+is uncorrectable reads no header and reaches no fully specified slot. Because
+no probe finds an uncorrectable entry, no delete can remove it, and no insert
+or split reuses its slot, so it keeps its slot and its count in
+``ENTRIES_FS`` or ``ENTRIES_WC`` until the next reset.
 
 Lookup pipeline
 ---------------
@@ -257,14 +260,14 @@ valid bit is 0. The consumed bits that the arbiter returns in the same window
 (phase 9) then show whether that slot waits for a consume delete. If it does
 not, the next window writes the header and the entry becomes visible with it.
 If it does, the slot counts as occupied and the entry is written again into
-the next slot that is neither valid nor consumed, at the cost of one more
+the lowest slot that is neither valid nor consumed, at the cost of one more
 window. A leaf with no such slot is full and goes to a split.
 
 A wildcarded insert reads slots 0 to 3 of its leaf in order, one window each,
 and merge-writes the first slot whose ID is 2047 and which is neither consumed
-nor uncorrectable. A leaf with no such slot refuses the insert. ID 2047, a
-full wildcarded leaf, and a full fully specified leaf that cannot split refuse
-the insert, which is counted in ``REFUSED_INSERTS``.
+nor uncorrectable. A leaf with no such slot refuses the insert. Every refusal
+(ID 2047, a full wildcarded leaf, or a full fully specified leaf that cannot
+split) is counted in ``REFUSED_INSERTS``.
 
 Split
 ~~~~~
@@ -281,9 +284,9 @@ has not used it yet.
 The sequence is:
 
 1. Mark the split of node r active at the arbiter.
-2. For each used leaf j of the node, read every valid slot. Write each entry
-   whose bit at the new cut is 1, that is not consumed and that is
-   correctable to the same slot of leaf j + 2^c.
+2. For each used leaf j of the node, read slot 0 and every other valid slot.
+   Write each entry whose bit at the new cut is 1, that is not consumed and
+   that is correctable to the same slot of leaf j + 2^c.
 3. After the copies of each leaf, write the sibling's header with the copied
    slots.
 4. Write node r with c + 1 cuts in one window.
@@ -299,10 +302,8 @@ to j, because its stored bit at the new cut is 1 and that key's bit is 0. All
 256 leaves can be filled this way.
 
 Consumed and uncorrectable entries are never copied. A consumed entry stays
-in leaf j until its consume delete clears it. An uncorrectable entry stays
-where it is, because no probe can find it for a delete and no insert or split
-reuses its slot, so it keeps its slot and its count in ``ENTRIES_FS`` until
-the next reset.
+in leaf j until its consume delete clears it, and an uncorrectable one stays
+for good.
 
 Delete
 ~~~~~~
@@ -348,6 +349,9 @@ Windows per job
      - 1
    * - Refused ID 2047, refused configure, reserved opcode
      - 0
+   * - Insert refused for a full leaf
+     - 1 when the node cuts four bits, 5 for a full wildcarded leaf or when
+       no cut is found
    * - Consume delete
      - 2 (read, write)
    * - Split before the insert is retried, node with three cuts
