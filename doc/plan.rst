@@ -507,11 +507,11 @@ Resets
 ``rst_n`` is synchronized to ``clk`` once, in the top. The synchronized reset
 passes one register shared at the spine centre and then one register for each
 engine (``core_rst_n``) and one for the top's own logic, so the top and all
-eight engines leave reset in the same cycle. The window generator is in the
-top and drives every engine, and every engine's sweep counter starts in that
-same cycle, so the engines' windows and sweeps can never be out of step. ``ring_rst_n`` is synchronized in each ring node.
-``test_mode`` is ORed onto every synchronized reset, so shift mode never resets
-a flip-flop.
+eight engines leave reset in the same cycle. The window generator is in the top
+and drives every engine, and every engine's sweep counter starts in that same
+cycle, so the engines' windows and sweeps can never be out of step.
+``ring_rst_n`` is synchronized in each ring node. ``test_mode`` is ORed onto
+every synchronized reset, so shift mode never resets a flip-flop.
 
 A reset of the ``clk`` domain alone resets the table, the configuration, the
 counters, the pipelines, the update engine and the command interface, and then
