@@ -618,8 +618,10 @@ are corrected to them.
      - 31,700 to 34,700
      - 35,000
 
-The engine has the 3,243 flip-flops that were planned for it, but its logic
-takes fewer cells than estimated. The top is twice its estimate because the
+The synthesized figures span the syntheses run so far (18,742 cells and 3,243
+flip-flops in the flow's synthesis of the engine). The engine's flip-flops are
+close to the 3,200 planned, but its logic takes fewer cells than estimated. The
+top is twice its estimate because the
 1,280 consumed-slot bits, with eight read ports and eight mark ports, replaced
 the 16-entry consume tracker of the first plan. That unit alone synthesizes to
 22,118 cells. The sign-off configuration keeps 52,000 and 32,000 as the
