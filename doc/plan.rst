@@ -505,7 +505,7 @@ Resets
 ------
 
 ``rst_n`` is synchronized to ``clk`` once, in the top. The synchronized reset
-passes one register shared at the spine centre and then one register for each
+passes one common register at the spine centre and then one register for each
 engine (``core_rst_n``) and one for the top's own logic, so the top and all
 eight engines leave reset in the same cycle. The window generator is in the top
 and drives every engine, and every engine's sweep counter starts in that same
