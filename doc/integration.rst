@@ -182,7 +182,7 @@ straps. The chip's supply to those straps is not part of that budget.
 .. list-table::
    :header-rows: 1
 
-   * - Power at SS (estimate)
+   * - Power (estimate)
      - Figure
    * - Each engine
      - about 23 mW, of which 18 mW in SRAMs
