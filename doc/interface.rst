@@ -65,9 +65,11 @@ Reset of one domain alone
    * - ``ring_rst_n`` low, ``rst_n`` high
      - Lookups and commands go on undisturbed. Register values in the ``clk``
        domain keep their values; only the crossing ends are held in reset.
-     - Every ring node drops all words, from the first ``ring_clk`` edge at
-       which ``ring_rst_n`` is low, and drives ``ring_out_valid`` low until its
-       own synchronized reset is over.
+     - Every ring node drops all words from the first ``ring_clk`` edge at
+       which ``ring_rst_n`` is low until its own synchronized reset is over.
+       The top's output register is reset through a synchronizer, so
+       ``ring_out_valid`` can still be 1 in the cycle after that first edge,
+       carrying the word that engine 4 sent in the cycle before it.
    * - Both low
      - As for ``rst_n``.
      - As for ``ring_rst_n``.
@@ -248,8 +250,10 @@ leaves the table unchanged when:
 - its fully specified leaf is full and cannot be split (the node already cuts
   four bits, or no key bit separates the leaf's entries and the new one).
 
-An insert whose key and ID equal a stored expectation changes nothing and is not
-counted. Delete removes the expectation with equal key and equal ID; zero fields
+A slot counts as occupied while it is consumed and not yet deleted, or while its
+stored word is uncorrectable. An insert whose key and ID equal a stored
+expectation changes nothing and is not counted, including a consume-once
+expectation that has been granted and waits for its delete. Delete removes the expectation with equal key and equal ID; zero fields
 are compared as values here, so the delete of a narrow wildcarded expectation
 never removes a broader one. A delete that finds nothing changes nothing.
 Configure is accepted only while the table is empty; otherwise it is refused and
@@ -278,7 +282,8 @@ Configure word
 The configure word is bits ``[117:0]`` of the command word. The positions
 within the fully specified root must differ, and so must the two of the
 wildcarded root and each node's four together with the root's two. A
-configure word that breaks this is refused like a non-empty table. The fully
+configure word that breaks this, or holds a fully specified position above 103
+or a wildcarded position above 23, is refused like a non-empty table. The fully
 specified root's positions must also differ from every cut of the second-level
 nodes (72 and 73 after reset, and any cut that a split has added). The top does
 not check this rule, and the lookup results of a table configured against it
@@ -463,8 +468,11 @@ Top registers (node 0)
      - RW
      - 0x0000
      - Bits ``[6:0]`` and ``[14:8]``: stored bit positions; bits 7 and 15
-       enable each. The next entry or node write is stored with those bits
-       flipped, and the register then reads 0.
+       enable each. The next entry write, wildcarded merge-write or node
+       write (split copies, wildcarded deletes and consume deletes included)
+       is stored with those bits flipped, and the register then reads 0.
+       Header writes do not use it. In a node write only positions 0 to 45
+       flip a bit.
    * - 0x04
      - ``INSERTS``
      - RO
@@ -505,7 +513,8 @@ Top registers (node 0)
      - W1C
      - 0
      - Bit 0 reserved opcode, bit 1 configure refused, bit 2 uncorrectable
-       error in a read made by the update engine
+       slot returned by an addressed read of the update engine (a probe never
+       returns one)
    * - 0x0C
      - ``SPLITS``
      - RO
