@@ -1,0 +1,35 @@
+# equivalence of the placed engine with its RTL
+
+ENGINE_EQUIV := build/lookup_engine/equiv
+ENGINE_EQUIV_RTL := $(shell python3 -c 'import json; print(*json.load(open("designs/lookup_engine.json"))["files"])')
+KIT_LIBRARIES := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+KIT_MACROS := fakeram_256x128 fakeram7_64x256 fakeregfile_32x46 fakeram7_256x32
+
+.PHONY: engine-equiv
+
+engine-equiv: $(ENGINE_EQUIV)/equivalent
+
+# The RTL instantiates the kit's clock gate, and the SRAMs stay boxes on both sides. Out-of-range
+# reads of the key are the only x that the job lets take any value, so any other finding stops here.
+$(ENGINE_EQUIV)/in/reference.v: $(ENGINE_EQUIV_RTL) designs/lookup_engine.json
+	mkdir -p $(@D)
+	gatesyn ref --top lookup_engine --lib $(KIT_LIBRARIES)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	    $(foreach macro,$(KIT_MACROS),--lib $(KIT_LIBRARIES)/$(macro).lib) --remove-port scan_out \
+	    --findings $(@D)/findings.txt -o $@ $(ENGINE_EQUIV_RTL) > $(ENGINE_EQUIV)/reference.log 2>&1
+	@! grep -Ev '^(wire|memory|module|box|file|warning|x Index) ' $(@D)/findings.txt || \
+	    { echo "unexpected findings in the reference"; rm -f $@; exit 1; }
+
+$(ENGINE_EQUIV)/in/lookup_engine.v: build/lookup_engine/3_3_placed.odb tools/eqcheck_netlist.tcl
+	mkdir -p $(@D)
+	DATABASE=$< NETLIST=$@ THREADS=2 laypnr -threads 2 -no_splash -exit tools/eqcheck_netlist.tcl \
+	    > $(ENGINE_EQUIV)/netlist.log 2>&1
+
+# The checker refuses a path through a symbolic link and inputs in its own folder, so it runs in
+# the real folder with the inputs in in/. Only exit 0 is a proof; 2 is no answer.
+$(ENGINE_EQUIV)/equivalent: $(ENGINE_EQUIV)/in/reference.v $(ENGINE_EQUIV)/in/lookup_engine.v tools/eqcheck_engine.yaml
+	rm -f $@
+	sed 's|$$FLOW_HOME|$(FLOW_HOME)|' tools/eqcheck_engine.yaml > $(ENGINE_EQUIV)/job.yaml
+	cd "$$(readlink -f $(ENGINE_EQUIV))" && { \
+	    timeout 1800 eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	    grep -h 'Verdict:' run.log || tail -n 5 run.log; exit $$status; }
+	touch $@
