@@ -3,13 +3,47 @@ design = "designs/machias.json"
 patience = 3
 
 [vars]
-abstract = "build/lookup_engine/abstract/lookup_engine.lef"
+abstract = "build/machias/views/lookup_engine.lef"
 views = "build/lookup_engine/views"
 
 [files]
 synth = "build/machias/synth/machias.v"
 def = "build/machias/6_final.def"
 gds = "build/machias/6_final.gds"
+
+# Bumps repeat every 50 um for each supply (Machias-EXP specification, Power grid
+# and IR drop), each taken as one feed point on the nearest M9 strap of its net.
+[power]
+sources.VDD = [
+    ["M9", 24.3, 25.0], ["M9", 24.3, 75.0], ["M9", 24.3, 125.0], ["M9", 24.3, 175.0], ["M9", 24.3, 225.0], ["M9", 24.3, 275.0], ["M9", 24.3, 325.0],
+    ["M9", 72.9, 25.0], ["M9", 72.9, 75.0], ["M9", 72.9, 125.0], ["M9", 72.9, 175.0], ["M9", 72.9, 225.0], ["M9", 72.9, 275.0], ["M9", 72.9, 325.0],
+    ["M9", 126.9, 25.0], ["M9", 126.9, 75.0], ["M9", 126.9, 125.0], ["M9", 126.9, 175.0], ["M9", 126.9, 225.0], ["M9", 126.9, 275.0], ["M9", 126.9, 325.0],
+    ["M9", 175.5, 25.0], ["M9", 175.5, 75.0], ["M9", 175.5, 125.0], ["M9", 175.5, 175.0], ["M9", 175.5, 225.0], ["M9", 175.5, 275.0], ["M9", 175.5, 325.0],
+    ["M9", 224.1, 25.0], ["M9", 224.1, 75.0], ["M9", 224.1, 125.0], ["M9", 224.1, 175.0], ["M9", 224.1, 225.0], ["M9", 224.1, 275.0], ["M9", 224.1, 325.0],
+    ["M9", 272.7, 25.0], ["M9", 272.7, 75.0], ["M9", 272.7, 125.0], ["M9", 272.7, 175.0], ["M9", 272.7, 225.0], ["M9", 272.7, 275.0], ["M9", 272.7, 325.0],
+    ["M9", 326.7, 25.0], ["M9", 326.7, 75.0], ["M9", 326.7, 125.0], ["M9", 326.7, 175.0], ["M9", 326.7, 225.0], ["M9", 326.7, 275.0], ["M9", 326.7, 325.0],
+    ["M9", 375.3, 25.0], ["M9", 375.3, 75.0], ["M9", 375.3, 125.0], ["M9", 375.3, 175.0], ["M9", 375.3, 225.0], ["M9", 375.3, 275.0], ["M9", 375.3, 325.0],
+    ["M9", 423.9, 25.0], ["M9", 423.9, 75.0], ["M9", 423.9, 125.0], ["M9", 423.9, 175.0], ["M9", 423.9, 225.0], ["M9", 423.9, 275.0], ["M9", 423.9, 325.0],
+    ["M9", 472.5, 25.0], ["M9", 472.5, 75.0], ["M9", 472.5, 125.0], ["M9", 472.5, 175.0], ["M9", 472.5, 225.0], ["M9", 472.5, 275.0], ["M9", 472.5, 325.0],
+    ["M9", 526.5, 25.0], ["M9", 526.5, 75.0], ["M9", 526.5, 125.0], ["M9", 526.5, 175.0], ["M9", 526.5, 225.0], ["M9", 526.5, 275.0], ["M9", 526.5, 325.0],
+    ["M9", 575.1, 25.0], ["M9", 575.1, 75.0], ["M9", 575.1, 125.0], ["M9", 575.1, 175.0], ["M9", 575.1, 225.0], ["M9", 575.1, 275.0], ["M9", 575.1, 325.0],
+    ["M9", 623.7, 25.0], ["M9", 623.7, 75.0], ["M9", 623.7, 125.0], ["M9", 623.7, 175.0], ["M9", 623.7, 225.0], ["M9", 623.7, 275.0], ["M9", 623.7, 325.0],
+]
+sources.VSS = [
+    ["M9", 27.0, 25.0], ["M9", 27.0, 75.0], ["M9", 27.0, 125.0], ["M9", 27.0, 175.0], ["M9", 27.0, 225.0], ["M9", 27.0, 275.0], ["M9", 27.0, 325.0],
+    ["M9", 75.6, 25.0], ["M9", 75.6, 75.0], ["M9", 75.6, 125.0], ["M9", 75.6, 175.0], ["M9", 75.6, 225.0], ["M9", 75.6, 275.0], ["M9", 75.6, 325.0],
+    ["M9", 124.2, 25.0], ["M9", 124.2, 75.0], ["M9", 124.2, 125.0], ["M9", 124.2, 175.0], ["M9", 124.2, 225.0], ["M9", 124.2, 275.0], ["M9", 124.2, 325.0],
+    ["M9", 172.8, 25.0], ["M9", 172.8, 75.0], ["M9", 172.8, 125.0], ["M9", 172.8, 175.0], ["M9", 172.8, 225.0], ["M9", 172.8, 275.0], ["M9", 172.8, 325.0],
+    ["M9", 226.8, 25.0], ["M9", 226.8, 75.0], ["M9", 226.8, 125.0], ["M9", 226.8, 175.0], ["M9", 226.8, 225.0], ["M9", 226.8, 275.0], ["M9", 226.8, 325.0],
+    ["M9", 275.4, 25.0], ["M9", 275.4, 75.0], ["M9", 275.4, 125.0], ["M9", 275.4, 175.0], ["M9", 275.4, 225.0], ["M9", 275.4, 275.0], ["M9", 275.4, 325.0],
+    ["M9", 324.0, 25.0], ["M9", 324.0, 75.0], ["M9", 324.0, 125.0], ["M9", 324.0, 175.0], ["M9", 324.0, 225.0], ["M9", 324.0, 275.0], ["M9", 324.0, 325.0],
+    ["M9", 372.6, 25.0], ["M9", 372.6, 75.0], ["M9", 372.6, 125.0], ["M9", 372.6, 175.0], ["M9", 372.6, 225.0], ["M9", 372.6, 275.0], ["M9", 372.6, 325.0],
+    ["M9", 426.6, 25.0], ["M9", 426.6, 75.0], ["M9", 426.6, 125.0], ["M9", 426.6, 175.0], ["M9", 426.6, 225.0], ["M9", 426.6, 275.0], ["M9", 426.6, 325.0],
+    ["M9", 475.2, 25.0], ["M9", 475.2, 75.0], ["M9", 475.2, 125.0], ["M9", 475.2, 175.0], ["M9", 475.2, 225.0], ["M9", 475.2, 275.0], ["M9", 475.2, 325.0],
+    ["M9", 523.8, 25.0], ["M9", 523.8, 75.0], ["M9", 523.8, 125.0], ["M9", 523.8, 175.0], ["M9", 523.8, 225.0], ["M9", 523.8, 275.0], ["M9", 523.8, 325.0],
+    ["M9", 572.4, 25.0], ["M9", 572.4, 75.0], ["M9", 572.4, 125.0], ["M9", 572.4, 175.0], ["M9", 572.4, 225.0], ["M9", 572.4, 275.0], ["M9", 572.4, 325.0],
+    ["M9", 626.4, 25.0], ["M9", 626.4, 75.0], ["M9", 626.4, 125.0], ["M9", 626.4, 175.0], ["M9", 626.4, 225.0], ["M9", 626.4, 275.0], ["M9", 626.4, 325.0],
+]
 
 [[mode]]
 name = "func"
