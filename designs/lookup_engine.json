@@ -6,7 +6,6 @@
     "rtl/reset_sync.v",
     "rtl/ring_node.v",
     "rtl/secded_enc_entry.v",
-    "rtl/secded_dec_entry.v",
     "rtl/secded_enc_node.v",
     "rtl/secded_dec_node.v",
     "rtl/key_compact.v",
@@ -61,18 +60,19 @@
   "bench": {
     "top": "machias_tb",
     "files": [
-      "rtl/key_expand.v",
-      "rtl/top_reset.v",
-      "rtl/top_window.v",
-      "rtl/top_command_port.v",
-      "rtl/top_regs.v",
-      "rtl/top_update_engine.v",
-      "rtl/top_consumed_bits.v",
-      "rtl/top_consume_arbiter.v",
       "rtl/machias.v",
+      "rtl/top_command_port.v",
+      "rtl/top_consume_arbiter.v",
+      "rtl/top_consumed_bits.v",
+      "rtl/top_regs.v",
+      "rtl/top_reset.v",
+      "rtl/top_update_engine.v",
+      "rtl/top_window.v",
+      "model/machias_model_pkg.sv",
       "tb/machias_tb.sv"
     ],
     "inc": [],
+    "timescale": "1ns/1ps",
     "instance": "dut.u_engine0",
     "plusargs": [
       "+test=workload",
