@@ -45,7 +45,8 @@ module top_consumed_bits (
     end
 
     wire [8:0] clear_row = sweeping ? sweep_row : {clear_tree, clear_tree ? {2'd0, clear_leaf[5:0]} : clear_leaf};
-    wire [3:0] clear_slots = sweeping ? 4'hf : ({3'd0, clear_valid} << clear_slot);
+    // the clear's address registers carry no reset, so a shift by them is kept off while no clear is asked
+    wire [3:0] clear_slots = sweeping ? 4'hf : (clear_valid ? (4'd1 << clear_slot) : 4'd0);
 
     // row selects of each pipe's granted slot; the split span covers both halves of a split node
     reg  [255:0] fs_row [0:7];
