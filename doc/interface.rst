@@ -77,9 +77,12 @@ Reset of one domain alone
 Both ends of every toggle crossing are held in reset while either reset is
 asserted. A ring access caught by either reset is dropped: it gets no response,
 and a write caught after the ``clk`` side took it may or may not have taken
-effect. An access that starts after both resets are over behaves normally,
-including one whose first word is at ``ring_in`` in the first ``ring_clk`` cycle
-after the node's reset ends.
+effect. The ring reset ends for every node at the third rising edge of ``ring_clk``
+after ``ring_rst_n`` rises, because each node synchronizes it through two
+flip-flops. A word sampled at an earlier edge is dropped, so the master sends
+its first word no earlier than that edge. An access that starts after both
+resets are over behaves normally, including one whose first word is sampled at
+that third edge.
 
 Pipe ports
 ----------
