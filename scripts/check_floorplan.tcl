@@ -82,7 +82,8 @@ if {[llength $crowded]} {
     pass "every macro keeps its 2 um halo"
 }
 
-# macro pin edges face the middle
+# macros upright, each pin edge facing the core with 6 um clear of other macros in front
+set clear [expr {round(6.0 * $dbu)}]
 foreach macro $macros {
     set sum_x 0.0
     set sum_y 0.0
@@ -101,13 +102,29 @@ foreach macro $macros {
         west [expr {$pin_x - [$box xMin]}] east [expr {[$box xMax] - $pin_x}] \
         south [expr {$pin_y - [$box yMin]}] north [expr {[$box yMax] - $pin_y}]]
     set edge [lindex [lsort -real -stride 2 -index 1 $gaps] 0]
-    set inward [dict get {
-        west {$centre_x < [$box xMin]} east {$centre_x > [$box xMax]}
-        south {$centre_y < [$box yMin]} north {$centre_y > [$box yMax]}} $edge]
-    if {![expr $inward]} {
-        fail "[$macro getName] ([$macro getOrient]) has its pins on its $edge edge, away from the middle"
+    set name "[$macro getName] ([$macro getOrient])"
+    if {$edge ni {west east}} {
+        fail "$name has its pins on its $edge edge, where M4 cannot reach them"
+        continue
+    }
+    set front [dict get [dict create \
+        west [list [expr {[$box xMin] - $clear}] [$box yMin] [$box xMin] [$box yMax]] \
+        east [list [$box xMax] [$box yMin] [expr {[$box xMax] + $clear}] [$box yMax]]] $edge]
+    lassign $front x1 y1 x2 y2
+    if {$x1 < [$die xMin] || $x2 > [$die xMax]} {
+        fail "$name faces its pins $edge, onto the die edge"
+        continue
+    }
+    set blocking {}
+    foreach other $macros {
+        if {$other eq $macro} continue
+        set next [$other getBBox]
+        if {[$next xMax] > $x1 && [$next xMin] < $x2 && [$next yMax] > $y1 && [$next yMin] < $y2} { lappend blocking [$other getName] }
+    }
+    if {[llength $blocking]} {
+        fail "$name has [join $blocking {, }] within 6 um of its pins"
     } else {
-        pass "[$macro getName] ([$macro getOrient]) faces its pins $edge, towards the middle"
+        pass "$name faces its pins $edge, with 6 um clear"
     }
 }
 
@@ -140,6 +157,7 @@ set order {M1 M2 M3 M4 M5 M6}
 set band_top [expr {round($height / 3 * $dbu)}]
 set high {}
 set in_band {}
+set routed {}
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
@@ -153,15 +171,11 @@ foreach net [$block getNets] {
             if {[$layer getName] ni $order && [$layer getType] eq "ROUTING"} { lappend high "[$net getName] on [$layer getName]" }
         }
     }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        set layer [$shape getTechLayer]
-        if {[$layer getType] ne "ROUTING"} continue
-        if {[$layer getName] ni $order} { lappend high "[$net getName] on [$layer getName]" }
-        if {[$layer getName] eq "M6" && [$shape yMin] < $band_top} { lappend in_band [$net getName] }
-    }
+    if {[$net getWire] ne "NULL"} { lappend routed [$net getName] }
 }
+# The database offers no walk over a routed net's shapes here, so routed wires are held to
+# the layers and the band by scripts/routed_layers.py on the DEF.
+if {[llength $routed]} { fail "[llength $routed] nets are routed; check their wires with scripts/routed_layers.py" }
 if {[llength $high]} { fail "wires above M6: [lindex $high 0]" } else { pass "no wire above M6" }
 if {[llength $in_band]} { fail "[llength $in_band] signal nets on M6 in the band, first [lindex $in_band 0]" }
 

@@ -25,26 +25,29 @@ proc instances_of {master} {
 }
 
 # macros
-# Every macro has its pins on one long edge, which faces the compare logic in the middle.
-# The fully specified banks take one side each, bank 0 west and then clockwise, each set off
-# from the corner that the next bank's pin edge faces. The wildcarded banks fill the north-west
-# and south-east corners. The node and header memories stand inside the core on the pipe side,
-# where the walk starts, facing east across the middle. Bank 0 and wildcarded bank 1 stand
-# end for end (R180, MX) so that their read data pins, which crowd one end of the pin edge,
-# face open core and not the 8.5 um channels beside bank 3.
+# Every SRAM has its pins on M4 along one long edge, and M4 runs east to west, so every macro
+# stands upright with that edge vertical: a pin on a turned macro can only be reached by a via
+# whose M4 landing runs into the macro's own obstruction. A side of 151.2 um cannot hold two
+# 84 um banks, so the four fully specified banks stand in four columns along the pipe edge:
+# banks 0 and 2 at the west and east edges, banks 1 and 3 back to back in the middle, each
+# pair facing a 41 um channel that holds its correction and compare logic. The wildcarded banks
+# take the south-west and south-east corners, facing inward, with their read data pins, which
+# crowd one end of the pin edge, at the north end. The header and node memories stand in the
+# middle of the spine side, facing each other across the leaf decode, with the consume logic
+# below them at the middle of the spine edge.
 lassign [instances_of fakeram_256x128] bank0 bank1 bank2 bank3
 lassign [instances_of fakeram7_64x256] wild0 wild1
 set node [instances_of fakeregfile_32x46]
 set header [instances_of fakeram7_256x32]
 
-place_macro -macro_name $bank0 -location {0 0} -orientation R180
-place_macro -macro_name $bank1 -location {42.0 134.48} -orientation R90
-place_macro -macro_name $bank2 -location {134.48 48.8} -orientation R0
-place_macro -macro_name $bank3 -location {25.2 0} -orientation R270
-place_macro -macro_name $wild0 -location {0 104.4} -orientation MY
+place_macro -macro_name $bank0 -location {0 67.2} -orientation MY
+place_macro -macro_name $bank1 -location {57.88 67.2} -orientation R0
+place_macro -macro_name $bank3 -location {76.6 67.2} -orientation MY
+place_macro -macro_name $bank2 -location {134.48 67.2} -orientation R0
+place_macro -macro_name $wild0 -location {0 0} -orientation R180
 place_macro -macro_name $wild1 -location {117.95 0} -orientation MX
-place_macro -macro_name $header -location {44.0 60.0} -orientation MY
-place_macro -macro_name $node -location {44.0 106.0} -orientation MY
+place_macro -macro_name $header -location {112.0 67.2} -orientation R0
+place_macro -macro_name $node -location {112.0 48.8} -orientation R0
 
 # every macro inside the die and clear of the others
 set die [$block getDieArea]
@@ -82,12 +85,20 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # south edge. The spine edge holds three groups: read-back with the ring, scan and raw resets
 # to the west, towards the update engine; the consume offers and grants round the clock at the
 # middle; and the maintenance bus to the east.
+# The M5 straps of the grid stand at 2.64 + 2.7k um and start 1 um inside the edge, so a pin
+# on a track next to one could only leave upward, through the top's band on M6. Such tracks
+# are skipped, and the pins are spread over the tracks that are left.
 proc edge_pins {names y x_from x_to} {
-    set pitch [expr {($x_to - $x_from) / double([llength $names])}]
+    set tracks {}
+    for {set x [expr {0.012 + ceil(($x_from - 0.012) / 0.048) * 0.048}]} {$x <= $x_to} {set x [expr {$x + 0.048}]} {
+        set offset [expr {fmod($x - 2.64, 2.7)}]
+        if {$offset < 0} { set offset [expr {$offset + 2.7}] }
+        if {$offset > 0.15 && $offset < 2.55} { lappend tracks $x }
+    }
+    if {[llength $tracks] < [llength $names]} { error "floorplan: [llength $names] pins for [llength $tracks] tracks" }
     set index 0
     foreach name $names {
-        set x [expr {$x_from + ($index + 0.5) * $pitch}]
-        set x [expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}]
+        set x [lindex $tracks [expr {int(($index + 0.5) * [llength $tracks] / [llength $names])}]]
         place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size {0.024 0.288} -force_to_die_boundary
         incr index
     }

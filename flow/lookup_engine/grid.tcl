@@ -28,14 +28,9 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # macros
-# Their supply pins run on M4 across the macro. Upright macros meet the M5 straps; on the
-# turned macros of the north and south edges the pins run along M5, so M6 meets them there.
-define_pdn_grid -name upright_macros -voltage_domains CORE -macro -default -orient {R0 R180 MX MY} \
-    -halo {2.0 2.0 2.0 2.0}
-add_pdn_connect -grid upright_macros -layers {M4 M5}
-define_pdn_grid -name turned_macros -voltage_domains CORE -macro -default -orient {R90 R270 MXR90 MYR90} \
-    -halo {2.0 2.0 2.0 2.0}
-add_pdn_connect -grid turned_macros -layers {M4 M6}
+# Every macro stands upright, so its M4 supply pins run east to west and cross the M5 straps.
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 check_power_grid -net VDD
@@ -44,7 +39,8 @@ check_power_grid -net VSS
 # top's band on M6
 # The third of the M6 tracks next to the spine edge, y = 0 to 50.4, carries the top's
 # maintenance bus, so the engine routes no signal on M6 there. The blockage fills the gaps
-# between the supply straps, which stay.
+# between the supply straps, which stay. It stops 72 nm short of each strap, the spacing that
+# wide M6 needs from a blockage, and a gap that narrow holds no M6 wire.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set width [[$block getDieArea] xMax]
@@ -59,13 +55,14 @@ foreach net [$block getNets] {
         }
     }
 }
+set clearance [expr {round(0.072 * $dbu)}]
 set low 0
 foreach strap [lsort -integer -index 0 -unique $straps] {
     lassign $strap strap_low strap_high
-    if {$strap_low > $low} {
-        odb::dbObstruction_create $block [$tech findLayer M6] 0 $low $width [expr {min($strap_low, $band_top)}]
+    if {$strap_low - $clearance > $low} {
+        odb::dbObstruction_create $block [$tech findLayer M6] 0 $low $width [expr {min($strap_low - $clearance, $band_top)}]
     }
-    set low [expr {max($low, $strap_high)}]
+    set low [expr {max($low, $strap_high + $clearance)}]
 }
 if {$low < $band_top} { odb::dbObstruction_create $block [$tech findLayer M6] 0 $low $width $band_top }
 
