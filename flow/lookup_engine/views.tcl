@@ -1,12 +1,13 @@
 source flow/lookup_engine/libraries.tcl
-set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_3_placed"}]
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_final"}]
 read_db $build/$stage.odb
 set ::timing_view 1
+set ::clock_tree_built 1
 read_constraints
 
-# One corner a session, so that no corner's clock-to-output leaks into another's view. Views
-# from the placed engine have ideal clocks and estimated wires.
-estimate_parasitics -placement
+# One corner a session, so that no corner's clock-to-output leaks into another's view. The SDC
+# is read without its driving cells, whose delay would otherwise be counted into every arc.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 file mkdir $build/views
 set name lookup_engine_[string tolower $corner]
 write_timing_model -library_name $name -cell_name lookup_engine $build/views/$name.lib

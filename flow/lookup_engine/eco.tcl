@@ -1,0 +1,36 @@
+source flow/lookup_engine/libraries.tcl
+read_db $build/5_2_route.odb
+set ::clock_tree_built 1
+read_constraints
+
+# The last misses are mended on the routed database, timed on extracted wires at SS and FF.
+# Hold is aimed 5 ps past the uncertainty, the margin that flat timing takes inside the engine.
+proc extract_and_report {stage} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -for_timing
+    report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end -digits 1 > $::build/reports/${stage}_setup_ends.txt
+    report_checks -path_delay min -group_path_count 10 -sort_by_slack -format end -digits 1 > $::build/reports/${stage}_hold_ends.txt
+    report_worst_slack -max
+    report_tns -max
+    report_worst_slack -min
+    report_tns -min
+}
+file mkdir $build/reports
+extract_and_report 5_3_before
+
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "routed slack: setup %.1f ps, hold %.1f ps" $setup $hold]
+if {$setup < 0 || $hold < 5} {
+    global_route -start_incremental
+    if {$hold < 5} { repair_timing -hold -hold_margin 5 }
+    if {$setup < 0} { repair_timing -setup -few_cells }
+    detailed_placement
+    check_placement
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
+        -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
+    extract_and_report 5_3_after
+}
+
+write_db $build/5_3_eco.odb
+write_def $build/5_3_eco.def
