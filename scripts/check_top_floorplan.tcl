@@ -69,6 +69,36 @@ for {set pipe 0} {$pipe < 4} {incr pipe} {
     verdict [expr {[$north xMin] == [$south xMin] && [$north yMin] > [$south yMax]}] "u_engine$pipe stands over u_engine[expr {$pipe + 4}]"
 }
 
+# rows and utilization
+# The spine is sized for its cells at 40% density (Machias-EXP specification,
+# Spine), which bounds the top's rows as a whole. No row may stand in a
+# channel between two engines.
+set utilization_max [expr {[info exists ::env(UTILIZATION_MAX)] ? $::env(UTILIZATION_MAX) : 40.0}]
+set row_area 0
+set in_channel 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
+    foreach row_pair {{0 1 2 3} {4 5 6 7}} {
+        foreach west [lrange $row_pair 0 end-1] east [lrange $row_pair 1 end] {
+            set west_box [dict get $engines $west]
+            set east_box [dict get $engines $east]
+            if {[$box xMin] >= [$west_box xMax] && [$box xMax] <= [$east_box xMin] && [$box yMin] >= [$west_box yMin] && [$box yMax] <= [$west_box yMax]} {
+                incr in_channel
+            }
+        }
+    }
+}
+set cell_area 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match {TAPCELL*} [$master getName]] || [string match {FILLER*} [$master getName]] || [string match {DECAP*} [$master getName]]} continue
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set utilization [expr {$row_area > 0 ? 100.0 * $cell_area / $row_area : 100.0}]
+verdict [expr {$utilization <= $utilization_max}] [format "cells %.0f um2 over %.0f um2 of rows, %.1f%% (at most %.0f%%)" $cell_area $row_area $utilization $utilization_max]
+verdict [expr {$in_channel == 0}] "$in_channel rows in the channels between engines"
+
 # pins
 set misplaced {}
 set counts {west 0 east 0 pipes 0}

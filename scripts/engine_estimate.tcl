@@ -1,4 +1,4 @@
-# the engine's netlist and estimated parasitics from one of its unrouted databases
+# the engine's netlist and parasitics from one of its databases: extracted where it is routed, else estimated
 #   DATABASE= NETLIST= SPEF=
 foreach name {DATABASE NETLIST SPEF} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -26,8 +26,21 @@ read_db $::env(DATABASE)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 
-# global routes where the database has them, else the placement
-if {[catch {estimate_parasitics -global_routing -spef_file $::env(SPEF)}]} {
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $::env(SPEF)
+    puts "engine parasitics: extracted from the routed database"
+} elseif {![catch {estimate_parasitics -global_routing -spef_file $::env(SPEF)}]} {
+    puts "engine parasitics: estimated from global routes"
+} else {
     estimate_parasitics -placement -spef_file $::env(SPEF)
+    puts "engine parasitics: estimated from the placement"
 }
 write_verilog $::env(NETLIST)

@@ -27,8 +27,9 @@ foreach file $inputs {
     }
 }
 
-# insertion delay inside the engine, from its view
-proc insertion {lib pin} {
+# insertion delay inside the engine, from its view, as a table over the
+# slew at the clock pin
+proc insertion_table {lib pin} {
     set handle [open $lib]
     set text [read $handle]
     close $handle
@@ -36,13 +37,32 @@ proc insertion {lib pin} {
     if {$start < 0} { set start [string first "pin($pin)" $text] }
     if {$start < 0} { return -code error "$lib has no pin $pin" }
     set body [string range $text $start [expr {$start + 20000}]]
-    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $body -> value]} {
+    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $body -> template values]} {
         return -code error "$lib gives no max_clock_tree_path for $pin"
     }
-    return $value
+    set values [split $values ,]
+    if {$template eq "scalar"} { return [list {0} $values] }
+    set pattern [string map [list NAME $template] {lu_table_template\(NAME\)\s*\{[^\}]*index_1\("([^"]+)"\)}]
+    if {![regexp $pattern $text -> index]} {
+        return -code error "$lib has no index for $template"
+    }
+    return [list [split $index ,] $values]
 }
-set engine_clk [insertion $engine_lib clk]
-set engine_ring_clk [insertion $engine_lib ring_clk]
+proc interpolate {table slew} {
+    lassign $table index values
+    if {[llength $index] == 1 || $slew <= [lindex $index 0]} { return [lindex $values 0] }
+    for {set i 1} {$i < [llength $index]} {incr i} {
+        set high [lindex $index $i]
+        if {$slew <= $high || $i == [llength $index] - 1} {
+            set low [lindex $index [expr {$i - 1}]]
+            set share [expr {($slew - $low) / ($high - $low)}]
+            set from [lindex $values [expr {$i - 1}]]
+            return [expr {$from + $share * ([lindex $values $i] - $from)}]
+        }
+    }
+}
+set clk_table [insertion_table $engine_lib clk]
+set ring_clk_table [insertion_table $engine_lib ring_clk]
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -75,10 +95,16 @@ proc arrival {pin} {
     return [get_property [get_pins $pin] arrival_max_rise]
 }
 
+proc engine_insertion {pin table} {
+    return [interpolate $table [get_property [get_pins $pin] slew_max_rise]]
+}
+
 # clk at the engines
 set engine_arrivals {}
+set engine_clk 0
 for {set engine 0} {$engine < 8} {incr engine} {
     lappend engine_arrivals [arrival u_engine$engine/clk]
+    set engine_clk [expr {max($engine_clk, [engine_insertion u_engine$engine/clk $clk_table])}]
 }
 set latest [tcl::mathfunc::max {*}$engine_arrivals]
 set earliest [tcl::mathfunc::min {*}$engine_arrivals]
@@ -104,7 +130,7 @@ proc mean_arrival {pattern} {
 }
 set ring_nodes [list top [mean_arrival {u_ring_node.*/CLK}]]
 foreach engine {0 1 2 3 7 6 5 4} {
-    lappend ring_nodes u_engine$engine [expr {[arrival u_engine$engine/ring_clk] + $engine_ring_clk}]
+    lappend ring_nodes u_engine$engine [expr {[arrival u_engine$engine/ring_clk] + [engine_insertion u_engine$engine/ring_clk $ring_clk_table]}]
 }
 lappend ring_nodes output [mean_arrival {ring_out_*/CLK}]
 foreach {from from_time} [lrange $ring_nodes 0 end-2] {to to_time} [lrange $ring_nodes 2 end] {

@@ -2,21 +2,47 @@ source flow/machias/libraries.tcl
 read_db $build/3_3_placed.odb
 read_sdc constraints/machias_func.sdc
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-set_routing_layers -signal M2-M7 -clock M4-M7
+
+# layers
+# Clock wires take M6 and M7, the top's fastest layers, so the trunk from
+# the west edge to the east engines stays within its 300 ps.
+set_wire_rc -clock -layer M6
+set_routing_layers -signal M2-M7 -clock M6-M7
 
 # clock trees
 # The engines' clk and ring_clk pins are sinks that carry the insertion
 # delay of their timing views, so the tree reaches the engines' registers
 # together with the top's own. The skew bound is the specification's spread
 # at the eight engine pins (Clocking), which the tree builder would otherwise
-# spend on data paths.
+# spend on data paths. The slew aim of 55 ps at SS keeps the clock pins near
+# 40 ps at TT, within the kit's 60 ps there, with fewer levels than the
+# libraries' own aim of 33 ps, which took the trunk past its 300 ps.
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL} \
-    -max_skew 20 -sink_clustering_size 24 -sink_clustering_max_diameter 40
+    -max_skew 20 -max_slew 55 -sink_clustering_size 24 -sink_clustering_max_diameter 40
 
 # constraints again, on the built tree
 set ::clock_tree_built 1
 read_sdc constraints/machias_func.sdc
+
+# engine clock pins
+# The tree builder balances each engine's registers, its pin plus the
+# view's insertion delay, against the top's own, but leaves the eight pins
+# up to 60 ps apart, the far ones latest. A delay buffer in front of the
+# earliest pin at a time brings them within the specification's 20 ps.
+estimate_parasitics -placement
+set engine_pins [lmap engine {0 1 2 3 4 5 6 7} { get_pins u_engine$engine/clk }]
+for {set step 0} {$step < 24} {incr step} {
+    set arrivals [lmap pin $engine_pins { get_property $pin arrival_max_rise }]
+    set order [lsort -real -indices $arrivals]
+    set earliest [lindex $arrivals [lindex $order 0]]
+    set latest [lindex $arrivals [lindex $order end]]
+    puts [format "engine clk pins %.1f to %.1f ps" $earliest $latest]
+    if {$latest - $earliest <= 10} break
+    set pin [lindex $engine_pins [lindex $order 0]]
+    insert_buffer -load_pins $pin -buffer_cell BUFx4f_ASAP7_75t_SL -buffer_name engine_clock_delay$step -net_name engine_clock_delay$step
+    estimate_parasitics -placement
+}
+detailed_placement
 
 # repair at both corners
 # A small hold margin covers the extraction that follows routing.

@@ -23,7 +23,10 @@ set port_strip 5.4
 set spine 43.2
 set die_width 639.9
 set die_height [expr {2 * $port_strip + 2 * $engine_height + $spine}]
-initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area "0 0 $die_width $die_height" \
+# The core stops one row short of the north and south edges, so the rails
+# of its outer rows and the straps that end on them stay inside the die.
+set row 0.27
+initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area "0 $row $die_width [expr {$die_height - $row}]" \
     -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 

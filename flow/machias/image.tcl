@@ -8,9 +8,11 @@ foreach vt {R L SL} {
 read_lef $engine_lef
 read_def $::env(DEF)
 
-# supply nets hidden, so the cells and engines show
+# metal hidden, so the cells and engines show, but for the layers that SHOW names
+set shown [expr {[info exists ::env(SHOW)] ? $::env(SHOW) : ""}]
 set hidden {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+    if {$layer in $shown} continue
     lappend hidden -display_option [list "Layers/$layer" false]
 }
 save_image -resolution 0.25 {*}$hidden [file normalize $::env(IMAGE)]

@@ -8,7 +8,8 @@ set_voltage_domain -power VDD -ground VSS
 
 # top grid
 # VDD and VSS alternate every 2.7 um on every strap layer, VDD centred at
-# 2.7 + 5.4k um. The M8 straps then lie over the engines' M6 supply pins in
+# 2.7 + 5.4k um of the die. Offsets count from the core, which starts one
+# row above the die on the y axis. The M8 straps then lie over the engines' M6 supply pins in
 # both rows, since the south row's mirror maps the pattern onto itself.
 # The rows' M5 straps climb straight to M8, which leaves M6 in the spine to
 # the east-west buses. Straps of M6 over M8 of the same supply made the grid
@@ -17,7 +18,7 @@ define_pdn_grid -name top -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 2.64 -starts_with POWER
-add_pdn_stripe -grid top -layer M8 -width 0.96 -spacing 1.74 -pitch 5.4 -offset 2.22 -starts_with POWER
+add_pdn_stripe -grid top -layer M8 -width 0.96 -spacing 1.74 -pitch 5.4 -offset 1.95 -starts_with POWER
 add_pdn_stripe -grid top -layer M9 -width 0.96 -spacing 1.74 -pitch 5.4 -offset 2.22 -starts_with POWER
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

@@ -1,0 +1,111 @@
+source flow/machias/libraries.tcl
+read_db $build/5_2_route.odb
+set ::clock_tree_built 1
+read_sdc constraints/machias_func.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M6-M7
+
+# extracted wires of the route stage
+# Extraction drops the router's patches from the database, so every
+# database is written before its extraction.
+read_spef $build/5_2_route.spef
+
+set block [ord::get_db_block]
+proc cell_state {} {
+    set state {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $state
+}
+proc signal_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { lappend nets [$net getName] }
+    }
+    return $nets
+}
+
+# last violations
+# Only the checks that fail are repaired, a few cells at a time, so the
+# routed database stays as it is elsewhere. The nets on the pins of every
+# cell that a round adds, sizes or moves lose their wires and are routed
+# again, and the next round times the new extraction.
+proc eco_round {round} {
+    global build platform
+    set block [ord::get_db_block]
+    set setup_failing [expr {[sta::worst_slack_cmd max] < 0}]
+    set hold_failing [expr {[sta::worst_slack_cmd min] < 0}]
+    set before [cell_state]
+    set nets_before {}
+    dict for {name state} $before {
+        dict set nets_before $name [signal_nets [$block findInst $name]]
+    }
+
+    global_route -start_incremental
+    if {$setup_failing} {
+        repair_timing -setup -few_cells -skip_buffer_removal
+    }
+    if {$hold_failing} {
+        repair_timing -hold -hold_margin 2
+    }
+    detailed_placement
+
+    set touched {}
+    set after [cell_state]
+    dict for {name state} $after {
+        if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+            foreach net [signal_nets [$block findInst $name]] { dict set touched $net 1 }
+        }
+    }
+    dict for {name state} $before {
+        if {![dict exists $after $name]} {
+            foreach net [dict get $nets_before $name] { dict set touched $net 1 }
+        }
+    }
+    set rerouted 0
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    puts "eco round $round: [dict size $touched] nets touched, $rerouted rerouted"
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
+    write_db $build/5_3_eco.odb
+    write_def $build/5_3_eco.def
+
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/5_3_eco.spef
+    read_spef $build/5_3_eco.spef
+}
+
+set rounds 0
+set worst [expr {min([sta::worst_slack_cmd max], [sta::worst_slack_cmd min])}]
+while {$worst < 0 && $rounds < 5} {
+    incr rounds
+    eco_round $rounds
+    set previous $worst
+    set worst [expr {min([sta::worst_slack_cmd max], [sta::worst_slack_cmd min])}]
+    puts [format "eco round %d: worst slack %.2f ps, was %.2f ps" $rounds [expr {$worst * 1e12}] [expr {$previous * 1e12}]]
+    if {$worst <= $previous} break
+}
+if {$rounds == 0} {
+    puts "eco: setup and hold met, nothing to repair"
+    write_db $build/5_3_eco.odb
+    write_def $build/5_3_eco.def
+}
+
+# reports
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+foreach corner {slow fast} {
+    report_checks -path_delay max -corner $corner -group_path_count 10 -format end -sort_by_slack
+    report_checks -path_delay min -corner $corner -group_path_count 10 -format end -sort_by_slack
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
