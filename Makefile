@@ -30,7 +30,7 @@ STEP_SECONDS := 4800
 comma := ,
 
 define step
-@start=$$SECONDS; log=$(STEP_DIR)/$(1).log; result=pass; ran=no; \
+@mkdir -p $(STEP_DIR); start=$$SECONDS; log=$(STEP_DIR)/$(1).log; result=pass; ran=no; \
 for needed in $(3); do \
     grep -qsx 'pass\|open' $(STEP_DIR)/$$needed.result || { result=fail; echo "not run: $$needed did not pass" >> $$log; }; \
 done; \
@@ -86,9 +86,9 @@ $(addprefix signoff-,$(PROJECT_CHECKS)): signoff-%: signoff-top
 	$(call step,$*,$(MAKE) --no-print-directory $*,,$*)
 
 # continuous integration
-# The engine's flow runs to its placed database, the last stage before the clock tree. Steps
-# start after the lock check and share the cores as they overlap: the flow 8, the top's bench
-# and mutants 4, the proof, the early runs and the top's synthesis 3 each.
+# The engine's flow runs to its placed database, the last stage before the clock tree. The steps
+# are ordered to share 15 cores: the flow takes 8 and the top's mutants, which take longest,
+# 8 after it, the top's synthesis 3 and each other step 2 or fewer.
 ENGINE_PLACED := build/lookup_engine/3_3_placed
 CI_STEPS := lock engine-function top-function engine-place engine-equiv engine-early engine-check \
     top-synth top-early
@@ -108,8 +108,8 @@ ci-lock:
 ci-engine-function: | ci-lock
 	$(call step,engine-function,$(call verdict,signoff/lookup_engine.toml --only lock$(comma)design$(comma)bench -j 2 --out build/ci/engine_function))
 
-ci-top-function: | ci-lock
-	$(call step,top-function,$(call verdict,signoff/machias.toml --only lock$(comma)design$(comma)bench$(comma)mutants -j 4 --out build/ci/top_function))
+ci-top-function: | ci-engine-place
+	$(call step,top-function,$(call verdict,signoff/machias.toml --only lock$(comma)design$(comma)bench$(comma)mutants -j 8 --out build/ci/top_function))
 
 ci-engine-place: | ci-lock
 	$(call step,engine-place,$(MAKE) --no-print-directory engine-place)
@@ -118,13 +118,13 @@ ci-engine-equiv: ci-engine-place
 	$(call step,engine-equiv,$(MAKE) --no-print-directory engine-equiv,engine-place)
 
 ci-engine-early: ci-engine-place
-	$(call step,engine-early,$(call verdict,signoff/lookup_engine.toml --early $(ENGINE_PLACED).def -j 3 --out build/ci/engine_early),engine-place)
+	$(call step,engine-early,$(call verdict,signoff/lookup_engine.toml --early $(ENGINE_PLACED).def -j 2 --out build/ci/engine_early),engine-place)
 
 ci-engine-check: ci-engine-place
 	$(call step,engine-check,$(MAKE) --no-print-directory engine-check,engine-place,engine-check)
 
-ci-top-synth: | ci-engine-function
+ci-top-synth: | ci-engine-function ci-engine-early
 	$(call step,top-synth,$(MAKE) --no-print-directory ci-top-netlist)
 
 ci-top-early: ci-top-synth
-	$(call step,top-early,$(call verdict,signoff/machias.toml --early build/ci/machias/synth/machias.v -j 3 --out build/ci/top_early),top-synth)
+	$(call step,top-early,$(call verdict,signoff/machias.toml --early build/ci/machias/synth/machias.v -j 2 --out build/ci/top_early),top-synth)
