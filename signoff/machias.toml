@@ -97,3 +97,39 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's flops become scan flops after the floorplan and its three chains are stitched after global placement"
+
+[[crossing]]
+scheme = "other"
+from = ["ring_rst_n"]
+to = ["u_ring_node.out_valid"]
+modes = ["func"]
+reason = "the raw ring reset clears the top node's output valid at the first ring_clk edge of a reset, as the interface manual's Reset of one domain alone asks; at release the synchronized reset still holds it low for two edges, so the raw release never reaches its D"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_engine*.rst_n", "u_engine*.ring_rst_n"]
+modes = ["func"]
+reason = "each engine takes both raw resets at its pins and synchronizes them in its own ring node, and rst_n also gates its pipe ready, which the engine's own sign-off run checks"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "both raw resets are synchronized in the top's reset block and ring node, and into ring_clk for the ring's output register, before any register uses them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.answer_toggle", "u_ring_node.request_toggle"]
+reason = "the toggles of the top ring node's handshake, each into a two-stage synchronizer of the far clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.answer_data"]
+to = ["u_ring_node.out_data"]
+reason = "the answer is held in the clk domain from its toggle until the next request, and the ring side loads it only after the synchronized answer toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.reg_addr", "u_ring_node.reg_wdata", "u_ring_node.reg_write"]
+reason = "the request is held in the ring_clk domain while the node is busy, and the clk side reads it only after the synchronized request toggle"
