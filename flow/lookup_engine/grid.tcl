@@ -32,6 +32,22 @@ add_pdn_connect -grid core -layers {M5 M6}
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid macros -layers {M4 M5}
 
+# The node memory is 6.08 um wide, so the core straps cross it once for each supply, and its
+# thin M4 rails would carry all of its current to them. It gets M5 straps of its own every
+# 0.54 um, on the pattern of the core straps (VDD at 2.64 + 1.08k um), which it meets.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_32x46"} continue
+    set node_left [expr {[[$inst getBBox] xMin] / double([$block getDbUnitsPerMicron])}]
+    set first [expr {2.64 + 1.08 * ceil(($node_left + 0.06 - 2.64) / 1.08)}]
+    define_pdn_grid -name node_memory -voltage_domains CORE -macro -instances [$inst getName] \
+        -halo {2.0 2.0 2.0 2.0}
+    add_pdn_stripe -grid node_memory -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 \
+        -offset [expr {$first - $node_left}] -starts_with POWER
+    add_pdn_connect -grid node_memory -layers {M4 M5}
+    add_pdn_connect -grid node_memory -layers {M5 M6}
+}
+
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS

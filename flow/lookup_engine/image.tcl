@@ -11,8 +11,11 @@ read_def $::env(DEF)
 # cells and macros over the die, without the wires that would hide them; a routed picture keeps
 # the signal layers and leaves out the rails of M1 and M2
 set hidden {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8}
-if {[info exists ::env(WIRES)]} { set hidden {M1 M2 V1 M7 M8 M9 V7 V8} }
 set options {}
+if {[info exists ::env(WIRES)]} {
+    set hidden {M1 V1 M7 M8 M9 V7 V8}
+    foreach group {Nets/Power Nets/Ground Blockages/Routing} { lappend options -display_option [list $group false] }
+}
 foreach layer $hidden {
     lappend options -display_option [list Layers/$layer false]
 }
