@@ -134,13 +134,30 @@ from = ["ring_node"]
 reason = "the ring node number is tied to a constant in the top"
 
 [[crossing]]
+scheme = "other"
+from = ["ring_rst_n"]
+to = ["u_ring_node.out_valid"]
+modes = ["func"]
+reason = "the raw ring reset clears the output valid at the first ring_clk edge of a reset, as the interface manual's Reset of one domain alone asks; at release the synchronized reset still holds it low for two edges, so the raw release never reaches its D, and every node on the ring takes the same reset"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "the raw resets are synchronized in the ring node before any register uses them"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test_mode holds the synchronized resets inactive while the chains shift"
+scheme = "synchroniser"
+from = ["u_ring_node.answer_toggle", "u_ring_node.request_toggle"]
+reason = "the toggles of the ring node's handshake, each into a two-stage synchronizer of the far clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.answer_data"]
+to = ["u_ring_node.out_data"]
+reason = "the answer is held in the clk domain from its toggle until the next request, and the ring side loads it only after the synchronized answer toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.reg_addr", "u_ring_node.reg_wdata", "u_ring_node.reg_write"]
+reason = "the request is held in the ring_clk domain while the node is busy, and the clk side reads it only after the synchronized request toggle"
