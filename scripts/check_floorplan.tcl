@@ -194,9 +194,12 @@ foreach net [$block getNets] {
         }
     }
 }
+# A gap under 0.15 um between a strap and the blockage holds no M6 wire, which needs 0.032 um
+# and 0.072 um from the wide metal on either side.
+set narrow [expr {round(0.15 * $dbu)}]
 set reach [$die yMin]
 foreach span [lsort -integer -index 0 $covered] {
-    if {[lindex $span 0] > $reach} break
+    if {[lindex $span 0] > $reach + $narrow} break
     set reach [expr {max($reach, [lindex $span 1])}]
 }
 if {$reach < $band_top - 2} {
