@@ -56,8 +56,9 @@ $(TOP_BUILD)/3_3_placed.odb: $(TOP_BUILD)/3_2_stitch.odb flow/machias/detail_pla
 $(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/3_3_placed.odb flow/machias/clock_tree.tcl
 	laypnr -exit flow/machias/clock_tree.tcl > $(TOP_LOGS)/4_1_cts.log 2>&1
 
-$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_1_cts.odb flow/machias/global_route.tcl
-	laypnr -exit flow/machias/global_route.tcl > $(TOP_LOGS)/5_1_grt.log 2>&1
+# long nets are held to M6 and M7 by the router's own command, in a hook
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_1_cts.odb flow/machias/global_route.tcl tools/top_long_nets.tcl
+	LONG_NET_HOOK=tools/top_long_nets.tcl laypnr -exit flow/machias/global_route.tcl > $(TOP_LOGS)/5_1_grt.log 2>&1
 
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/machias/detail_route.tcl
 	laypnr -exit flow/machias/detail_route.tcl > $(TOP_LOGS)/5_2_route.log 2>&1
