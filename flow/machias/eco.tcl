@@ -37,6 +37,7 @@ proc eco_round {round} {
     set block [ord::get_db_block]
     set setup_failing [expr {[sta::worst_slack_cmd max] < 0}]
     set hold_failing [expr {[sta::worst_slack_cmd min] < 0}]
+    set limits_failing [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
     set before [cell_state]
     set nets_before {}
     dict for {name state} $before {
@@ -44,6 +45,9 @@ proc eco_round {round} {
     }
 
     global_route -start_incremental
+    if {$limits_failing} {
+        repair_design
+    }
     if {$setup_failing} {
         repair_timing -setup -few_cells -skip_buffer_removal
     }
@@ -83,15 +87,18 @@ proc eco_round {round} {
     read_spef $build/5_3_eco.spef
 }
 
+proc limits_failing {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
+}
 set rounds 0
 set worst [expr {min([sta::worst_slack_cmd max], [sta::worst_slack_cmd min])}]
-while {$worst < 0 && $rounds < 5} {
+while {($worst < 0 || [limits_failing]) && $rounds < 5} {
     incr rounds
     eco_round $rounds
     set previous $worst
     set worst [expr {min([sta::worst_slack_cmd max], [sta::worst_slack_cmd min])}]
     puts [format "eco round %d: worst slack %.2f ps, was %.2f ps" $rounds [expr {$worst * 1e12}] [expr {$previous * 1e12}]]
-    if {$worst <= $previous} break
+    if {$worst <= $previous && ($worst < 0 || [limits_failing])} break
 }
 if {$rounds == 0} {
     puts "eco: setup and hold met, nothing to repair"

@@ -13,6 +13,11 @@ set_wire_rc -clock -layer M6
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
+# A router that can hold nets to layers is given its own hook here.
+if {[info exists ::env(LONG_NET_HOOK)]} {
+    source $::env(LONG_NET_HOOK)
+}
+
 file mkdir $build/reports
 global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
 
