@@ -132,16 +132,20 @@ verdict [expr {[dict get $counts east] == 0}] "no pin on the east edge"
 verdict [expr {[llength $misplaced] == 0}] "pins on their edges and over their engines, up to M7: [llength $misplaced] astray [lrange $misplaced 0 9]"
 
 # layers
+# The routed layers are read from the DEF's NETS section, which the database
+# gives only wire by wire.
 set top_signal 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        set top_signal [expr {max($top_signal, [[$shape getTechLayer] getRoutingLevel])}]
+set handle [open $def]
+set in_nets 0
+while {[gets $handle line] >= 0} {
+    if {[regexp {^NETS } $line]} { set in_nets 1 }
+    if {[regexp {^END NETS} $line]} break
+    if {!$in_nets} continue
+    foreach {match level} [regexp -all -inline {(?:ROUTED|NEW) M(\d)} $line] {
+        set top_signal [expr {max($top_signal, $level)}]
     }
 }
+close $handle
 verdict [expr {$top_signal <= 7}] "highest signal wire layer: [expr {$top_signal ? "M$top_signal" : "none routed yet"}] (M7 at most)"
 set settings [exec cat {*}[glob flow/machias/*.tcl]]
 verdict [regexp {set_routing_layers -signal M2-M7} $settings] "the flow routes signals on M2 to M7"

@@ -15,4 +15,5 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
     if {$layer in $shown} continue
     lappend hidden -display_option [list "Layers/$layer" false]
 }
-save_image -resolution 0.25 {*}$hidden [file normalize $::env(IMAGE)]
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.25}]
+save_image -resolution $resolution {*}$hidden [file normalize $::env(IMAGE)]
