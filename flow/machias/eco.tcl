@@ -28,8 +28,8 @@ proc signal_nets {inst} {
 }
 
 # last violations
-# Only the checks that fail are repaired, a few cells at a time, so the
-# routed database stays as it is elsewhere. The nets on the pins of every
+# Only the checks that fail are repaired, so the routed database stays as
+# it is elsewhere. The nets on the pins of every
 # cell that a round adds, sizes or moves lose their wires and are routed
 # again, and the next round times the new extraction.
 proc eco_round {round} {
@@ -49,7 +49,7 @@ proc eco_round {round} {
         repair_design
     }
     if {$setup_failing} {
-        repair_timing -setup -few_cells -skip_buffer_removal
+        repair_timing -setup -skip_buffer_removal {*}$::setup_options
     }
     if {$hold_failing} {
         repair_timing -hold -hold_margin 2
@@ -86,6 +86,10 @@ proc eco_round {round} {
     write_spef $build/5_3_eco.spef
     read_spef $build/5_3_eco.spef
 }
+
+# A router's own options that keep its setup repair to a few cells come
+# from the make include.
+set setup_options [expr {[info exists ::env(ECO_SETUP_OPTIONS)] ? $::env(ECO_SETUP_OPTIONS) : ""}]
 
 proc limits_failing {} {
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]

@@ -7,9 +7,8 @@ set_wire_rc -clock -layer M6
 
 # layers
 # Signals stop at M7 because M8 and M9 carry the grid, and clocks keep to M6
-# and M7. Over each engine
-# only the M6 band next to the spine is open to the top, which the engine's
-# abstract gives as M6 obstruction over the rest.
+# and M7. Over each engine only the M6 band next to the spine is open to the
+# top, which the engine's abstract gives as M6 obstruction over the rest.
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
