@@ -50,8 +50,8 @@ $(TOP_BUILD)/3_1_global.odb: $(TOP_BUILD)/2_3_scan.odb flow/machias/global_place
 $(TOP_BUILD)/3_2_stitch.odb: $(TOP_BUILD)/3_1_global.odb flow/machias/scan_stitch.tcl
 	laypnr -exit flow/machias/scan_stitch.tcl > $(TOP_LOGS)/3_2_stitch.log 2>&1
 
-$(TOP_BUILD)/3_3_placed.odb: $(TOP_BUILD)/3_2_stitch.odb flow/machias/detail_place.tcl
-	laypnr -exit flow/machias/detail_place.tcl > $(TOP_LOGS)/3_3_placed.log 2>&1
+$(TOP_BUILD)/3_3_placed.odb: $(TOP_BUILD)/3_2_stitch.odb flow/machias/detail_place.tcl tools/top_place_settings.tcl
+	PLACE_HOOK=tools/top_place_settings.tcl laypnr -exit flow/machias/detail_place.tcl > $(TOP_LOGS)/3_3_placed.log 2>&1
 
 $(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/3_3_placed.odb flow/machias/clock_tree.tcl
 	laypnr -exit flow/machias/clock_tree.tcl > $(TOP_LOGS)/4_1_cts.log 2>&1
@@ -63,8 +63,9 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_1_cts.odb flow/machias/global_route.tcl
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/machias/detail_route.tcl
 	laypnr -exit flow/machias/detail_route.tcl > $(TOP_LOGS)/5_2_route.log 2>&1
 
+# the ECO's setup repair changes a few cells at a time (-few_cells)
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb flow/machias/eco.tcl
-	laypnr -exit flow/machias/eco.tcl > $(TOP_LOGS)/5_3_eco.log 2>&1
+	ECO_SETUP_OPTIONS=-few_cells laypnr -exit flow/machias/eco.tcl > $(TOP_LOGS)/5_3_eco.log 2>&1
 
 # fill, then the final database, DEF, netlist and parasitics together
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_3_eco.odb flow/machias/final.tcl
