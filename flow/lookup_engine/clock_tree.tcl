@@ -21,10 +21,12 @@ foreach inst [$block getInsts] {
 puts "SRAM clock pins taken off the tree: [llength $sram_pins]"
 
 # tree
-# The skew bound keeps the port registers near their mean, which the port budgets count from.
+# A tree builder that spends skew on timing is given its bound on skew here, to keep the port
+# registers near their mean, which the port budgets count from.
+set tree_options [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : ""}]
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -max_skew 20 -apply_ndr root_only
+    -apply_ndr root_only {*}$tree_options
 
 # SRAM clock pins on the register tree
 # Each SRAM gets a buffer of its own, fed from the net that feeds the nearest leaf buffer of

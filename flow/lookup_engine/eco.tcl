@@ -6,7 +6,9 @@ read_constraints
 # The last misses are mended on the routed database, timed on extracted wires at SS and FF.
 # Hold is aimed 5 ps past the uncertainty, the margin that flat timing takes inside the engine.
 proc extract_and_report {stage} {
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -for_timing
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $::build/$stage.spef
+    read_spef $::build/$stage.spef
     report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end -digits 1 > $::build/reports/${stage}_setup_ends.txt
     report_checks -path_delay min -group_path_count 10 -sort_by_slack -format end -digits 1 > $::build/reports/${stage}_hold_ends.txt
     report_worst_slack -max
@@ -20,10 +22,12 @@ extract_and_report 5_3_before
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "routed slack: setup %.1f ps, hold %.1f ps" $setup $hold]
+# A router that can limit its setup repair to the failing paths is given those options here.
+set setup_options [expr {[info exists ::env(ECO_SETUP_OPTIONS)] ? $::env(ECO_SETUP_OPTIONS) : ""}]
 if {$setup < 0 || $hold < 5} {
     global_route -start_incremental
     if {$hold < 5} { repair_timing -hold -hold_margin 5 }
-    if {$setup < 0} { repair_timing -setup -few_cells }
+    if {$setup < 0} { repair_timing -setup {*}$setup_options }
     detailed_placement
     check_placement
     global_route -end_incremental

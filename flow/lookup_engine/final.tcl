@@ -16,7 +16,9 @@ drt::check_drc -output_file $build/reports/6_final_drc.rpt
 set antennas [check_antennas -report_file $build/reports/6_final_antenna.rpt]
 if {$antennas > 0} { error "final: $antennas antenna violations" }
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+read_spef $build/6_final.spef
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > $build/reports/6_final_setup.txt
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > $build/reports/6_final_hold.txt
 report_worst_slack -max

@@ -7,7 +7,8 @@ read_constraints
 
 # One corner a session, so that no corner's clock-to-output leaks into another's view. The SDC
 # is read without its driving cells, whose delay would otherwise be counted into every arc.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+# One set of extraction rules serves every corner, so every view reads the final stage's SPEF.
+read_spef $build/$stage.spef
 file mkdir $build/views
 set name lookup_engine_[string tolower $corner]
 write_timing_model -library_name $name -cell_name lookup_engine $build/views/$name.lib
