@@ -52,8 +52,10 @@ $(ENGINE_BUILD)/3_2_stitch.odb: $(ENGINE_BUILD)/3_1_global.odb flow/lookup_engin
 $(ENGINE_BUILD)/3_3_placed.odb: $(ENGINE_BUILD)/3_2_stitch.odb flow/lookup_engine/detail_place.tcl
 	$(ENGINE_PNR) flow/lookup_engine/detail_place.tcl > $(ENGINE_LOGS)/3_3_placed.log 2>&1
 
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it; 20 ps keeps the port
+# registers within the engine's 15 ps of their mean
 $(ENGINE_BUILD)/4_1_cts.odb: $(ENGINE_BUILD)/3_3_placed.odb flow/lookup_engine/clock_tree.tcl
-	$(ENGINE_PNR2) flow/lookup_engine/clock_tree.tcl > $(ENGINE_LOGS)/4_1_cts.log 2>&1
+	CTS_OPTIONS="-max_skew 20" $(ENGINE_PNR2) flow/lookup_engine/clock_tree.tcl > $(ENGINE_LOGS)/4_1_cts.log 2>&1
 
 $(ENGINE_BUILD)/4_2_repaired.odb: $(ENGINE_BUILD)/4_1_cts.odb flow/lookup_engine/repair.tcl
 	$(ENGINE_PNR2) flow/lookup_engine/repair.tcl > $(ENGINE_LOGS)/4_2_repaired.log 2>&1
@@ -64,8 +66,9 @@ $(ENGINE_BUILD)/5_1_grt.odb: $(ENGINE_BUILD)/4_2_repaired.odb flow/lookup_engine
 $(ENGINE_BUILD)/5_2_route.odb: $(ENGINE_BUILD)/5_1_grt.odb flow/lookup_engine/detail_route.tcl
 	$(ENGINE_PNR2) flow/lookup_engine/detail_route.tcl > $(ENGINE_LOGS)/5_2_route.log 2>&1
 
+# laypnr's -few_cells keeps the ECO's setup repair to the cells of failing paths
 $(ENGINE_BUILD)/5_3_eco.odb: $(ENGINE_BUILD)/5_2_route.odb flow/lookup_engine/eco.tcl
-	$(ENGINE_PNR2) flow/lookup_engine/eco.tcl > $(ENGINE_LOGS)/5_3_eco.log 2>&1
+	ECO_SETUP_OPTIONS=-few_cells $(ENGINE_PNR2) flow/lookup_engine/eco.tcl > $(ENGINE_LOGS)/5_3_eco.log 2>&1
 
 $(ENGINE_BUILD)/6_final.odb: $(ENGINE_BUILD)/5_3_eco.odb flow/lookup_engine/final.tcl
 	$(ENGINE_PNR2) flow/lookup_engine/final.tcl > $(ENGINE_LOGS)/6_final.log 2>&1
