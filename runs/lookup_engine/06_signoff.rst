@@ -89,8 +89,10 @@ Still failing
 The function checks fail for reasons outside the layout, and stand in the
 pending list. Gate simulation fails on both netlists from some random starts and
 from all ones, with a stray ring word. The RTL testbench fails in the same way
-when only the ring node's registers start at one, so the cause is a register of
-the ring node that reset does not clear. The testbench catches 19 of 30 mutants
+when only the ring nodes' registers start at one. The top's ring output register
+is cleared by the synchronized ring reset alone, so in the first ring cycles of
+the initial reset it passes on engine 4's start value of ``out_valid`` and
+``out_data``, and the testbench keeps that word until its first access. The testbench catches 19 of 30 mutants
 against the 85% required. The record check needs a row in the project's table of
 sign-off figures, which this run did not write.
 
