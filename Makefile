@@ -70,9 +70,10 @@ SIGNOFF_STEPS := engine top $(PROJECT_CHECKS)
 
 signoff: all
 	@rm -rf build/checks && mkdir -p build/checks
-	@$(MAKE) --no-print-directory -j 1 STEP_DIR=build/checks STEP_SECONDS=14400 \
-	    $(addprefix signoff-,$(SIGNOFF_STEPS)); \
+	@$(MAKE) --no-print-directory -j 1 STEP_DIR=build/checks STEP_SECONDS=14400 signoff-steps; \
 	$(call summary,build/checks,$(SIGNOFF_STEPS))
+
+signoff-steps: $(addprefix signoff-,$(SIGNOFF_STEPS))
 
 signoff-engine:
 	$(call step,engine,$(SIGNOFF_QUEUE) $(call verdict,signoff/lookup_engine.toml -j $(SIGNOFF_CORES)))
@@ -80,7 +81,7 @@ signoff-engine:
 signoff-top: signoff-engine
 	$(call step,top,$(SIGNOFF_QUEUE) $(call verdict,signoff/machias.toml -j $(SIGNOFF_CORES)))
 
-.PHONY: $(addprefix signoff-,$(SIGNOFF_STEPS))
+.PHONY: signoff-steps $(addprefix signoff-,$(SIGNOFF_STEPS))
 
 $(addprefix signoff-,$(PROJECT_CHECKS)): signoff-%: signoff-top
 	$(call step,$*,$(MAKE) --no-print-directory $*,,$*)
@@ -95,12 +96,14 @@ CI_STEPS := lock engine-function top-function engine-place engine-equiv engine-e
 
 ci:
 	@rm -rf build/ci && mkdir -p build/ci
-	@$(MAKE) --no-print-directory --output-sync=target -j 6 STEP_DIR=build/ci $(addprefix ci-,$(CI_STEPS)); \
+	@$(MAKE) --no-print-directory --output-sync=target -j 6 STEP_DIR=build/ci ci-steps; \
 	$(call summary,build/ci,$(CI_STEPS))
+
+ci-steps: $(addprefix ci-,$(CI_STEPS))
 
 test: ci
 
-.PHONY: $(addprefix ci-,$(CI_STEPS))
+.PHONY: ci-steps $(addprefix ci-,$(CI_STEPS))
 
 ci-lock:
 	$(call step,lock,signoff lock)
