@@ -69,7 +69,10 @@ Reset of one domain alone
        which ``ring_rst_n`` is low until its own synchronized reset is over.
        The top's output register is reset through a synchronizer, so
        ``ring_out_valid`` can still be 1 in the cycle after that first edge,
-       carrying the word that engine 4 sent in the cycle before it.
+       carrying the word that engine 4 sent in the cycle before it. At power-up
+       the output register holds an unknown word until the reset has passed
+       its synchronizer, so ``ring_out_valid`` is meaningful only while
+       ``ring_rst_n`` is high.
    * - Both low
      - As for ``rst_n``.
      - As for ``ring_rst_n``.
@@ -580,7 +583,9 @@ Engine registers (node 1 + e)
      - Bit 0 corrected entry, bit 1 uncorrectable entry, bit 2 corrected node,
        bit 3 uncorrectable node
 
-Counters of 16 bits saturate at 0xFFFF; the 32-bit counters wrap. Unused
+A read returns the register's value at some cycle between the request's arrival
+at the node and the response's departure. Counters of 16 bits saturate at
+0xFFFF; the 32-bit counters wrap. Unused
 addresses read 0 and ignore writes. ``REFUSED_INSERTS``, ``REFUSED_CONSUMES``,
 ``GRANTED_CONSUMES``, ``INSERTS``, ``DELETES`` and ``SPLITS`` are 16 bits.
 
@@ -615,6 +620,12 @@ Where requests meet
      - Not accepted; ``ready`` is 0.
    * - Several consumed slots waiting for deletion
      - The order in which they are deleted is free.
+   * - An insert, delete or split whose fully specified node row holds two
+       flipped bits
+     - Undefined: the command may change the table wrongly. Every engine
+       counts the node error in ``ECC_UNCORRECTABLE`` and sets
+       ``ERROR_FLAGS`` bit 3 at the first lookup through that node, and the
+       table is recovered by ``rst_n``.
 
 Scan chains
 -----------
