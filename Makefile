@@ -87,9 +87,10 @@ $(addprefix signoff-,$(PROJECT_CHECKS)): signoff-%: signoff-top
 	$(call step,$*,$(MAKE) --no-print-directory $*,,$*)
 
 # continuous integration
-# The engine's flow runs to its placed database, the last stage before the clock tree. The steps
-# are ordered to share 15 cores: the flow takes 8 and the top's mutants, which take longest,
-# 8 after it, the top's synthesis 3 and each other step 2 or fewer.
+# The engine's flow runs to its placed database, the last stage before the clock tree, and the
+# proof takes its netlist after global placement. The steps are ordered to share 15 cores: the
+# flow takes 8 and the top's mutants, which take longest, 8 after it, the top's synthesis 3 and
+# each other step 2 or fewer.
 ENGINE_PLACED := build/lookup_engine/3_3_placed
 CI_STEPS := lock engine-function top-function engine-place engine-equiv engine-early engine-check \
     top-synth top-early
