@@ -89,8 +89,9 @@ Every slot is its own bank read in parallel, so throughput and latency do not
 change with it. Each slot costs a 256x128 bank, a comparator and 5 header bits
 (30 of 32 bits at 6). Following the leaf size trade of the AcceCuts thesis
 (Section 4.4.2), a larger leaf also splits less often. The engine's floorplan
-holds exactly one bank on each side, so ``LEAF_SLOTS`` is 4 in the hardened
-engine, giving 1,024 fully specified entries.
+holds four banks in columns along the pipe edge and has no place for a fifth
+(see Engine macro placement), so ``LEAF_SLOTS`` is 4 in the hardened engine,
+giving 1,024 fully specified entries.
 
 Match and priority
 ~~~~~~~~~~~~~~~~~~
@@ -599,34 +600,44 @@ Size
 ~~~~
 
 The requirements estimate 26,000 cells for an engine and 16,000 for the top.
-Synthesis of the RTL as built gives the sizes below, and the planned sizes
-are corrected to them.
+The planned sizes were corrected to the first syntheses of the RTL as built.
+The figures below are those of the layouts as built, with taps and fill
+cells left out. The engine's come from its sign-off report (second sign-off
+run of the routed engine), and the top's from the flow's synthesis and final
+DEF of the late-net run (the last run in the table of the top's runs).
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - First estimate
-     - Synthesized
      - Planned
+     - Synthesized
+     - Routed
    * - ``lookup_engine``
      - 26,000
-     - 18,742 to 19,500
      - 19,500
+     - 18,734
+     - 22,716
    * - ``machias`` (own logic)
      - 16,000
-     - 31,700 to 34,700
      - 35,000
+     - 32,976
+     - 48,024
 
-The synthesized figures span the syntheses run so far (18,742 cells and 3,243
-flip-flops in the flow's synthesis of the engine). The engine's flip-flops are
-close to the 3,200 planned, but its logic takes fewer cells than estimated. The
-top is twice its estimate because the
+The engine's 3,243 flip-flops are close to the 3,200 planned, but its logic
+takes fewer cells than estimated. The top is twice its estimate because the
 1,280 consumed-slot bits, with eight read ports and eight mark ports, replaced
 the 16-entry consume tracker of the first plan. That unit alone synthesizes to
-22,118 cells. The sign-off configuration keeps 52,000 and 32,000 as the
-planned sizes of the two levels, and its size check allows synthesis 1.5 times
-these, so both levels pass it.
+22,118 cells.
+
+Routing adds about 4,000 cells to the engine, mostly hold buffers (about
+2,100, in front of the SRAM inputs), setup buffers (about 1,100) and about
+600 port buffers. The top gains about 15,000, most of them buffers on
+the spine's long wires: about 7,400 for slew and load, 3,600 for setup and
+1,800 for hold, and about 1,400 port buffers. The sign-off configuration keeps
+52,000 and 32,000 as the planned sizes of the two levels, and its size check
+allows synthesis 1.5 times these, so both levels pass it.
 
 Lookup engine outline
 ~~~~~~~~~~~~~~~~~~~~~
@@ -663,30 +674,30 @@ The macro sizes are those of the kit's abstracts in
      - 26,000
      - 0.12 each
      - 3,120.0
-   * - Standard cells, placed
-     - 22,717
+   * - Standard cells, routed
+     - 22,716
      -
-     - 3,098.7
-   * - Total, placed
+     - 3,267.2
+   * - Total, routed
      -
      -
-     - 12,282.0
+     - 12,450.6
 
 The planned average cell area of 0.12 um² came from the kit's cell abstracts
 (``asap7sc7p5t_28_R_1x_220121a.lef`` in the same folder). A scan flip-flop
 (``SDFHx1``) is 1.35 um wide and 0.27 um high, 0.365 um², and a typical
 two-input gate is 0.081 um². With one cell in eight a flip-flop, the mean is
-0.116 um², rounded up to 0.12 um². The placed engine holds the 18,742 cells of
-synthesis, 2,586 taps and about 1,400 cells from placement repair, within 1%
-of the planned cell area, so the outline stands.
+0.116 um², rounded up to 0.12 um². The routed engine holds 22,716 cells and
+2,880 taps, and its cells take 5% more area than planned, so the outline
+stands.
 
 At 54% the core is 22,784 um², a square of 150.9 um. The side is rounded to
-151.2 um, which is 560 rows of 0.27 um and 2,800 sites of 0.054 um. As placed,
-cells and macros take 12,282 um², 53.7% of the core. The core fills the whole
-outline, because the engine has no power ring and its pins are on the outline
-itself. The standard cells take 23% of the area that the macros leave free,
-which leaves room for the hold buffers in front of the SRAM inputs and for the
-clock tree.
+151.2 um, which is 560 rows of 0.27 um and 2,800 sites of 0.054 um. The core
+fills the whole outline, because the engine has no power ring and its pins are
+on the outline itself. The engine's sign-off report gives the routed cell and
+macro areas in the table and a utilization of 54.8%. The standard cells take
+about a quarter of the area that the macros leave free, which leaves room for
+the hold buffers in front of the SRAM inputs and for the clock tree.
 
 Engine macro placement
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -694,16 +705,23 @@ Engine macro placement
 Coordinates below are in the engine's own frame, with the pipe edge at the
 north (y = 151.2) and the spine edge at the south (y = 0). This is how the
 north row uses the abstract. Every SRAM has its signal pins on M4 along one
-edge, the 84 um edge for a fully specified bank. Each macro faces that edge
-toward the central correction and compare logic.
+long edge, the 84 um edge for a fully specified bank, with the read-data pins
+crowded at one end.
 
-A 151.2 um side cannot hold two 84 um banks, so the four fully specified banks
-take one side each. The banks on the north and south sides are turned a
-quarter turn. Each bank is set off from the corner that the next bank's pin
-edge faces, so that no macro stands in front of another macro's pins. The two
-wildcarded banks stand in the north-west and south-east corners. The node
-memory and the header memory stand inside the core on the pipe side of the
-compare logic, close to where the walk starts.
+Every macro stands upright, with its pin edge vertical. M4 runs east to west,
+so a wire on a pin's own M4 track enters an upright macro's pin from outside.
+On a turned macro the pin can only be reached by a via, whose M4 landing runs
+into the macro's own obstruction, and the router found no access for 534 pins
+of the two turned banks of the first floorplan.
+
+A 151.2 um side cannot hold two 84 um banks in one column, so the four fully
+specified banks stand in four columns along the pipe edge, from y = 67.2 to
+151.2. Banks 0 and 2 stand at the west and east edges and banks 1 and 3 back
+to back in the middle, 2 um apart. Each pair faces a channel of 41.2 um, which
+holds the correction and compare logic of its two slots. The wildcarded banks
+take the two spine-side corners and face inward, with their read-data pins at
+the north end. The header and node memories stand in the east channel between
+banks 3 and 2, facing west.
 
 .. list-table::
    :header-rows: 1
@@ -713,57 +731,64 @@ compare logic, close to where the walk starts.
      - Orientation
      - Pins face
    * - Fully specified bank 0
-     - (0, 0)
-     - R180
+     - (0, 67.2)
+     - MY
      - east
    * - Fully specified bank 1
-     - (42.0, 134.48)
-     - R90
-     - south
-   * - Fully specified bank 2
-     - (134.48, 48.816)
+     - (57.88, 67.2)
      - R0
      - west
    * - Fully specified bank 3
-     - (25.2, 0)
-     - R270
-     - north
-   * - Wildcarded bank 0
-     - (0, 104.4)
+     - (76.6, 67.2)
      - MY
      - east
+   * - Fully specified bank 2
+     - (134.48, 67.2)
+     - R0
+     - west
+   * - Wildcarded bank 0
+     - (0, 0.024)
+     - R180
+     - east
    * - Wildcarded bank 1
-     - (117.95, 0)
+     - (117.95, 0.024)
      - MX
      - west
    * - Header memory
-     - (44.0, 60.0)
-     - MY
-     - east
+     - (112.0, 67.2)
+     - R0
+     - west
    * - Node memory
-     - (44.0, 106.0)
-     - MY
-     - east
+     - (112.0, 48.816)
+     - R0
+     - west
 
-Placement snaps these corners to its grid, by at most 0.032 um (bank 2 is
-asked for at y = 48.8).
+The corners are those of the final DEF. Placement snaps the floorplan's
+corners to its grid, which moves the wildcarded banks and the node memory up
+by 24 and 16 nm.
 
-The read-data pins of a bank crowd one end of its pin edge. Bank 0 and
-wildcarded bank 1 therefore stand end for end (R180 and MX rather than MY and
-R0), so that those pins face open core and not the 8.5 um channels beside
-bank 3. A trial global route of the placed engine had 677 overflowing edges in
-the first orientations and 22 after the turn.
+The header and node memories first stood in the middle of the spine side. The
+read-back logic then lay on both sides of the 42 um tall header memory, whose
+nets crossed it five times, and because the band leaves only M2 and M4 for
+east-west wires there, global routing missed setup by 188 ps at 149 ends. In
+the east channel, where placement had left the cells sparse, the same run met
+setup with 20.3 ps on global routes.
 
 Every macro has a hard halo of 2 um that is kept free of standard cells, and
 no two macros come closer than that. In front of every pin edge at least 6 um
-is kept free of other macros. The narrowest such channels are 8.5 um between
-bank 0 and bank 3 and 8.8 um between bank 3 and wildcarded bank 1. Signal
-pins that face a short channel are reached on M5 and M6 over the neighbouring
-macro, because the SRAMs block only M1 to M4.
+is kept free of other macros. The narrowest such channel is 14.1 um, between
+the header memory and bank 2. Signal pins that face a short channel are
+reached on M5 and M6 over the neighbouring macro, because the SRAMs block only
+M1 to M4.
 
-``LEAF_SLOTS`` is fixed at 4 in the hardened engine. A fifth or sixth bank has
-no side left to face inward, so a larger leaf needs a new floorplan and a new
-outline.
+``LEAF_SLOTS`` is fixed at 4 in the hardened engine, because a fifth 84 um
+bank has no place in the 151.2 um outline. Upright, it needs 84 um of height,
+and the spine side below the banks has 67.2 um. In either channel it would
+split the logic of two slots into two channels of about 12 um, with the logic
+of a fifth slot added. Its 5,618 um² would also raise cells and macros from
+54.8% to about 79% of the core, against the specification's 54%. A leaf of 5
+or 6 slots therefore needs a new floorplan and an outline of about 183 or
+209 um.
 
 M6 band
 ~~~~~~~
@@ -775,20 +800,30 @@ to the spine edge. The engine routes no signal on M6 inside the band. Its own
 M6 supply straps run through the band and block about a fifth of its tracks,
 which leaves about 637 tracks to the top.
 
+The band is kept by an M6 routing blockage that fills the gaps between the
+supply straps. It stops 0.072 um short of each strap, the spacing that the
+0.288 um wide strap needs from other metal, because the checker treats the
+blockage as metal and reported a fault along each edge of the 18 straps in the
+band when the blockage met them. A gap that narrow holds no M6 wire, which
+would need 0.072 + 0.032 + 0.072 um, so the band stays closed to the engine's
+signals. The abstract still gives M6 open from y = 0 to 50.4.
+
 The top uses the band for its maintenance bus, which carries the probe keys
-and the write data to every engine. The band lies over bank 3, wildcarded
-bank 1 and the southern ends of banks 0 and 2, so an engine signal that enters
-from the spine edge above one of these macros climbs on M5 until it is clear of
-it. Because the band is next to the spine, a bus wire leaves the band on M7,
-which the top owns over the engines, and reaches the spine within 50 um.
+and the write data to every engine. The band lies over the two wildcarded
+banks and the southern end of the node memory, and the fully specified banks
+stand clear of it. The band leaves only M2 and M4 for the engine's east-west
+wires over its lower third, and an engine signal that enters from the spine
+edge above a wildcarded bank climbs on M5 until it is clear of the bank.
+Because the band is next to the spine, a bus wire leaves the band on M7, which
+the top owns over the engines, and reaches the spine within 50 um.
 
 Engine pins
 ~~~~~~~~~~~
 
-Pins on the north and south edges are on M5. The pipe edge carries the 145
-pipe request and response pins, spread over x = 42 to 126 above bank 1 at a
-pitch of 0.576 um. The spine edge carries every other pin, in three groups from
-west to east.
+Pins on the north and south edges are on M5, 0.024 um by 0.288 um. The pipe
+edge carries the 145 pipe request and response pins over x = 42 to 126, above
+the two channels and banks 1 and 3. The spine edge carries every other pin, in
+three groups from west to east.
 
 .. list-table::
    :header-rows: 1
@@ -809,6 +844,19 @@ west to east.
 The read-back group is at the west end of the spine edge because only engine 0
 uses it and the update engine sits at the west end of the spine. The east and
 west edges of the engine have no pins.
+
+A pin stands only on an M5 track whose centre is more than 0.15 um from the
+centre of an M5 supply strap, and each group is spread evenly over the tracks
+that are left (pipe pins 0.48 to 0.86 um apart, 0.58 um on average). The M5
+straps start 1 um inside the edge, so a pin on a strap's own track, or on the
+next one, cannot continue on M5. Above a wildcarded bank M4 is the macro's
+obstruction, and such a pin could only leave on M6 inside the band. With pins
+on every track the detailed route did not converge, with 31 to 67 violations
+left after 12 passes.
+
+The placement stage puts a buffer on every port, and it frees the test
+controls of their case analysis, so that repair gives ``test_mode`` a buffer
+tree to the seven clock gates instead of one small buffer.
 
 Top outline
 ~~~~~~~~~~~
@@ -855,9 +903,13 @@ The engine columns start from 16.2 + 156.6k um and are moved up to the next
 multiple of 0.432 um, the common pitch of the sites and of the M1, M3 and M5
 tracks, so that the engines' M5 pins land on the top's M5 tracks.
 
-Each port strip holds 20 rows for the buffer that the top puts on every pipe
-port, 145 for each pipe, about 15 um² per pipe against 816 um² of strip, and
-keeps the engine's 2 um halo. The west column holds the buffers and the first
+The core starts one row (0.27 um) above the south edge and ends one row below
+the north edge. With the core on the die edge, the rails of the outermost rows
+were centred on it and reached 9 nm past it, with the straps and via stacks
+that end on them, and the router reported them outside the die. Each port
+strip therefore holds 19 rows for the buffer that the top puts on every pipe
+port, 145 for each pipe, about 15 um² per pipe, and keeps the engine's 2 um
+halo. The west column holds the buffers and the first
 registers of the west-edge ports (command, ring, clocks, resets and scan) and
 joins the west end of the spine. It is 16.4 um wide because a row shorter than
 14 um beside a macro receives no well tap. The east edge has no pins, so only a
@@ -966,6 +1018,39 @@ spine's centre line (y = 178.2). The east edge has no pins.
    * - ``scan_in``, ``scan_out``
      - 152.2 to 168.7
 
+Top routing
+~~~~~~~~~~~
+
+The top routes signals on M2 to M7 and clocks on M6 and M7, and M8 and M9
+carry its grid. Over each engine only the band is open to it on M6, and M7 is
+its own. Global routing takes a quarter off the capacity of every layer.
+
+Long wires of the spine are held to M6 and M7 before global routing: every net
+whose pins span more than 150 um, and every net over 40 um on the 400 worst
+late paths of the placement, 194 nets in the late-net run. The router had put
+the ``rst_n`` nets to the far engines (about 500 um) and the update engine's
+split state and sweep to the consume arbiter (about 300 um) on M2 to M5, which
+the spine's own logic fills, while M7 carried 2% of its tracks, and setup was
+missed by 80 ps. The ECO stage cannot move a wire to another layer, because it
+changes a few cells at a time. Holding every net over 60 um (3,352 nets) to the
+two layers left 772,260 violations at the first pass of detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets on M6 and M7 (late-net runs)
+     - Routed setup WNS, TNS (ps)
+     - Router violations
+   * - Span over 150 um (63 nets)
+     - -80.7, -2,252
+     - 0
+   * - Span over 150 um, or over 40 um on late paths (194 nets)
+     - -2.6, -2.6
+     - 0
+
+These are the flow's figures on the router's extraction, against the engine's
+timing views of its second routed run.
+
 Clocking
 ~~~~~~~~
 
@@ -975,7 +1060,7 @@ the eight engines on their spine edges (x = 92.7, 249.0, 405.9 and 562.2 um,
 at y = 199.8 in the north row and y = 156.6 in the south row) and to the top's
 own registers. Inside the engine a tree of its own runs from that pin to 3,187
 flip-flops and the nine SRAM clock pins (the node memory has separate read and
-write clocks). Clock wires use M4 to M6 in the engine and M4 to M7 in the top.
+write clocks). Clock wires use M4 to M6 in the engine and M6 and M7 in the top.
 
 .. list-table::
    :header-rows: 1
@@ -999,8 +1084,53 @@ buffer brings it to 300 ps. The engine's tree is four or five levels of buffers
 over 151 um. The insertion delay matters because the 5% derate applies to the
 part of the tree that two registers do not share, and a path from the spine
 centre to engine 0 shares only the trunk. With the budgets above the derate
-costs at most 0.05 x (300 + 250) = 28 ps on such a path. No clock tree has been
-built yet, so these are budgets and not results.
+costs at most 0.05 x (300 + 250) = 28 ps on such a path.
+
+The top's tree aims at a slew of 55 ps at SS, which keeps the clock pins within
+the kit's 60 ps at TT. The libraries' own aim of 33 ps built 11 to 13 levels
+and missed the 300 ps, and 55 ps builds 6 to 8. The clock is routed on M6 and
+M7 because the tree builder prices its trunks by the layers that they will be
+routed on. The engines' ``clk`` pins are sinks that carry the insertion delay
+of the engine's timing view, so the tree reaches the engines' registers
+together with the top's own. The tree builder left the eight engine pins up to
+60 ps apart, the far ones latest, so the clock stage then puts a ``BUFx4f`` in
+front of the earliest engine pin, one at a time, until the eight lie within
+10 ps on the placement's estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock figure at SS
+     - Budget
+     - Result
+     - Run
+   * - Top, ``clk`` port to the engines' ``clk`` pins
+     - 300 ps
+     - 229.3 to 247.4 ps
+     - top, engine pins balanced
+   * - Spread at the eight engine pins
+     - 20 ps
+     - 18.2 ps
+     - top, engine pins balanced
+   * - Port to any register
+     - 550 ps
+     - 490.2 ps
+     - top, engine pins balanced
+   * - Engine, ``clk`` pin to registers (insertion)
+     - 250 ps
+     - 188.6 ps
+     - engine sign-off
+   * - Engine port registers from their mean arrival
+     - 15 ps
+     - 8.9 ps
+     - engine sign-off
+
+The top's figures are those of its clock check on the routed, extracted top,
+with the 5% derate, in the run that balanced the engine pins against the views
+of the engine's first routed run. The views of the second routed run lowered
+the engine's insertion delay, and the tree of the late-net run reaches the
+engine pins at 277 to 287 ps on the clock stage's estimate. The engine's
+figures are from its sign-off report.
 
 The port budgets count from the mean arrival of ``clk`` at the port registers,
 so every port register must be close to that mean. The engine is hardened with
@@ -1008,7 +1138,9 @@ its port registers within 15 ps of its own mean, and the top balances its
 command and ring registers and the engines together to within 30 ps. The
 engine closes hold with 10 ps beyond the 8 ps uncertainty, because flat timing
 adds the top's wires at its pins and can read hold inside the engine a few
-picoseconds worse than the engine alone.
+picoseconds worse than the engine alone. The engine's sign-off reads 9.3 ps of
+hold slack at FF, 0.7 ps short of that margin, and the flat run's worst hold
+slack is 6.1 ps (Flat timing).
 
 ``ring_clk`` has its own tree from the west edge along the spine to the nine
 ring nodes, 523 flip-flops in all (56 in each engine and 75 in the top). Its
