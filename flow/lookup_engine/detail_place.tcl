@@ -21,6 +21,7 @@ repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_supplies
 
 write_db $build/3_3_placed.odb
 write_def $build/3_3_placed.def

@@ -51,6 +51,7 @@ foreach inst [$block getInsts] {
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
+check_supplies
 
 # top's band on M6
 # The third of the M6 tracks next to the spine edge, y = 0 to 50.4, carries the top's

@@ -43,3 +43,19 @@ proc read_constraints {} {
     source $::platform/setRC.tcl
     set_wire_rc -clock -layer M5
 }
+
+# supply pins left off their nets stop the flow; check_power_grid looks only at the grid's own shapes
+proc check_supplies {} {
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ne "POWER" && $type ne "GROUND"} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ([$net getName] ne "VDD" && [$net getName] ne "VSS")} {
+                lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $open]} { error "[llength $open] supply pins on no supply net, first [lindex $open 0]" }
+}
