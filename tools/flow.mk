@@ -30,7 +30,7 @@ $(ENGINE_BUILD)/synth/lookup_engine.v: $(ENGINE_RTL) $(ENGINE_SDC) tools/synth.t
 $(ENGINE_BUILD)/2_1_floorplan.odb: $(ENGINE_BUILD)/synth/lookup_engine.v flow/lookup_engine/floorplan.tcl $(ENGINE_FLOW)
 	$(ENGINE_PNR) flow/lookup_engine/floorplan.tcl > $(ENGINE_LOGS)/2_1_floorplan.log 2>&1
 	@# a constraint that names nothing stops the flow here
-	@! grep -E 'STA-0(363|366|471|473)' $(ENGINE_LOGS)/2_1_floorplan.log || { rm -f $@; exit 1; }
+	@! grep -E 'STA-0(349|36[0-9]|47[0-9])' $(ENGINE_LOGS)/2_1_floorplan.log || { rm -f $@; exit 1; }
 
 $(ENGINE_BUILD)/2_2_grid.odb: $(ENGINE_BUILD)/2_1_floorplan.odb flow/lookup_engine/grid.tcl
 	$(ENGINE_PNR) flow/lookup_engine/grid.tcl > $(ENGINE_LOGS)/2_2_grid.log 2>&1
