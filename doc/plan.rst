@@ -570,7 +570,7 @@ mode every clock runs at 100 MHz with ``scan_en`` and ``test_mode`` at 1.
      - 75
      - 3,300
 
-The chain lengths are those of the placed databases. The longest chain,
+The chain lengths are those of the routed databases. The longest chain,
 1,613 flip-flops, shifts in about 16.1 us at 100 MHz.
 
 Clock gates are the kit's integrated clock gate ``ICGx1_ASAP7_75t_R`` behind
@@ -1156,13 +1156,20 @@ pair every 0.54 um), straps on M5 (0.12 um wide) and on M6 (0.288 um wide),
 with VDD and VSS alternating every 2.7 um. The M6 straps are the engine's
 supply pins. VDD straps are centred at 2.7 + 5.4k um and VSS straps at
 5.4k um, a pattern that maps onto itself under the south row's mirror.
-The upright macros' M4 supply pins cross the M5 straps and are joined to them.
-The supply pins of the turned banks 1 and 3 run parallel to M5, so they are
-joined to the M6 straps that cross them by stacked vias.
+Every macro stands upright, so its M4 supply pins cross the M5 straps and are
+joined to them.
+
+The node memory is 6.08 um wide and meets only one core M5 strap of each
+supply. Its Liberty view gives it 5.8 mW, and its M4 rails carried the whole
+current to those two straps, for a drop of 2.46% on VSS at the macro. It has
+M5 straps of its own every 0.54 um, VDD and VSS alternating on the core
+straps' pattern (VDD at 2.64 + 1.08k um), joined to its M4 pins and to the
+M6 straps.
 
 The top has straps on M8 (horizontal) and M9 (vertical), 0.96 um wide, with
 VDD and VSS alternating every 2.7 um, VDD centred at 2.7 + 5.4k um and VSS at
-5.4k um in die coordinates. The M9 straps are the top's supply pins. Both rows
+5.4k um in die coordinates. The M8 offset is counted from the core, which
+starts one row above the die's south edge. The M9 straps are the top's supply pins. Both rows
 of engines start on a multiple of 5.4 um, so every M8 strap over an engine
 lies above an engine M6 strap of its own supply. Wherever an M9 strap crosses
 an engine M6 strap of the same supply, a via stack through M8 and M7 joins
@@ -1210,7 +1217,31 @@ about 0.2%, against its 1.0%. The die draws about 1.2 uA/um². With the M9 and
 M8 straps at 2.0 ohm a square for each supply and the feed points 50 um apart,
 the drop in the top's grid comes to about 0.6% with a single feed point for
 each bump and about 0.3% where the feed covers 16 um of strap, against its
-2.0%. No IR-drop analysis has been run on either grid yet.
+2.0%.
+
+The engine's sign-off analysed its routed grid with the power of its workload
+run at TT. The SRAMs' power is taken from their Liberty views, which give more
+than the specification's figures (the node memory 5.8 mW against 1 mW), and
+the SRAM views are typical-only, so these figures are estimates too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine sign-off (estimate)
+     - Figure
+   * - Total power
+     - 32.4 mW
+   * - SRAMs
+     - 26.7 mW
+   * - Clock tree, leakage
+     - 1.6 mW, 1.1 mW
+   * - Static drop, VDD
+     - 0.71% (4.94 mV), at the node memory's clock buffer
+   * - Static drop, VSS
+     - 0.65% (4.55 mV), at the node memory
+
+The top's drop is checked by its own sign-off, which has no recorded result
+yet.
 
 Port budgets of the lookup engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1314,6 +1345,47 @@ clock's other ports, which keeps the chain ends close to their pins.
 ``pipe_req_ready`` directly, so its path to that output is bounded by a
 maximum delay of one ``clk`` period with a written reason in the constraints.
 ``ring_node`` is tied in the top and is static.
+
+Flat timing
+~~~~~~~~~~~
+
+Flat timing links the top's final netlist with the engine's sign-off netlist,
+reads the top's extraction and each engine's extracted parasitics, and times
+every corner and mode in a session of its own. The same top is also timed
+against the engine's timing views. The run below is that of the late-net
+layout with the engine's second routed run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst slack (ps)
+     - Flat
+     - Top against the engine's views
+   * - Setup, SS, functional
+     - 7.2
+     - -2.6
+   * - Hold, FF, functional
+     - 6.1
+     - 6.1
+   * - Setup, FF, functional
+     - 207.2
+     - 202.8
+   * - Hold, FF, pipe inputs
+     - 9.6
+     - 42.5
+   * - Shift mode, setup and hold
+     - over 7 ns, 6.1
+     - over 7 ns, 6.1
+
+The flat run meets both corners in both modes. The one path that misses at the
+top runs from ``rst_n`` through engine 7 to ``pipe7_req_ready``, bounded at
+561 ps (one period less the 380 ps output budget). About 500 um of it is the
+top's wire (266 ps) and 267 ps is the engine's, on its netlist, where the
+engine's timing view gives that arc as 273 ps. The top's sign-off run, which
+also times the engines by their views, reports the same path at -12.3 ps. At
+the pipe inputs the views read hold 33 ps better than the flat run, so hold
+there is judged flat. These figures rest on the typical-only SRAM views and
+are estimates.
 
 Sign-off targets
 ----------------
