@@ -7,9 +7,10 @@ case, and the specification was changed as the table says. The first table
 holds the findings on the plan (R1 to R13). The second holds the cases found
 when the changes were reviewed again (S1 to S6). Bench runs are those of the
 top-level testbench, and the floorplan check is the flow's check of the
-engine's placed design against its floorplan targets. The bench runs are
-written, but none has yet been recorded as passing in the run table, so the
-last column names the run that is to show each fix.
+engine's placed design against its floorplan targets. All nine bench runs
+passed in the engine's second sign-off run (the record Sign-off of the routed
+engine), which measured 7,750 lookups per 1,000 cycles and a worst latency of
+10 cycles.
 
 Findings on the plan
 --------------------
@@ -116,9 +117,14 @@ Findings on the plan
      - At about 150 um a side, two 84 um banks cannot share a side, so a fifth
        or sixth bank has no place with its pins facing inward.
      - medium
-     - ``LEAF_SLOTS`` is fixed at 4 in the hardened engine, and 5 or 6 need a
-       new floorplan. Macro halos of 2 um are set in the floorplan.
-     - engine floorplan check
+     - ``LEAF_SLOTS`` is fixed at 4. The four banks stand upright in four
+       columns along the pipe edge, and a fifth has no place in the 151.2 um
+       outline: the spine side is 67.2 um high, a bank in a channel would
+       leave two channels of about 12 um, and its area would raise
+       utilization to about 79%. 5 or 6 slots need an outline of about 183 or
+       209 um. Macro halos of 2 um are set in the floorplan.
+     - engine floorplan check (macros upright, pin edges clear), and the
+       engine's routed runs (Turned banks have no pin access)
 
 Findings on the revised design
 ------------------------------
@@ -205,7 +211,29 @@ specification gives each of them in full.
      - With 21.6 um, placement strung the arbiter and its bits along the
        spine and the placed worst slack was -113 ps (estimate).
      - Spine
-   * - Bank 0 and wildcarded bank 1 stand end for end (R180 and MX).
-     - Their read-data pins faced the 8.5 um channels beside bank 3, and a
-       trial global route had 677 overflowing edges against 22 after the turn.
+   * - Every SRAM stands upright, the four fully specified banks in four
+       columns along the pipe edge, the wildcarded banks in the spine-side
+       corners, and the header and node memories in the east channel.
+     - Turned banks left 534 pins without access, and the header memory in
+       the middle of the spine side cut the read-back logic in two, so global
+       routing missed setup by 188 ps.
      - Engine macro placement
+   * - Engine pins stand only on M5 tracks more than 0.15 um from a strap
+       centre, and every engine port is buffered.
+     - Pins beside the straps left the detailed route 31 to 67 violations
+       short of converging, and the first sign-off found 129 ports with no
+       buffer.
+     - Engine pins
+   * - The band blockage stops 0.072 um short of each M6 strap.
+     - Touching the straps, it gave 36 faults in the final check.
+     - M6 band
+   * - The node memory has M5 straps of its own every 0.54 um.
+     - With its Liberty power of 5.8 mW the drop at it was 2.46%, against the
+       engine's 1.0%.
+     - Power grid and IR drop
+   * - The top's core is inset one row, its long and late nets are held to M6
+       and M7, and delay buffers bring the engine clock pins within 20 ps.
+     - Rails reached past the die edge, the spine's long nets on M2 to M5
+       missed setup by 80 ps, and the tree left the engine pins 59.5 ps
+       apart.
+     - Top outline, Top routing, Clocking
