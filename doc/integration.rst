@@ -15,9 +15,8 @@ Hand-off views
 --------------
 
 Every view is written by make under ``build/``, which is never committed. The
-make targets are listed in the Tools description. The routed views do not
-exist yet, because the flow currently ends with a placed database at both
-levels. Their paths below are the ones that the sign-off configuration reads.
+make targets are listed in the Tools description. ``make all`` builds the
+engine's final layout and views, then the top's final layout and its GDS.
 
 .. list-table::
    :header-rows: 1
@@ -26,46 +25,64 @@ levels. Their paths below are the ones that the sign-off configuration reads.
      - Path
      - Make target
      - State
-   * - Top netlist, engines as macros
-     - ``build/machias/synth/machias.v``
-     - ``top-synth``
+   * - Top GDS with the eight engines merged
+     - ``build/machias/6_final.gds``
+     - ``top-gds``
      - built
-   * - Top placed database and DEF
-     - ``build/machias/3_3_placed.odb``, ``.def``
-     - ``top-place``
+   * - Top routed netlist, engines as macros
+     - ``build/machias/6_final.v``
+     - ``top-final``
      - built
-   * - Top routed DEF and GDS with the eight engines merged
-     - ``build/machias/6_final.def``, ``6_final.gds``
-     - none yet
-     - not built
-   * - Top abstract (LEF), timing views (Liberty) and SPEF
-     - none yet
-     - none yet
-     - not built
+   * - Top routed database and DEF
+     - ``build/machias/6_final.odb``, ``.def``
+     - ``top-final``
+     - built
+   * - Top parasitics
+     - ``build/machias/6_final.spef``
+     - ``top-final``
+     - built, the router's extraction
+   * - Top constraints as timed
+     - ``build/machias/6_final.sdc``
+     - ``top-final``
+     - built
    * - Constraints of the functional and shift modes
      - ``constraints/machias_func.sdc``, ``constraints/machias_shift.sdc``
      - in the repository
      - written
-   * - Engine netlist
-     - ``build/lookup_engine/synth/lookup_engine.v``
-     - ``engine-synth``
+   * - Top abstract (LEF) and timing views (Liberty)
+     - none
+     - none
+     - not built
+   * - Flat timing reports, both levels, SS and FF, both modes
+     - ``build/machias/flat/summary.txt``, one log per level, corner and mode
+     - ``flat-timing``
+     - built, estimates
+   * - Engine GDS
+     - ``build/lookup_engine/6_final.gds``
+     - ``engine-final``
+     - built
+   * - Engine routed netlist, DEF and parasitics
+     - ``build/lookup_engine/6_final.v``, ``.def``, ``.spef``
+     - ``engine-final``
      - built
    * - Engine abstract
      - ``build/lookup_engine/abstract/lookup_engine.lef``
-     - ``engine-abstract``
-     - built from the engine's power grid stage
+     - ``engine-views``
+     - built from the routed engine
    * - Engine timing views at SS, TT and FF
      - ``build/lookup_engine/views/lookup_engine_ss.lib`` (``_tt``, ``_ff``)
      - ``engine-views``
-     - built from the placed engine, estimates
-   * - Engine placed database and DEF
-     - ``build/lookup_engine/3_3_placed.odb``, ``.def``
-     - ``engine-place``
-     - built
-   * - Engine GDS
-     - ``build/lookup_engine/6_final.gds``
-     - none yet
-     - not built
+     - built from the routed engine and its extraction, estimates
+   * - Engine port budgets
+     - ``constraints/lookup_engine.sdc``, ``constraints/lookup_engine_shift.sdc``
+     - in the repository
+     - written
+
+The top reads copies of the engine's views under ``build/machias/views/``. The
+abstract's copy has its obstructions clipped to the 151.2 um outline, because
+the abstract bloats them 23 nm past it and the bloat shorted every M5 wire into
+the engine's pipe pins (3,096 router violations). The engine's own abstract
+still carries the bloat.
 
 Pins
 ----
@@ -87,7 +104,7 @@ over its own engine. Within a group the order from west to east is
    * - ``pipe0_*``, ``pipe4_*``
      - north, south
      - M7
-     - x = 58.7 to 142.2
+     - x = 58.6 to 142.2
    * - ``pipe1_*``, ``pipe5_*``
      - north, south
      - M7
@@ -118,7 +135,7 @@ over its own engine. Within a group the order from west to east is
      - M4, M6
      - y = 152.2 to 168.7
 
-The positions are those of the placed database. A pipe pin is 0.032 um by
+The positions are those of the routed DEF. A pipe pin is 0.032 um by
 0.4 um, and a west pin 0.084 um by 0.024 um on M4 or 0.069 um by 0.032 um on
 M6.
 
@@ -144,10 +161,12 @@ Clocks and resets
      - 0
      - 1
 
-Both clocks enter at the west edge and have their own trees in the block. No
-clock tree has been built yet, so the block's insertion delay is given only by
-the budgets of the specification (Clocking), at most 300 ps from the ``clk``
-port to an engine and 550 ps to any register.
+Both clocks enter at the west edge and have their own trees in the block. The
+budgets of the Machias-EXP specification (Clocking) allow at most 300 ps from
+the ``clk`` port to an engine and 550 ps to any register. On the routed top
+whose engine pins were balanced, the clock check read 229.3 to 247.4 ps to the
+engines and 490.2 ps to the latest register at SS (estimates, on the views of
+the engine's first routed run).
 
 Both resets may be asserted and released at any time, because each is
 synchronized inside the block before any register uses it. Note that ``rst_n``
@@ -156,7 +175,11 @@ no register, so that no transfer is accepted in a cycle in which ``rst_n`` is
 low. Inside the block every path from a reset pin is bounded at one ``clk``
 period (941 ps), which covers that gate and the first stage of each
 synchronizer. The chip must time the path from its own ``rst_n`` source
-through the block to the pipes' and the ALG's ready inputs.
+through the block to the pipes' and the ALG's ready inputs. With the 380 ps
+pipe budget outside, the block keeps 561 ps from ``rst_n`` to
+``pipe<p>_req_ready``. The farthest, ``pipe7_req_ready``, meets it by 7.2 ps in
+flat timing and misses it by 12.3 ps in the top's sign-off run, which times
+the engines by their views.
 
 After ``rst_n`` is released, the block takes four ``clk`` cycles to
 synchronize and distribute its reset and then 256 cycles to sweep its
@@ -182,14 +205,23 @@ straps. The chip's supply to those straps is not part of that budget.
 .. list-table::
    :header-rows: 1
 
-   * - Power (estimate)
-     - Figure
+   * - Power (estimates)
+     - Planned
+     - With the engine's sign-off figure
    * - Each engine
-     - about 23 mW, of which 18 mW in SRAMs
+     - about 23 mW, 18 mW in SRAMs
+     - 32.4 mW, 26.7 mW in SRAMs
    * - Top's own logic
      - about 11 mW
+     - about 11 mW, not yet measured
    * - Block
-     - about 195 mW, about 280 mA at 0.7 V
+     - about 195 mW, 280 mA at 0.7 V
+     - about 270 mW, 390 mA at 0.7 V
+
+The engine's figure is its sign-off's, at TT on the testbench's workload run,
+with the SRAMs' Liberty power, which is higher than the specification's SRAM
+figures. Its static drop there is 0.71% on VDD and 0.65% on VSS, against its
+1.0%.
 
 Routing over the block
 ----------------------
@@ -279,22 +311,32 @@ resets.
 Estimates and open checks
 -------------------------
 
-The following figures are estimates, and the checks below have not been run.
+The SRAM views of the kit are typical-only, so every timing, power and drop
+figure that involves an SRAM is an estimate, at both levels.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure or check
+   * - Figure
      - Basis
    * - Engine timing views
-     - The placed engine with ideal clocks and estimated wires. The SRAM
-       timing views are typical-only and carry a 10% derate.
-   * - Top placed timing
-     - Placement against the engine's timing views above.
-   * - Power and IR drop
-     - The specification's SRAM power figures and typical-only SRAM views.
-       No IR-drop analysis has been run.
-   * - Clock insertion delay and skew
-     - Budgets only. No clock tree has been built.
-   * - Routing, extraction, flat timing across both levels, DRC and LVS
-     - Not run. The flow ends at placement.
+     - The routed engine with its clock tree and extraction. The SRAM timing
+       views are typical-only and carry a 10% derate.
+   * - Engine sign-off slack, power and drop
+     - Typical-only SRAM views, and the SRAMs' power from their Liberty views.
+   * - Top timing and clock figures
+     - The engine's timing views of its routed runs, as the specification
+       names them.
+   * - Flat timing
+     - The engine's sign-off netlist and parasitics of its second routed run.
+   * - Top power
+     - The specification's estimate. No figure has been recorded.
+
+The engine's layout, timing, grid, drop, DRC and LVS pass its sign-off. It is
+not signed off while the mutant check (19 of 30 caught, 85% needed) and the
+record of the signing run stand in the sign-off pending list. The top's first
+whole sign-off run misses the output setup of ``pipe7_req_ready`` by 12.3 ps,
+which also stands in that list. The top's abstract and timing views are not
+built. The kit has no layout for the SRAMs, so DRC and LVS take them as their
+pins, and ASAP7 has no LVS deck, so LVS traces metal and vias to the cells'
+pins without extracting devices.
