@@ -33,8 +33,8 @@ proc instances_of {master} {
 # pair facing a 41 um channel that holds its correction and compare logic. The wildcarded banks
 # take the south-west and south-east corners, facing inward, with their read data pins, which
 # crowd one end of the pin edge, at the north end. The header and node memories stand in the
-# middle of the spine side, facing each other across the leaf decode, with the consume logic
-# below them at the middle of the spine edge.
+# east channel between banks 3 and 2, facing west, because in the middle of the spine side
+# they cut the read-back logic in two; the consume logic stays at the middle of the spine edge.
 lassign [instances_of fakeram_256x128] bank0 bank1 bank2 bank3
 lassign [instances_of fakeram7_64x256] wild0 wild1
 set node [instances_of fakeregfile_32x46]
