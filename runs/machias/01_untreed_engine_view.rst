@@ -5,12 +5,9 @@ The first clock tree of the top was built against the engine's preliminary
 timing view, written from the placed engine before its own tree. That view
 puts the clock pins of all the engine's registers on its ``clk`` pin, so each
 of the eight sinks weighed 1,338 fF. The tree builder drove them with long
-chains and delayed the top's registers to match.
-
-::
-
-    [INFO CTS-0901]  Latency 819.0 - 916.8 ps, skew 97.9 ps, largest slew at a register 1451.3 ps, wire 8404 um
-    [INFO CTS-0017]     Max level of the clock tree: 37.
+chains and delayed the top's registers to match: 37 levels, 819 to 917 ps
+of latency and 1,451 ps of clock slew at a register (Top layout log
+excerpts, Untreed engine view).
 
 The routed engine's ``clk`` pin drives one root buffer. The top now reads a
 copy of each engine view in which a ``clk`` pin of over 100 fF takes the input

@@ -3,12 +3,8 @@ Shorts at the engines' pipe pins
 
 The first detailed route of the top ended with 3,096 violations, every one of
 them at an engine's pipe edge (y = 5.4 um in the south row, 351.0 um in the
-north row):
-
-::
-
-    Violations left: 1915 Short on M6, 1160 Short on M5, 17 Metal Spacing on M6, 2 Outside Die on M5, 1 Cut Spacing on V6, 1 Open.
-      9 at ( 62.13 5.38 ) - ( 63.35 5.69 ): pins or wires hemmed in by obstructions or supply wires
+north row), 1,915 shorts on M6 and 1,160 on M5 among them (Top layout log
+excerpts, Pipe pin shorts).
 
 The engine's abstract bloats its obstructions 23 nm past the outline
 (``RECT 0 -0.023 151.2 151.223`` on M1 to M5). The pipe pins are M5 stubs

@@ -1,13 +1,9 @@
 Supply shapes past the die edge
 ===============================
 
-With the engine pins reachable, the route ended with two markers:
-
-::
-
-    Violations left: 2 Outside Die on M5.
-      1 at ( 639.78 -0.01 ) - ( 639.88 0.00 ): pins or wires hemmed in by obstructions or supply wires
-      1 at ( 639.78 356.40 ) - ( 639.88 356.41 ): pins or wires hemmed in by obstructions or supply wires
+With the engine pins reachable, the route ended with two markers, both M5
+supply metal 10 nm past the die at x = 639.8 um, one at each of the north and
+south edges (Top layout log excerpts, Shapes past the die edge).
 
 The core filled the whole die, so the rails of the outermost rows were
 centred on the north and south die edges and reached 9 nm past them, and the

@@ -4,12 +4,8 @@ Clock latency of the top
 The Machias-EXP specification (Clocking) allows the top at most 300 ps from
 the ``clk`` port to each engine's ``clk`` pin and 20 ps of spread between the
 eight pins. With the tree builder's own slew aim and the clock on M4 to M7
-the tree came to seven levels and over 300 ps on the preliminary views:
-
-::
-
-    [INFO LPN-0154] Where the rows have room, leaves of the tree aim at a slew of 32.6 ps at the registers (the libraries' pace ...
-    [INFO CTS-0901]  Latency 345.4 - 351.8 ps, skew 6.3 ps, largest slew at a register 30.2 ps, wire 7725 um
+the tree came to 11 to 13 levels and 345 to 352 ps on the preliminary views
+(Top layout log excerpts, Clock latency).
 
 The libraries' aim of 33 ps at SS is tighter than needed: the kit's limit is
 60 ps at TT, about 80 ps at SS. An aim of 55 ps (``-max_slew 55``) took the

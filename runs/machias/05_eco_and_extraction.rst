@@ -3,12 +3,9 @@ Routed timing and the ECO stage
 
 The first reports after detailed routing called ``extract_parasitics`` and
 then timed the design, and showed 98 ps of setup slack. The router's timer
-takes an extraction only once it is written and read back as SPEF:
-
-::
-
-    [INFO LPN-0014] Timing and power see no wires until write_spef and read_spef bring them this extraction; ...
-    [WARNING EST-0328] no estimated parasitics. They are estimated from the placement now.
+takes an extraction only once it is written and read back as SPEF, and
+without one it estimates the wires from the placement (Top layout log
+excerpts, Extraction and timing).
 
 Every stage now writes its SPEF and reads it back before it reports or
 repairs. Extraction also drops the router's patches from the database, so
@@ -17,8 +14,8 @@ each database is written before its extraction.
 The first ECO called ``repair_timing -setup -hold`` on the whole routed
 database. With setup met it still resized 18,170 cells, removed 4,813
 buffers and left 22,311 nets to route again, which is a new layout, not an
-ECO. The stage now repairs only the checks that fail, setup with
-``-few_cells -skip_buffer_removal``, destroys the wires of the nets on every
+ECO. The stage now repairs only the checks that fail, setup a few cells
+at a time and without removing buffers, destroys the wires of the nets on every
 cell that changed or moved, routes them again, and extracts once more, for
 up to five rounds while the worst slack improves.
 

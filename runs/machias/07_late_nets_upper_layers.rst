@@ -5,12 +5,8 @@ The engine's views of its second routed run (buffered ports, node memory straps)
 moved two things at once. The engine's arc from ``rst_n`` to ``pipe_req_ready``
 grew from 206 to 273 ps, and its clock insertion fell from 231 to 162 ps, so
 the tree now reaches the engine pins at 277 to 287 ps. After routing and the
-ECO the top missed setup by 80 ps:
-
-::
-
-    pipe7_req_ready (output)              561.00  641.31  -80.31 (VIOLATED)
-    u_consumed_bits.cand_slot[1]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1343.81 1410.47  -66.66 (VIOLATED)
+ECO the top missed setup by 80 ps at ``pipe7_req_ready`` and by 67 ps at the
+consumed-bit candidate registers (Top layout log excerpts, Late nets).
 
 Both families are long wires in the spine: ``rst_n`` from the west pins to
 engines 3 and 7, about 500 um, and the update engine's split state and the
