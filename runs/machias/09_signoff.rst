@@ -53,8 +53,9 @@ synthesized netlist, from random starts, with a ring word after reset; the
 final netlist passed all 36 runs. ``levels`` cannot pass while the engine's
 own run fails, and ``record`` needs a row in the run table.
 
-The drc check had finished 52 of its 461 windows of 10 um after 48 minutes,
-about six minutes a window on four cores, so it would take about ten hours
-more. It and the mutants check were still running when this record was
-written, and neither has a verdict here. Each miss stands in the pending
-list with its figure.
+The run stopped after 70 minutes without its verdict line. By then the drc
+check had finished 52 of its 461 windows of 10 um, about six minutes a
+window on four cores, and the mutants check had run 9 of its 50 mutants, so
+neither has a verdict. At that pace drc alone needs about ten hours for the
+top. Each miss, and each check without a verdict, stands in the pending list
+with its figure.
