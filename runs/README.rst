@@ -1,0 +1,160 @@
+Runs
+====
+
+Each row is one build of a level that decided something, with its record.
+Setup is at SS and hold at FF, on extracted wires from the global route on
+and on estimated wires before it, as the stage or the note in brackets says.
+Overflow counts gcell edges over the router's adjusted capacity, DRC the
+router's and the final check's violations. Area is the cells and macros of
+the engine, or the design area of the top with its eight engines. Every figure
+rests on the typical-only SRAM views, and the top's also on the engine's views
+of the day, so all are estimates. The whole sign-off runs are recorded in
+``signoff.csv`` and in the sign-off records of each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - engine
+     - Turned banks 1 and 3 (`01 <lookup_engine/01_turned_banks.rst>`__)
+     - detailed route, stopped
+     - +16.5 (global route)
+     - 0
+     - +10.1
+     - 25 edges
+     - 534 pins without access
+     - 12,554
+   * - engine
+     - Upright, header in the middle (`02 <lookup_engine/02_header_in_logic.rst>`__)
+     - global route
+     - -188.1
+     - -12,340
+     - +8.5
+     - 2,575 edges, 9.5% of the die over full
+     - not run
+     - 12,676
+   * - engine
+     - Header in the east channel (`03 <lookup_engine/03_pins_beside_straps.rst>`__)
+     - detailed route, stopped
+     - +20.3 (global route)
+     - 0
+     - +10.0
+     - 9 edges
+     - 31 to 67, not converging
+     - 12,573
+   * - engine
+     - Pins clear of the straps (`04 <lookup_engine/04_band_blockage_spacing.rst>`__, `05 <lookup_engine/05_extracted_timing.rst>`__)
+     - final
+     - +52.2 (placement estimate)
+     - 0
+     - -29.9 (placement estimate)
+     - 16 edges
+     - 0 routed, 36 shorts to the band blockage
+     - 12,538
+   * - engine
+     - Blockage 10 nm from the straps
+     - final
+     - +25.1
+     - 0
+     - +9.7
+     - 30 edges
+     - 36 spacing faults to the band blockage
+     - 12,540
+   * - engine
+     - Blockage 72 nm from the straps (`06 <lookup_engine/06_signoff.rst>`__)
+     - final, GDS, views, first sign-off
+     - +27.5
+     - 0
+     - +6.9
+     - 30 edges
+     - 0
+     - 12,554
+   * - engine
+     - Node memory straps, port buffers (`06 <lookup_engine/06_signoff.rst>`__)
+     - final, GDS, views, second sign-off
+     - +18.7 (+22.2 at sign-off)
+     - 0
+     - +9.3 (+9.3 at sign-off)
+     - 45 edges
+     - 0
+     - 12,535
+   * - top
+     - untreed clock pin, engine views: placed engine (`01 <machias/01_untreed_engine_view.rst>`__)
+     - clock tree
+     - -112.5
+     - -2,521
+     -
+     -
+     -
+     -
+   * - top
+     - clock view copy, engine views: placed engine (`02 <machias/02_abstract_bloat.rst>`__)
+     - detailed route
+     - -50.8 (global route)
+     - -204
+     - +9.0
+     - 0
+     - 3,096
+     -
+   * - top
+     - abstract clipped, engine views: placed engine (`03 <machias/03_core_outline.rst>`__)
+     - detailed route
+     -
+     -
+     -
+     - 0
+     - 2
+     -
+   * - top
+     - core inset, tree as built, engine views: first routed engine (`05 <machias/05_eco_and_extraction.rst>`__)
+     - fill
+     - -1.6
+     - -4.0
+     - +8.2
+     - 0
+     - 0
+     - 188,774
+   * - top
+     - engine pins balanced, engine views: first routed engine (`06 <machias/06_engine_clock_spread.rst>`__)
+     - fill
+     - -28.9
+     - -599
+     - +8.9
+     - 0
+     - 0
+     -
+   * - top
+     - long nets over 150 um on M6 and M7, engine views: second routed engine (`07 <machias/07_late_nets_upper_layers.rst>`__)
+     - fill
+     - -80.3
+     - -2,317
+     - +6.3
+     - 0
+     - 0
+     - 188,774
+   * - top
+     - every net over 60 um on M6 and M7, engine views: second routed engine (`07 <machias/07_late_nets_upper_layers.rst>`__)
+     - detailed route, stopped
+     -
+     -
+     -
+     - 0
+     - 266,883 at pass 2
+     -
+   * - top
+     - long and late nets on M6 and M7, engine views: second routed engine (`07 <machias/07_late_nets_upper_layers.rst>`__, `08 <machias/08_flat_timing.rst>`__, `09 <machias/09_signoff.rst>`__)
+     - fill, GDS, sign-off
+     - -2.65
+     - -2.65
+     - +6.1
+     - 0
+     - 0
+     - 188,988
