@@ -149,8 +149,10 @@ flat-timing: $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(FLAT_ENGINE_FILE
 	done; done; done; cat $(TOP_FLAT)/summary.txt; test $$failed -eq 0
 
 # sign-off: setup, hold and limits between layouts, and the whole run, one at a time on the machine
+TOP_SIGNOFF_LOCK ?= build/../signoff.lock
+
 top-slack: $(TOP_BUILD)/6_final.odb
-	flock /var/cache/machias/signoff.lock signoff run signoff/machias.toml --only slack,electrical --out build/signoff-top-only
+	flock $(TOP_SIGNOFF_LOCK) signoff run signoff/machias.toml --only slack,electrical --out build/signoff-top-only
 
 top-signoff: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
-	flock /var/cache/machias/signoff.lock signoff run signoff/machias.toml
+	flock $(TOP_SIGNOFF_LOCK) signoff run signoff/machias.toml
