@@ -53,3 +53,10 @@ stray ring word of record 09 is gone with the testbench's change that ignores
 ring words while ``ring_rst_n`` is low, and the row was removed. The goals
 check had no testbench figures in this run, because the testbench was left
 out. Not run: drc, levels and record, which need a whole run of the top.
+
+A drc-only run of the same top followed, with eight workers. After 7 minutes
+of preparation it checked 72 of the 461 windows in 23 minutes, which puts the
+whole check at about two and a half hours, and it was stopped without a
+verdict. The per-window marker counts include the rules that the kit's stock
+blocks also break, which the check does not judge, so they were not read as
+a result.
