@@ -78,6 +78,11 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # synchronizer, ring_rst_n feeds only its synchronizer; both are bounded by one clk period.
 set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+# In the top, rst_n's path from its port through an engine to pipeN_req_ready has one period
+# less the top's 380 ps output budget, and the top's wires to the farthest engine take about
+# 300 ps of it. The engine's share, the arc from rst_n to pipe_req_ready, is held to 180 ps:
+# 600 ps here, less the 420 ps output delay of pipe_req_ready.
+set_max_delay 600 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports pipe_req_ready]
 
 # The node number is tied to a constant in the top, so its paths only need a bound.
 set_max_delay 941 -ignore_clock_latency -from [get_ports {ring_node[*]}]
