@@ -1344,6 +1344,11 @@ clock's other ports, which keeps the chain ends close to their pins.
 ``rst_n`` and ``ring_rst_n`` are asynchronous. ``rst_n`` gates
 ``pipe_req_ready`` directly, so its path to that output is bounded by a
 maximum delay of one ``clk`` period with a written reason in the constraints.
+In the top that path also crosses about 500 um of the top's wire to the far
+engines, so the engine's own arc from ``rst_n`` to ``pipe_req_ready`` is held
+to 180 ps (a maximum delay of 600 ps less the 420 ps output delay). The
+engine's pins for the two lie at opposite edges, and without that bound the
+arc took 273 ps.
 ``ring_node`` is tied in the top and is static.
 
 Flat timing

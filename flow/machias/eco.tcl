@@ -35,7 +35,7 @@ proc signal_nets {inst} {
 proc eco_round {round} {
     global build platform
     set block [ord::get_db_block]
-    set setup_failing [expr {[sta::worst_slack_cmd max] < 0}]
+    set setup_failing [expr {[sta::worst_slack_cmd max] < $::setup_target}]
     set hold_failing [expr {[sta::worst_slack_cmd min] < 0}]
     set limits_failing [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
     set before [cell_state]
@@ -49,7 +49,7 @@ proc eco_round {round} {
         repair_design
     }
     if {$setup_failing} {
-        repair_timing -setup -skip_buffer_removal {*}$::setup_options
+        repair_timing -setup -setup_margin [expr {$::setup_target * 1e12}] -skip_buffer_removal {*}$::setup_options
     }
     if {$hold_failing} {
         repair_timing -hold -hold_margin 2
@@ -94,14 +94,20 @@ set setup_options [expr {[info exists ::env(ECO_SETUP_OPTIONS)] ? $::env(ECO_SET
 proc limits_failing {} {
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
 }
+# The final stage's fill and extraction moved setup by about 1 ps, so setup is
+# repaired to a margin of 5 ps.
+set setup_target 5e-12
+proc worst_short {} {
+    return [expr {min([sta::worst_slack_cmd max] - $::setup_target, [sta::worst_slack_cmd min])}]
+}
 set rounds 0
-set worst [expr {min([sta::worst_slack_cmd max], [sta::worst_slack_cmd min])}]
+set worst [worst_short]
 while {($worst < 0 || [limits_failing]) && $rounds < 5} {
     incr rounds
     eco_round $rounds
     set previous $worst
-    set worst [expr {min([sta::worst_slack_cmd max], [sta::worst_slack_cmd min])}]
-    puts [format "eco round %d: worst slack %.2f ps, was %.2f ps" $rounds [expr {$worst * 1e12}] [expr {$previous * 1e12}]]
+    set worst [worst_short]
+    puts [format "eco round %d: worst shortfall %.2f ps, was %.2f ps" $rounds [expr {$worst * 1e12}] [expr {$previous * 1e12}]]
     if {$worst <= $previous && ($worst < 0 || [limits_failing])} break
 }
 if {$rounds == 0} {
