@@ -24,8 +24,10 @@ puts "SRAM clock pins taken off the tree: [llength $sram_pins]"
 # A tree builder that spends skew on timing is given its bound on skew here, to keep the port
 # registers near their mean, which the port budgets count from.
 set tree_options [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : ""}]
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+# The buffers are SLVT, because the top balances its own registers against this tree's
+# insertion delay, and with LVT buffers that was 221 ps and took the top past its 550 ps.
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
     -apply_ndr root_only {*}$tree_options
 
 # SRAM clock pins on the register tree
