@@ -65,7 +65,7 @@ endef
 # they queue on a lock where the shared cache folder exists.
 SIGNOFF_CORES := 6
 SIGNOFF_QUEUE := $(if $(wildcard /var/cache/machias/.),flock /var/cache/machias/signoff.lock)
-PROJECT_CHECKS := engine-check engine-vt engine-scan top-check top-scan top-clocks sim flat-timing
+PROJECT_CHECKS := engine-check engine-vt engine-final-vt engine-scan top-check top-final-vt top-scan top-clocks sim flat-timing
 SIGNOFF_STEPS := engine top $(PROJECT_CHECKS)
 
 signoff: all

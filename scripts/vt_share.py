@@ -20,15 +20,17 @@ def count(path):
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: vt_share.py NETLIST_OR_DEF")
-    try:
-        flavours = count(sys.argv[1])
-    except OSError as error:
-        sys.exit(f"vt_share: {error}")
+    if len(sys.argv) < 2:
+        sys.exit("usage: vt_share.py NETLIST_OR_DEF [NETLIST_OR_DEF ...]")
+    flavours = Counter()
+    for path in sys.argv[1:]:
+        try:
+            flavours += count(path)
+        except OSError as error:
+            sys.exit(f"vt_share: {error}")
     total = sum(flavours.values())
     if total == 0:
-        sys.exit(f"vt_share: no kit cells found in {sys.argv[1]}")
+        sys.exit(f"vt_share: no kit cells found in {' '.join(sys.argv[1:])}")
     for flavour in ("L", "SL", "R", "SRAM"):
         print(f"{flavour:5} {flavours[flavour]:7} {100.0 * flavours[flavour] / total:5.1f}%")
     share = 100.0 * flavours["SL"] / total
