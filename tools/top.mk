@@ -14,7 +14,7 @@ TOP_FLOW := flow/machias/libraries.tcl
 TOP_SDC := constraints/machias_func.sdc
 TOP_RTL := $(filter-out rtl/lookup_engine.v,$(wildcard rtl/*.v))
 
-.PHONY: top-synth top-place top-check top-image top-early top-final top-gds top-route-image top-clocks top-scan \
+.PHONY: top-final-vt top-synth top-place top-check top-image top-early top-final top-gds top-route-image top-clocks top-scan \
     flat-timing top-slack top-signoff
 
 top-synth: $(TOP_BUILD)/synth/machias.v
@@ -94,6 +94,11 @@ top-route-image: $(TOP_BUILD)/6_final.odb
 	    openroad -threads $(TOP_THREADS) -exit flow/machias/image.tcl > $(TOP_LOGS)/image_final.log 2>&1
 
 # clock budgets of the specification on the routed top, at SS
+# SLVT share of the top's own cells, and of the chip's with eight engines
+top-final-vt: $(TOP_BUILD)/6_final.odb $(ENGINE_BUILD)/6_final.odb
+	python3 scripts/vt_share.py $(TOP_BUILD)/6_final.def
+	python3 scripts/vt_share.py $(TOP_BUILD)/6_final.def $(foreach engine,0 1 2 3 4 5 6 7,$(ENGINE_BUILD)/6_final.def)
+
 top-clocks: $(TOP_BUILD)/6_final.spef
 	DEF=$(TOP_BUILD)/6_final.def SPEF=$(TOP_BUILD)/6_final.spef \
 	    openroad -threads $(TOP_THREADS) -exit scripts/top_clock_check.tcl
