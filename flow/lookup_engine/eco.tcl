@@ -9,6 +9,9 @@ proc extract_and_report {stage} {
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
     write_spef $::build/$stage.spef
     read_spef $::build/$stage.spef
+    # The port budgets count from the register nearest the mean clock arrival, which is
+    # chosen when the constraints are read, so they are read again on the extracted tree.
+    read_constraints
     report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end -digits 1 > $::build/reports/${stage}_setup_ends.txt
     report_checks -path_delay min -group_path_count 10 -sort_by_slack -format end -digits 1 > $::build/reports/${stage}_hold_ends.txt
     report_worst_slack -max
@@ -24,10 +27,12 @@ set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "routed slack: setup %.1f ps, hold %.1f ps" $setup $hold]
 # A router that can limit its setup repair to the failing paths is given those options here.
 set setup_options [expr {[info exists ::env(ECO_SETUP_OPTIONS)] ? $::env(ECO_SETUP_OPTIONS) : ""}]
-if {$setup < 0 || $hold < 5} {
+# Setup is aimed 5 ps past zero as well, because the sign-off times one corner at a time and
+# can take another reference register for the port budgets than a session with two corners.
+if {$setup < 5 || $hold < 5} {
     global_route -start_incremental
     if {$hold < 5} { repair_timing -hold -hold_margin 5 }
-    if {$setup < 0} { repair_timing -setup {*}$setup_options }
+    if {$setup < 5} { repair_timing -setup -setup_margin 5 {*}$setup_options }
     detailed_placement
     check_placement
     global_route -end_incremental

@@ -19,6 +19,7 @@ if {$antennas > 0} { error "final: $antennas antenna violations" }
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
 read_spef $build/6_final.spef
+read_constraints
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > $build/reports/6_final_setup.txt
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > $build/reports/6_final_hold.txt
 report_worst_slack -max

@@ -9,6 +9,21 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 # Extraction drops the router's patches from the database, so every
 # database is written before its extraction.
 read_spef $build/5_2_route.spef
+# The port budgets count from the register nearest the mean clock arrival,
+# which is chosen when the constraints are read, so they are read again on
+# each extraction.
+read_sdc constraints/machias_func.sdc
+
+# Flat timing takes the pipe ports' reference register from every register
+# of the chip, which at FF puts the engines' pipe input registers about 25 ps
+# later than the top's own reference does. The pipe keys and tags, which
+# reach the engines on nets of their own, are therefore repaired as if their
+# data could change 35 ps before the clock. The valid bits are left alone,
+# since a delay there would lengthen the engines' enable paths.
+proc aim_pipe_hold {} {
+    set_input_delay {*}[at_mean_arrival clk] -min -35 [get_ports {pipe*_req_key[*] pipe*_req_tag[*]}]
+}
+aim_pipe_hold
 
 set block [ord::get_db_block]
 proc cell_state {} {
@@ -85,6 +100,8 @@ proc eco_round {round} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $build/5_3_eco.spef
     read_spef $build/5_3_eco.spef
+    read_sdc constraints/machias_func.sdc
+    aim_pipe_hold
 }
 
 # A router's own options that keep its setup repair to a few cells come

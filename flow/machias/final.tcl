@@ -21,6 +21,7 @@ write_sdc $build/6_final.sdc
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
 read_spef $build/6_final.spef
+read_sdc constraints/machias_func.sdc
 
 # reports
 report_worst_slack -max
