@@ -1080,11 +1080,15 @@ write clocks). Clock wires use M4 to M6 in the engine and M6 and M7 in the top.
 
 The top's longest branch is about 570 um, from the west pin to engine 3 or 7.
 At about 0.45 ps/um for a buffered clock wire that is 255 ps, and the root
-buffer brings it to 300 ps. The engine's tree is four or five levels of buffers
+buffer brings it to 300 ps. The engine's tree is five levels of SLVT buffers
 over 151 um. The insertion delay matters because the 5% derate applies to the
 part of the tree that two registers do not share, and a path from the spine
 centre to engine 0 shares only the trunk. With the budgets above the derate
-costs at most 0.05 x (300 + 250) = 28 ps on such a path.
+costs at most 0.05 x (300 + 250) = 28 ps on such a path. It also matters
+because the top balances its own registers against the engines' registers, so
+every picosecond of the engine's insertion delay is added to the top's. With
+LVT buffers the engine's tree had seven levels and 221 ps on its SS view, and
+the top's registers were then reached at up to 605 ps.
 
 The top's tree aims at a slew of 55 ps at SS, which keeps the clock pins within
 the kit's 60 ps at TT. The libraries' own aim of 33 ps built 11 to 13 levels
@@ -1103,44 +1107,47 @@ front of the earliest engine pin, one at a time, until the eight lie within
    * - Clock figure at SS
      - Budget
      - Result
-     - Run
    * - Top, ``clk`` port to the engines' ``clk`` pins
      - 300 ps
-     - 229.3 to 247.4 ps
-     - top, engine pins balanced
+     - 246.9 to 256.4 ps
    * - Spread at the eight engine pins
      - 20 ps
-     - 18.2 ps
-     - top, engine pins balanced
+     - 9.5 ps
    * - Port to any register
      - 550 ps
-     - 490.2 ps
-     - top, engine pins balanced
-   * - Engine, ``clk`` pin to registers (insertion)
+     - 431.5 ps (top 419.3 ps)
+   * - Engine, ``clk`` pin to registers (insertion, from its SS view)
      - 250 ps
-     - 188.6 ps
-     - engine sign-off
-   * - Engine port registers from their mean arrival
-     - 15 ps
-     - 8.9 ps
-     - engine sign-off
+     - 175.1 ps
+   * - Neighbouring ring nodes, ``ring_clk``
+     - 50 ps
+     - 30.7 ps at most
 
-The top's figures are those of its clock check on the routed, extracted top,
-with the 5% derate, in the run that balanced the engine pins against the views
-of the engine's first routed run. The views of the second routed run lowered
-the engine's insertion delay, and the tree of the late-net run reaches the
-engine pins at 277 to 287 ps on the clock stage's estimate. The engine's
-figures are from its sign-off report.
+The figures are those of the top's clock check (``top-clocks``) on the routed,
+extracted top of run 12 with the 5% derate, against the views of the engine's
+SLVT-tree run. The engine's skew at its port registers is judged by the
+engine's sign-off.
 
 The port budgets count from the mean arrival of ``clk`` at the port registers,
-so every port register must be close to that mean. The engine is hardened with
-its port registers within 15 ps of its own mean, and the top balances its
-command and ring registers and the engines together to within 30 ps. The
-engine closes hold with 10 ps beyond the 8 ps uncertainty, because flat timing
-adds the top's wires at its pins and can read hold inside the engine a few
-picoseconds worse than the engine alone. The engine's sign-off reads 9.3 ps of
-hold slack at FF, 0.7 ps short of that margin, and the flat run's worst hold
-slack is 6.1 ps (Flat timing).
+so every port register must be close to that mean. The constraints name the
+register nearest the mean as the reference of every port budget, and choose
+it when they are read, so the layout flows read them again after each
+extraction. Read before it, the engine's flow chose a later register than the
+sign-off and missed 57 input hold checks that the sign-off found. The engine
+is hardened with its port registers within 15 ps of its own mean, and the top
+balances its command and ring registers and the engines together to within
+30 ps. The engine closes hold with 10 ps beyond the 8 ps uncertainty, because
+flat timing adds the top's wires at its pins and can read hold inside the
+engine a few picoseconds worse than the engine alone.
+
+Flat timing chooses the reference of the top's pipe ports from every register
+of the chip, mostly the engines' own, while the top's sign-off chooses it from
+the top's registers. At FF that puts the engines' pipe input registers about
+25 ps later against the flat reference. The top's ECO therefore repairs the
+pipe keys and tags, which run from the top's pins to the engines on nets of
+their own, as if their data could change 35 ps before the clock. The valid
+bits are left out, because hold buffers on them would land behind the
+engines' enable multiplexers and lengthen the enable paths.
 
 ``ring_clk`` has its own tree from the west edge along the spine to the nine
 ring nodes, 523 flip-flops in all (56 in each engine and 75 in the top). Its
@@ -1357,8 +1364,8 @@ Flat timing
 Flat timing links the top's final netlist with the engine's sign-off netlist,
 reads the top's extraction and each engine's extracted parasitics, and times
 every corner and mode in a session of its own. The same top is also timed
-against the engine's timing views. The run below is that of the late-net
-layout with the engine's second routed run.
+against the engine's timing views. The run below is that of the top's run 12
+with the engine's SLVT-tree run (``flat-timing``).
 
 .. list-table::
    :header-rows: 1
@@ -1367,30 +1374,30 @@ layout with the engine's second routed run.
      - Flat
      - Top against the engine's views
    * - Setup, SS, functional
-     - 7.2
-     - -2.6
+     - 19.5
+     - 27.5
+   * - Setup, SS, worst crossing (consume offers)
+     - 76.8
+     - 73.2
    * - Hold, FF, functional
-     - 6.1
-     - 6.1
+     - 8.0
+     - 8.0
    * - Setup, FF, functional
-     - 207.2
-     - 202.8
+     - 230.6
+     - 232.9
    * - Hold, FF, pipe inputs
-     - 9.6
-     - 42.5
+     - 15.2
+     - 31.8
    * - Shift mode, setup and hold
-     - over 7 ns, 6.1
-     - over 7 ns, 6.1
+     - over 7 ns, 8.0
+     - over 7 ns, 8.0
 
-The flat run meets both corners in both modes. The one path that misses at the
-top runs from ``rst_n`` through engine 7 to ``pipe7_req_ready``, bounded at
-561 ps (one period less the 380 ps output budget). About 500 um of it is the
-top's wire (266 ps) and 267 ps is the engine's, on its netlist, where the
-engine's timing view gives that arc as 273 ps. The top's sign-off run, which
-also times the engines by their views, reports the same path at -12.3 ps. At
-the pipe inputs the views read hold 33 ps better than the flat run, so hold
-there is judged flat. These figures rest on the typical-only SRAM views and
-are estimates.
+The flat run meets both corners in both modes. The path from ``rst_n``
+through engine 7 to ``pipe7_req_ready``, which missed by 12.3 ps before the
+engine's arc had a bound of its own, meets by 78.8 ps in the top's sign-off.
+At the pipe inputs the views read hold 17 ps better than the flat run, so hold
+there is judged flat (Clocking). These figures rest on the typical-only SRAM
+views and are estimates.
 
 Sign-off targets
 ----------------

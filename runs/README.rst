@@ -86,6 +86,42 @@ of the day, so all are estimates. The whole sign-off runs are recorded in
      - 45 edges
      - 0
      - 12,535
+   * - engine
+     - ``rst_n`` arc bound at 180 ps, LVT tree (`08 <lookup_engine/08_reset_arc_and_slvt_tree.rst>`__)
+     - final, GDS, views
+     - +24.6
+     - 0
+     - +10.0
+     - 63 edges
+     - 0
+     - 12,602
+   * - engine
+     - SLVT clock tree (`08 <lookup_engine/08_reset_arc_and_slvt_tree.rst>`__)
+     - final, GDS, views, sign-off stopped at hold
+     - +16.5 (hold -14.8 at sign-off)
+     - 0
+     - +6.3
+     - 73 edges
+     - 0
+     - 12,587
+   * - engine
+     - constraints read on the extraction, setup aim 5 ps (`08 <lookup_engine/08_reset_arc_and_slvt_tree.rst>`__)
+     - final, GDS, views, whole sign-off
+     - +6.2 (+22.0 at sign-off)
+     - 0
+     - +10.0 (+9.5 at sign-off)
+     - 73 edges
+     - 0
+     - 12,587
+   * - engine
+     - pipe inputs repaired for 25 ps more hold (`08 <lookup_engine/08_reset_arc_and_slvt_tree.rst>`__)
+     - final, GDS, views; taken out
+     - +6.2 (``pipe_req_valid`` +34.0)
+     - 0
+     - +10.0
+     - 73 edges
+     - 0
+     - 12,587
    * - top
      - untreed clock pin, engine views: placed engine (`01 <machias/01_untreed_engine_view.rst>`__)
      - clock tree
@@ -158,3 +194,48 @@ of the day, so all are estimates. The whole sign-off runs are recorded in
      - 0
      - 0
      - 188,988
+   * - top
+     - engine's ``rst_n`` arc bound, LVT engine tree (`12 <machias/12_rebuilt_signoff.rst>`__)
+     - fill, GDS; clock check failed
+     - +4.1 (-0.4 before the ECO's 5 ps aim)
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 189,143
+   * - top
+     - SLVT engine tree (`12 <machias/12_rebuilt_signoff.rst>`__)
+     - fill, GDS, flat timing
+     - +35.6
+     - 0
+     - +8.4
+     - 0
+     - 0
+     -
+   * - top
+     - constraints read on the extraction (`12 <machias/12_rebuilt_signoff.rst>`__)
+     - fill, GDS, flat timing failed at FF
+     - +27.5
+     - 0
+     - +3.0 (flat -15.0)
+     - 0
+     - 0
+     -
+   * - top
+     - engine's pipe inputs repaired for hold (`12 <machias/12_rebuilt_signoff.rst>`__)
+     - fill
+     - -19.8
+     - -105.3
+     - +7.3
+     - 0
+     - 0
+     -
+   * - top
+     - pipe keys and tags repaired for 35 ps more hold (`12 <machias/12_rebuilt_signoff.rst>`__)
+     - fill, GDS, flat timing, whole sign-off
+     - +27.5 (+39.9 at sign-off)
+     - 0
+     - +8.0 (+8.1 at sign-off)
+     - 0
+     - 0
+     - 188,903
