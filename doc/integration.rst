@@ -190,10 +190,15 @@ Power
 -----
 
 The block's supply pins are its M9 straps, 0.96 um wide, vertical, with VDD
-centred at x = 2.7 + 5.4k um and VSS at x = 5.4k um over the full height. Below
-them M8 straps of the same width run horizontally, VDD at y = 2.7 + 5.4k um and
-VSS at y = 5.4k um. The chip feeds the block on the M9 straps, and the block's
-IR estimate assumes a feed point every 50 um along the straps of each supply.
+centred at x = 2.22 + 5.4k um and VSS at x = 4.92 + 5.4k um over the full
+height. Below them M8 straps of the same width run horizontally, VDD at
+y = 2.22 + 5.4k um and VSS at y = 4.92 + 5.4k um. The chip feeds the block
+through bumps on the M9 straps. The block's drop is signed off with VDD bumps
+at (25 + 50i, 25 + 50j) um and VSS bumps at (50 + 50i, 50 + 50j) um in the
+block's coordinates, each with a 16 um pad that lands on every M9 strap of its
+supply beneath it. A bump map with fewer bumps, smaller pads or a single via
+to one strap for each bump must be checked again, because the drop in the M9
+strap next to the feed is most of the block's drop.
 Inside the block, via stacks from M9 through M8 and M7 land on each engine's
 M6 supply straps, 784 for each supply and engine, and the top's own rows are
 fed from M8 through M5 straps.

@@ -1174,8 +1174,8 @@ straps' pattern (VDD at 2.64 + 1.08k um), joined to its M4 pins and to the
 M6 straps.
 
 The top has straps on M8 (horizontal) and M9 (vertical), 0.96 um wide, with
-VDD and VSS alternating every 2.7 um, VDD centred at 2.7 + 5.4k um and VSS at
-5.4k um in die coordinates. The M8 offset is counted from the core, which
+VDD and VSS alternating every 2.7 um, VDD centred at 2.22 + 5.4k um and VSS at
+4.92 + 5.4k um in die coordinates. The M8 offset is counted from the core, which
 starts one row above the die's south edge. The M9 straps are the top's supply pins. Both rows
 of engines start on a multiple of 5.4 um, so every M8 strap over an engine
 lies above an engine M6 strap of its own supply. Wherever an M9 strap crosses
@@ -1186,8 +1186,17 @@ column the top has M1 and M2 rails and M5 straps in the engine's pattern, and
 via stacks lift the M5 straps straight to the M8 straps. The top has no M6
 straps. This leaves the spine's M6 to the east-west buses, and in a trial with
 M6 straps under M8 straps of the same supply the grid generator dropped every
-M6 strap. The grid is fed on the M9 straps under bumps that repeat every 50 um
-for each supply.
+M6 strap. The kit allows M6 and M7 at most 0.64 um across their routing
+direction, and a stack's pads on those layers follow its array of cuts, so the
+stacks from M5 to M8 keep to five rows of cuts and those from M9 to the
+engines to two columns. With full arrays the pads were 0.93 um on M6 and
+0.71 um on M7, and the top's drc marked 3,049 of them on the windows that it drew.
+
+The grid is fed by the chip's bumps, which repeat every 50 um for each supply.
+The VDD bumps stand at (25 + 50i, 25 + 50j) um and the VSS bumps half a pitch
+away in both directions, at (50 + 50i, 50 + 50j) um, so no two pads of
+different supplies come closer than 35 um. Each bump's pad is 16 um across and
+lands on every M9 strap of its supply beneath it, three straps for each bump.
 
 The specification allows 3% static drop per rail. The engine takes 1.0% and the
 top 2.0%, because the two drops add at an engine's cells. The power below rests
@@ -1222,9 +1231,13 @@ current travels at most 2.7 um along a rail and through one strap pitch, and
 the banks' 3 mW enter through about 165 vias each. The drop inside the engine is
 about 0.2%, against its 1.0%. The die draws about 1.2 uA/um². With the M9 and
 M8 straps at 2.0 ohm a square for each supply and the feed points 50 um apart,
-the drop in the top's grid comes to about 0.6% with a single feed point for
-each bump and about 0.3% where the feed covers 16 um of strap, against its
-2.0%.
+the drop in the top's grid was estimated at about 0.6% with a single feed point
+for each bump and about 0.3% where the feed covers 16 um of strap, against its
+2.0%. The estimate left out the current that crowds into the M9 strap at the
+feed: with one 0.96 um feed point for each bump the top's sign-off read 2.42%
+on VDD and 2.29% on VSS, and with the 16 um pads 1.27% and 1.36% (a run of the
+sign-off command's own drop script on the same layout, with only the feed
+points changed).
 
 The engine's sign-off analysed its routed grid with the power of its workload
 run at TT. The SRAMs' power is taken from their Liberty views, which give more
@@ -1247,8 +1260,7 @@ the SRAM views are typical-only, so these figures are estimates too.
    * - Static drop, VSS
      - 0.65% (4.55 mV), at the node memory
 
-The top's drop is checked by its own sign-off, which has no recorded result
-yet.
+The top's drop is checked by its own sign-off (Sign-off targets).
 
 Port budgets of the lookup engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -22,14 +22,17 @@ add_pdn_stripe -grid top -layer M8 -width 0.96 -spacing 1.74 -pitch 5.4 -offset 
 add_pdn_stripe -grid top -layer M9 -width 0.96 -spacing 1.74 -pitch 5.4 -offset 2.22 -starts_with POWER
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.34 0.08}
+# The kit allows M6 and M7 at most 0.64 um across their routing direction, so
+# the stacks keep to five rows of cuts here and two columns over the engines,
+# where an M9 strap is 0.96 um wide.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 5
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # engines
 # Each M9 crossing drops one via stack through M8 and M7 onto the engine's
 # M6 strap of the same supply.
 define_pdn_grid -name engines -macro -cells lookup_engine -halo {2 2 2 2}
-add_pdn_connect -grid engines -layers {M6 M9} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid engines -layers {M6 M9} -cut_pitch {0.34 0.08} -max_columns 2
 
 pdngen
 
