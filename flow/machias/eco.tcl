@@ -52,7 +52,6 @@ proc eco_round {round} {
     set block [ord::get_db_block]
     set setup_failing [expr {[sta::worst_slack_cmd max] < $::setup_target}]
     set hold_failing [expr {[sta::worst_slack_cmd min] < 0}]
-    set limits_failing [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
     set before [cell_state]
     set nets_before {}
     dict for {name state} $before {
@@ -60,9 +59,13 @@ proc eco_round {round} {
     }
 
     global_route -start_incremental
-    if {$limits_failing} {
-        repair_design
-    }
+    # Slew and load are repaired with the test controls free of their case
+    # analysis, as the sign-off judges them, because a constant net gets no
+    # slew in the timer and the scan enable's tree then went unrepaired. The
+    # 10% margin covers the difference between the two extractions.
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
     if {$setup_failing} {
         repair_timing -setup -setup_margin [expr {$::setup_target * 1e12}] -skip_buffer_removal {*}$::setup_options
     }
