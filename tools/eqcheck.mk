@@ -28,10 +28,13 @@ $(ENGINE_EQUIV)/in/lookup_engine.v: build/lookup_engine/$(ENGINE_EQUIV_STAGE).od
 	    > $(ENGINE_EQUIV)/netlist.log 2>&1
 
 # The checker refuses a path through a symbolic link and inputs in its own folder, so it runs in
-# the real folder with the inputs in in/. Only exit 0 is a proof; 2 is no answer.
+# the real folder with the inputs in in/. It found no relation between the registers with the
+# synthesis stages named by a relative path, so that path is made absolute. Only exit 0 is a
+# proof; 2 is no answer.
 $(ENGINE_EQUIV)/equivalent: $(ENGINE_EQUIV)/in/reference.v $(ENGINE_EQUIV)/in/lookup_engine.v tools/eqcheck_engine.yaml
 	rm -f $@
-	sed 's|$$FLOW_HOME|$(FLOW_HOME)|' tools/eqcheck_engine.yaml > $(ENGINE_EQUIV)/job.yaml
+	sed -e 's|$$FLOW_HOME|$(FLOW_HOME)|' -e 's|\.\./synth/stages|$(realpath build/lookup_engine/synth/stages)|' \
+	    tools/eqcheck_engine.yaml > $(ENGINE_EQUIV)/job.yaml
 	cd "$$(readlink -f $(ENGINE_EQUIV))" && { \
 	    timeout 1800 eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 	    grep -h 'Verdict:' run.log || tail -n 5 run.log; exit $$status; }
