@@ -602,9 +602,8 @@ Size
 The requirements estimate 26,000 cells for an engine and 16,000 for the top.
 The planned sizes were corrected to the first syntheses of the RTL as built.
 The figures below are those of the layouts as built, with taps and fill
-cells left out. The engine's come from its sign-off report (second sign-off
-run of the routed engine), and the top's from the flow's synthesis and final
-DEF of the late-net run (the last run in the table of the top's runs).
+cells left out. Both levels' figures come from the sign-off reports of their
+signing runs (engine record 08, top record 12).
 
 .. list-table::
    :header-rows: 1
@@ -617,13 +616,13 @@ DEF of the late-net run (the last run in the table of the top's runs).
    * - ``lookup_engine``
      - 26,000
      - 19,500
-     - 18,734
-     - 22,716
+     - 18,945
+     - 23,239
    * - ``machias`` (own logic)
      - 16,000
      - 35,000
-     - 32,976
-     - 48,024
+     - 32,382
+     - 47,693
 
 The engine's 3,243 flip-flops are close to the 3,200 planned, but its logic
 takes fewer cells than estimated. The top is twice its estimate because the
@@ -631,11 +630,10 @@ takes fewer cells than estimated. The top is twice its estimate because the
 the 16-entry consume tracker of the first plan. That unit alone synthesizes to
 22,118 cells.
 
-Routing adds about 4,000 cells to the engine, mostly hold buffers (about
-2,100, in front of the SRAM inputs), setup buffers (about 1,100) and about
-600 port buffers. The top gains about 15,000, most of them buffers on
-the spine's long wires: about 7,400 for slew and load, 3,600 for setup and
-1,800 for hold, and about 1,400 port buffers. The sign-off configuration keeps
+Routing adds about 4,300 cells to the engine, mostly hold buffers in front of
+the SRAM inputs, setup buffers and port buffers. The top gains about 15,300,
+most of them buffers on the spine's long wires for slew, load, setup and hold,
+the hold buffers on the pipe keys and tags (Clocking), and port buffers. The sign-off configuration keeps
 52,000 and 32,000 as the planned sizes of the two levels, and its size check
 allows synthesis 1.5 times these, so both levels pass it.
 
@@ -675,27 +673,27 @@ The macro sizes are those of the kit's abstracts in
      - 0.12 each
      - 3,120.0
    * - Standard cells, routed
-     - 22,716
+     - 23,239
      -
-     - 3,267.2
+     - 3,300.4
    * - Total, routed
      -
      -
-     - 12,450.6
+     - 12,483.8
 
 The planned average cell area of 0.12 um² came from the kit's cell abstracts
 (``asap7sc7p5t_28_R_1x_220121a.lef`` in the same folder). A scan flip-flop
 (``SDFHx1``) is 1.35 um wide and 0.27 um high, 0.365 um², and a typical
 two-input gate is 0.081 um². With one cell in eight a flip-flop, the mean is
-0.116 um², rounded up to 0.12 um². The routed engine holds 22,716 cells and
-2,880 taps, and its cells take 5% more area than planned, so the outline
+0.116 um², rounded up to 0.12 um². The routed engine holds 23,239 cells and
+2,880 taps, and its cells take 6% more area than planned, so the outline
 stands.
 
 At 54% the core is 22,784 um², a square of 150.9 um. The side is rounded to
 151.2 um, which is 560 rows of 0.27 um and 2,800 sites of 0.054 um. The core
 fills the whole outline, because the engine has no power ring and its pins are
 on the outline itself. The engine's sign-off report gives the routed cell and
-macro areas in the table and a utilization of 54.8%. The standard cells take
+macro areas in the table and a utilization of 55.0%. The standard cells take
 about a quarter of the area that the macros leave free, which leaves room for
 the hold buffers in front of the SRAM inputs and for the clock tree.
 

@@ -232,10 +232,28 @@ of the day, so all are estimates. The whole sign-off runs are recorded in
      -
    * - top
      - pipe keys and tags repaired for 35 ps more hold (`12 <machias/12_rebuilt_signoff.rst>`__)
-     - fill, GDS, flat timing, whole sign-off
+     - fill, GDS, flat timing, whole sign-off: ir and drc failed
      - +27.5 (+39.9 at sign-off)
      - 0
      - +8.0 (+8.1 at sign-off)
      - 0
-     - 0
+     - 0 (3,049 drc markers on M6 and M7 pads)
      - 188,903
+   * - top
+     - power stacks within 0.64 um, bump pads as feed points (`12 <machias/12_rebuilt_signoff.rst>`__)
+     - fill, GDS, flat timing, whole sign-off: slew failed
+     - +27.4
+     - 0
+     - +10.1
+     - 0
+     - 0
+     -
+   * - top
+     - slew repaired with the test controls free (`12 <machias/12_rebuilt_signoff.rst>`__)
+     - fill, GDS, flat timing, whole sign-off: SIGNOFF PASS
+     - +27.4 (+38.5 at sign-off)
+     - 0
+     - +10.1 (+9.8 at sign-off)
+     - 0
+     - 0
+     - 188,840
