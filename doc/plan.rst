@@ -1431,6 +1431,8 @@ targets that the command does not measure.
      - 380 ps pipe, 500 ps command, 2 ns ring
    * - Static IR drop
      - 1.0% in the engine, 2.0% in the top, 3% per rail together
+   * - Outline area
+     - at most 23,300 um2 for the engine and 232,000 um2 for the top
    * - Routing layers
      - M1 to M6 in the engine, to M7 in the top, M8 and M9 for power
    * - Cells at synthesis
