@@ -35,10 +35,8 @@ $(ENGINE_BUILD)/2_1_floorplan.odb: $(ENGINE_BUILD)/synth/lookup_engine.v flow/lo
 $(ENGINE_BUILD)/2_2_grid.odb: $(ENGINE_BUILD)/2_1_floorplan.odb flow/lookup_engine/grid.tcl
 	$(ENGINE_PNR) flow/lookup_engine/grid.tcl > $(ENGINE_LOGS)/2_2_grid.log 2>&1
 
-# The abstract follows the routed engine once there is one, and the floorplan until then.
-ENGINE_ABSTRACT_STAGE := $(if $(wildcard $(ENGINE_BUILD)/6_final.odb),6_final,2_2_grid)
-$(ENGINE_BUILD)/abstract/lookup_engine.lef: $(ENGINE_BUILD)/$(ENGINE_ABSTRACT_STAGE).odb flow/lookup_engine/abstract.tcl
-	STAGE=$(ENGINE_ABSTRACT_STAGE) $(ENGINE_PNR) flow/lookup_engine/abstract.tcl > $(ENGINE_LOGS)/abstract.log 2>&1
+$(ENGINE_BUILD)/abstract/lookup_engine.lef: $(ENGINE_BUILD)/6_final.odb flow/lookup_engine/abstract.tcl
+	STAGE=6_final $(ENGINE_PNR) flow/lookup_engine/abstract.tcl > $(ENGINE_LOGS)/abstract.log 2>&1
 
 $(ENGINE_BUILD)/2_3_scan.odb: $(ENGINE_BUILD)/2_2_grid.odb flow/lookup_engine/scan_swap.tcl
 	$(ENGINE_PNR) flow/lookup_engine/scan_swap.tcl > $(ENGINE_LOGS)/2_3_scan.log 2>&1
