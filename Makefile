@@ -51,6 +51,9 @@ endef
 # a run of the sign-off command passes on exit 0 with PASS, PARTIAL or OPEN as its last line
 verdict = signoff run $(1) | awk '{ print; last = $$0 } END { exit last !~ /^SIGNOFF (PASS|PARTIAL|OPEN) / }'
 
+# a whole run passes only with SIGNOFF PASS
+whole_verdict = signoff run $(1) | awk '{ print; last = $$0 } END { exit last !~ /^SIGNOFF PASS / }'
+
 define summary
 passed=0; failed=0; \
 for name in $(2); do \
@@ -61,28 +64,39 @@ echo "$$passed passed, $$failed failed" | tee $(1)/summary; \
 endef
 
 # whole sign-off
-# Every level is built to GDS first. The command's runs take most of the machine's memory, so
-# they queue on a lock where the shared cache folder exists.
-SIGNOFF_CORES := 6
+# Both levels are built to GDS first, the engine's whole run then goes beside the top's build,
+# and the project's checks follow the top's whole run. The command's runs take most of the
+# machine's memory, so they queue on a lock where the shared cache folder exists.
+# SIGNOFF_FLAGS=--release gives both whole runs the release bars.
+ENGINE_SIGNOFF_CORES := 10
+TOP_SIGNOFF_CORES := 14
+SIGNOFF_FLAGS :=
 SIGNOFF_QUEUE := $(if $(wildcard /var/cache/machias/.),flock /var/cache/machias/signoff.lock)
 PROJECT_CHECKS := engine-check engine-vt engine-final-vt engine-scan top-check top-final-vt top-scan top-clocks sim flat-timing
-SIGNOFF_STEPS := engine top $(PROJECT_CHECKS)
+SIGNOFF_STEPS := engine-build engine top-build top $(PROJECT_CHECKS)
 
-signoff: all
+signoff:
 	@rm -rf build/checks && mkdir -p build/checks
-	@$(MAKE) --no-print-directory -j 1 STEP_DIR=build/checks STEP_SECONDS=14400 signoff-steps; \
+	@$(MAKE) --no-print-directory -j 2 STEP_DIR=build/checks STEP_SECONDS=14400 signoff-steps; \
 	$(call summary,build/checks,$(SIGNOFF_STEPS))
 
 signoff-steps: $(addprefix signoff-,$(SIGNOFF_STEPS))
 
-signoff-engine:
-	$(call step,engine,$(SIGNOFF_QUEUE) $(call verdict,signoff/lookup_engine.toml -j $(SIGNOFF_CORES)))
+signoff-engine-build:
+	$(call step,engine-build,$(MAKE) --no-print-directory engine-final engine-views)
 
-signoff-top: signoff-engine
-	$(call step,top,$(SIGNOFF_QUEUE) $(call verdict,signoff/machias.toml -j $(SIGNOFF_CORES)))
+signoff-engine: signoff-engine-build
+	$(call step,engine,$(SIGNOFF_QUEUE) $(call whole_verdict,signoff/lookup_engine.toml -j $(ENGINE_SIGNOFF_CORES) $(SIGNOFF_FLAGS)),engine-build)
+
+signoff-top-build: signoff-engine-build
+	$(call step,top-build,$(MAKE) --no-print-directory top-final top-gds,engine-build)
+
+signoff-top: signoff-engine signoff-top-build
+	$(call step,top,$(SIGNOFF_QUEUE) $(call whole_verdict,signoff/machias.toml -j $(TOP_SIGNOFF_CORES) $(SIGNOFF_FLAGS)),top-build)
 
 .PHONY: signoff-steps $(addprefix signoff-,$(SIGNOFF_STEPS))
 
+# the checks follow both whole runs, two at a time
 $(addprefix signoff-,$(PROJECT_CHECKS)): signoff-%: signoff-top
 	$(call step,$*,$(MAKE) --no-print-directory $*,,$*)
 
