@@ -1,8 +1,7 @@
 # equivalence of the placed engine with its RTL
 
-# The proof takes the netlist after global placement and scan stitching. The one after detailed
-# placement, with its port buffers and repair, was left undecided (exit 2) after 500 to 700 s.
-ENGINE_EQUIV_STAGE ?= 3_2_stitch
+# The proof takes the netlist of the placed database, the last stage of the flow that CI runs.
+ENGINE_EQUIV_STAGE ?= 3_3_placed
 ENGINE_EQUIV := build/lookup_engine/equiv_$(ENGINE_EQUIV_STAGE)
 ENGINE_EQUIV_RTL := $(shell python3 -c 'import json; print(*json.load(open("designs/lookup_engine.json"))["files"])')
 KIT_LIBRARIES := $(FLOW_HOME)/platforms/asap7/lib/NLDM
