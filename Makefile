@@ -102,9 +102,9 @@ $(addprefix signoff-,$(PROJECT_CHECKS)): signoff-%: signoff-top
 
 # continuous integration
 # The engine's flow runs to its placed database, the last stage before the clock tree, and the
-# proof takes its netlist after global placement. The steps are ordered to share 15 cores: the
-# flow takes 8 and the top's mutants, which take longest, 8 after it, the top's synthesis 3 and
-# each other step 2 or fewer.
+# proof takes that database's netlist. Both levels' function checks (bench, coverage and mutants)
+# take longest, so they start first with 6 cores each, and the flow and the early runs share the
+# other three.
 ENGINE_PLACED := build/lookup_engine/3_3_placed
 CI_STEPS := lock engine-function top-function engine-place engine-equiv engine-early engine-check \
     top-synth top-early
@@ -123,11 +123,13 @@ test: ci
 ci-lock:
 	$(call step,lock,signoff lock)
 
-ci-engine-function: | ci-lock
-	$(call step,engine-function,$(call verdict,signoff/lookup_engine.toml --only lock$(comma)design$(comma)bench -j 2 --out build/ci/engine_function))
+CI_FUNCTION := lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants
 
-ci-top-function: | ci-engine-place
-	$(call step,top-function,$(call verdict,signoff/machias.toml --only lock$(comma)design$(comma)bench$(comma)mutants -j 8 --out build/ci/top_function))
+ci-engine-function: | ci-lock
+	$(call step,engine-function,$(call verdict,signoff/lookup_engine.toml --only $(CI_FUNCTION) -j 6 --out build/ci/engine_function))
+
+ci-top-function: | ci-lock
+	$(call step,top-function,$(call verdict,signoff/machias.toml --only $(CI_FUNCTION) -j 6 --out build/ci/top_function))
 
 ci-engine-place: | ci-lock
 	$(call step,engine-place,$(MAKE) --no-print-directory engine-place)
@@ -141,7 +143,7 @@ ci-engine-early: ci-engine-place
 ci-engine-check: ci-engine-place
 	$(call step,engine-check,$(MAKE) --no-print-directory engine-check,engine-place,engine-check)
 
-ci-top-synth: | ci-engine-function ci-engine-early
+ci-top-synth: | ci-engine-early
 	$(call step,top-synth,$(MAKE) --no-print-directory ci-top-netlist)
 
 ci-top-early: ci-top-synth
