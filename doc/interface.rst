@@ -146,6 +146,12 @@ one cycle later, so a key that is valid at the pin in cycle V has its result by
 cycle V + 10. ``rsp_valid`` is 0 in every other cycle, and ``rsp_hit``, ``id``,
 ``action`` and ``tag`` are 0 when ``rsp_valid`` is 0.
 
+A reset of ``clk``'s domain ends the keys in flight. Let cycle E begin at the
+first rising edge of ``clk`` at which ``rst_n`` is low. A key accepted in cycle
+E - 6 or earlier gives its result as usual, and a key accepted later gives no
+result. ``rsp_valid`` is 0 from cycle E + 4 until the result of the first key
+accepted after the reset.
+
 Key
 ~~~
 
@@ -258,10 +264,22 @@ leaves the table unchanged when:
 
 A slot counts as occupied while it is consumed and not yet deleted, or while its
 stored word is uncorrectable. An insert whose key and ID equal a stored
-expectation changes nothing and is not counted, including a consume-once
-expectation that has been granted and waits for its delete. Delete removes the expectation with equal key and equal ID; zero fields
+expectation that has not been granted changes nothing and is not counted.
+
+An insert never depends on the order of consume deletes. When its key and ID
+equal a consume-once expectation that has been granted and still waits for its
+delete, or when its leaf has no free slot but holds a consumed one, the top
+first deletes that leaf's lowest consumed slot, as a consume delete would, and
+then starts the insert again. An expectation inserted again after its grant is
+therefore stored again and counted in ``INSERTS``, and an insert into a leaf
+that is full of consumed entries is stored without a split or a refusal.
+
+Delete removes the expectation with equal key and equal ID; zero fields
 are compared as values here, so the delete of a narrow wildcarded expectation
-never removes a broader one. A delete that finds nothing changes nothing.
+never removes a broader one. A delete that finds nothing changes nothing. A
+delete that finds a consume-once expectation that has been granted removes it,
+is counted in ``DELETES`` and takes the place of its consume delete, so the
+entry count drops once and no consume delete follows for that slot.
 Configure is accepted only while the table is empty; otherwise it is refused and
 sets ``ERROR_FLAGS`` bit 1. Opcode 3 is refused and sets ``ERROR_FLAGS`` bit 0.
 
@@ -612,12 +630,22 @@ Where requests meet
    * - A command against the window
      - Commands only use windows; keys are never refused for commands.
    * - A delete command for an entry already consumed
-     - The entry is removed; the consume delete later writes the same slot
-       empty again, and the slot is not reused until that is done.
+     - The entry is removed and counted in ``DELETES``, and its consumed mark
+       is cleared as by its consume delete, which does not run. A key that
+       read the entry before the delete and is granted after it marks the
+       slot again, and the consume delete then finds the slot empty.
+   * - An insert against a consumed slot of its leaf, or against its own
+       expectation granted and not yet deleted
+     - The consumed slot is deleted first and the insert is then carried out
+       (see `Command word`_).
    * - A ring access against either reset
      - Dropped, as in `Reset of one domain alone`_.
    * - Keys on a pipe during reset
      - Not accepted; ``ready`` is 0.
+   * - Keys in flight when ``rst_n`` falls
+     - Results due up to cycle E + 3 leave and later ones are dropped, where
+       cycle E begins at the first edge that samples ``rst_n`` low (see
+       `Pipe ports`_).
    * - Several consumed slots waiting for deletion
      - The order in which they are deleted is free.
    * - An insert, delete or split whose fully specified node row holds two

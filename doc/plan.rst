@@ -251,10 +251,12 @@ returns, and written whole.
 Insert
 ~~~~~~
 
-An insert starts with a probe. A hit means the expectation is already stored,
-and the insert ends without a count. This includes a consume-once entry that
-has been granted and still waits for its delete, so such an insert is dropped
-and the expectation is gone once the consume delete runs.
+An insert starts with a probe. A hit is followed by an addressed read of the
+hit slot, whose window returns the slot's consumed bit in phase 9. If the slot
+is not consumed, the expectation is already stored and the insert ends without
+a count. If it is, the entry has been granted and waits for its consume delete,
+so the insert carries out that consume delete (the lowest consumed slot of the
+leaf) and then starts again from its probe.
 
 A fully specified insert writes the entry into the lowest slot whose header
 valid bit is 0. The consumed bits that the arbiter returns in the same window
@@ -262,11 +264,17 @@ valid bit is 0. The consumed bits that the arbiter returns in the same window
 not, the next window writes the header and the entry becomes visible with it.
 If it does, the slot counts as occupied and the entry is written again into
 the lowest slot that is neither valid nor consumed, at the cost of one more
-window. A leaf with no such slot is full and goes to a split.
+window. If no slot is left, the insert deletes the lowest consumed slot as a
+consume delete would and starts again from its probe. A leaf whose four header
+valid bits are set is read from slot 0 first, and that read's consumed bits
+decide the same way. Only a full leaf without a consumed slot goes to a split,
+or is refused once its node cuts four bits.
 
 A wildcarded insert reads slots 0 to 3 of its leaf in order, one window each,
 and merge-writes the first slot whose ID is 2047 and which is neither consumed
-nor uncorrectable. A leaf with no such slot refuses the insert. Every refusal
+nor uncorrectable. A leaf with no such slot but a consumed one has that slot
+deleted first, and the insert starts again. A leaf with neither refuses the
+insert. Every refusal
 (ID 2047, a full wildcarded leaf, or a full fully specified leaf that cannot
 split) is counted in ``REFUSED_INSERTS``.
 
@@ -313,9 +321,13 @@ A delete probes with the command's key and ID. A miss ends it. A fully
 specified hit is deleted by writing the leaf's header with that slot cleared.
 A wildcarded hit is read into the hold register and merge-written as an empty
 word with ID 2047. A delete that finds a consume-once entry still waiting for
-its consume delete removes it and is counted in ``DELETES``, and the consume
-delete later finds the slot empty and leaves ``ENTRIES_FS`` and
-``ENTRIES_WC`` as they are.
+its consume delete removes it, is counted in ``DELETES`` and takes the place of
+the consume delete. Its write window returns the slot's consumed bit in phase
+9, and a set bit is cleared in phase 11, as the consume delete would clear it,
+so the entry count drops once and no consume delete follows. A key that read
+the entry before the write and is granted after that read marks the slot
+again, and the consume delete that follows finds the slot empty and leaves
+``ENTRIES_FS`` and ``ENTRIES_WC`` as they are.
 
 Configure
 ~~~~~~~~~
@@ -338,20 +350,25 @@ Windows per job
      - Windows
    * - Fully specified insert
      - 3 (probe, entry, header), and 1 more for each consumed slot tried
+   * - Insert that meets a consumed slot first
+     - 2 more for each consumed slot deleted (read, write), then the insert
+       from its probe
    * - Wildcarded insert
      - 3 to 6 (probe, one to four reads, merge-write)
    * - Fully specified delete
      - 2 (probe, header)
    * - Wildcarded delete
      - 3 (probe, read, merge-write)
-   * - Duplicate insert, delete that finds nothing
+   * - Duplicate insert
+     - 2 (probe, read of the hit slot)
+   * - Delete that finds nothing
      - 1
    * - Configure
      - 1
    * - Refused ID 2047, refused configure, reserved opcode
      - 0
    * - Insert refused for a full leaf
-     - 1 when the node cuts four bits, 5 for a full wildcarded leaf or when
+     - 2 when the node cuts four bits, 5 for a full wildcarded leaf or when
        no cut is found
    * - Consume delete
      - 2 (read, write)
@@ -516,7 +533,11 @@ every synchronized reset, so shift mode never resets a flip-flop.
 
 A reset of the ``clk`` domain alone resets the table, the configuration, the
 counters, the pipelines, the update engine and the command interface, and then
-runs the sweep. The ring keeps passing words. An access addressed to a node
+runs the sweep. The synchronizer's two stages and the two distribution
+registers put the engines' and the top's reset four edges after the first edge
+that samples ``rst_n`` low, so the results registered up to then still leave
+and the keys behind them are dropped, as the interface manual's Pipe ports
+section gives. The ring keeps passing words. An access addressed to a node
 whose crossing is held in reset is dropped and gets no response.
 
 A reset of the ``ring_clk`` domain alone leaves lookups, commands and the

@@ -93,6 +93,7 @@ module top_update_engine (
     localparam ST_DEL_WC_WRITE = 5'd17;
     localparam ST_CON_READ = 5'd18;
     localparam ST_CON_WRITE = 5'd19;
+    localparam ST_INS_DUPLICATE = 5'd20;
 
     localparam [6:0] NO_CUT = 7'd127;
 
@@ -231,6 +232,7 @@ module top_update_engine (
     reg  [2:0]  branch;
     reg  [31:0] moved;
     reg         occupied;
+    reg         resume_insert;
 
     wire        eval = slot_eval && issued;
     wire [3:0]  header_valid = {rb_header_q[19], rb_header_q[14], rb_header_q[9], rb_header_q[4]};
@@ -479,21 +481,68 @@ module top_update_engine (
         end
     endtask
 
-    // a full leaf: split it, or refuse once the node cuts four bits
+    // A full leaf is read from slot 0 first, whose read returns the leaf's consumed bits. A
+    // consumed slot is deleted before anything else, so that no insert waits on the order of
+    // consume deletes. Otherwise the leaf is split, or the insert refused once the node cuts
+    // four bits.
     task leaf_full;
         input [7:0] where;
         input [1:0] cuts;
         begin
-            if (cuts == 2'd3) begin
-                count_refused <= 1'b1;
-                finish;
+            split_node <= where[7:4];
+            split_high <= cuts[1];
+            cut_index <= NO_CUT;
+            job_tree <= 1'b0;
+            leaf <= where;
+            slot <= 2'd0;
+            prepare(OP_READ, 1'b0, where, 2'd0, SRC_COPY);
+            state <= ST_CUT_READ;
+        end
+    endtask
+
+    // a consumed slot in the way of an insert: its consume delete first, then the insert again
+    task consume_first;
+        input       tree;
+        input [7:0] where;
+        input [1:0] which;
+        begin
+            resume_insert <= 1'b1;
+            job_tree <= tree;
+            leaf <= where;
+            slot <= which;
+            prepare(OP_READ, tree, where, which, SRC_EMPTY);
+            state <= ST_CON_READ;
+        end
+    endtask
+
+    // consume delete, at the read of its slot: a fully specified slot is taken from the leaf's consumed bits
+    task consume_write;
+        begin
+            if (!job_tree && (consumed_fs != 4'd0)) begin
+                slot <= lowest4(consumed_fs);
+                occupied <= header_valid[lowest4(consumed_fs)];
+                next_header <= rb_header_q & ~header_fields(4'd1 << lowest4(consumed_fs));
+                prepare(OP_HEADER, 1'b0, leaf, lowest4(consumed_fs), SRC_HEADER);
+                state <= ST_CON_WRITE;
+            end else if (job_tree && consumed_wc[slot]) begin
+                occupied <= (rb_entry_q[118:108] != 11'd2047) || rb_bad_q;
+                prepare(OP_MERGE, 1'b1, leaf, slot, SRC_EMPTY);
+                state <= ST_CON_WRITE;
             end else begin
-                split_node <= where[7:4];
-                split_high <= cuts[1];
-                cut_index <= NO_CUT;
-                slot <= 2'd0;
-                prepare(OP_READ, 1'b0, where, 2'd0, SRC_COPY);
-                state <= ST_CUT_READ;
+                job_done;
+            end
+        end
+    endtask
+
+    // end of a consume delete: the end of the job, or the insert that waited for it
+    task job_done;
+        begin
+            if (resume_insert) begin
+                resume_insert <= 1'b0;
+                start_probe;
+                state <= ST_INS_PROBE;
+            end else begin
+                finish;
             end
         end
     endtask
@@ -533,6 +582,7 @@ module top_update_engine (
         if (!rst_n) begin
             state <= ST_IDLE;
             job_command <= 1'b0;
+            resume_insert <= 1'b0;
             consumes_run <= 2'd0;
             issued <= 1'b0;
             op_ready <= 1'b0;
@@ -626,7 +676,11 @@ module top_update_engine (
                     // insert
                     ST_INS_PROBE: begin
                         if (rb_hit_q) begin
-                            finish;
+                            job_tree <= rb_tree_q;
+                            leaf <= rb_leaf_q;
+                            slot <= rb_slot_q;
+                            prepare(OP_READ, rb_tree_q, rb_leaf_q, rb_slot_q, SRC_EMPTY);
+                            state <= ST_INS_DUPLICATE;
                         end else if (cmd_fs) begin
                             leaf <= rb_fs_leaf_q;
                             node_word <= rb_node_q;
@@ -645,6 +699,16 @@ module top_update_engine (
                         end
                     end
 
+                    // a stored equal expectation that waits for its consume delete is deleted first
+                    ST_INS_DUPLICATE: begin
+                        if (job_tree ? consumed_wc[slot] : consumed_fs[slot]) begin
+                            resume_insert <= 1'b1;
+                            consume_write;
+                        end else begin
+                            finish;
+                        end
+                    end
+
                     // a slot that is consumed but not yet deleted is not free
                     ST_INS_ENTRY: begin
                         if (!consumed_fs[slot]) begin
@@ -655,7 +719,7 @@ module top_update_engine (
                             slot <= lowest4(~header_valid & ~consumed_fs);
                             prepare(OP_ENTRY, 1'b0, leaf, lowest4(~header_valid & ~consumed_fs), SRC_NEW);
                         end else begin
-                            leaf_full(leaf, node_cuts);
+                            consume_first(1'b0, leaf, lowest4(consumed_fs));
                         end
                     end
 
@@ -669,6 +733,8 @@ module top_update_engine (
                         if ((rb_entry_q[118:108] == 11'd2047) && !consumed_wc[slot] && !rb_bad_q) begin
                             prepare(OP_MERGE, 1'b1, leaf, slot, SRC_NEW);
                             state <= ST_INS_WC_WRITE;
+                        end else if ((slot == 2'd3) && (consumed_wc != 4'd0)) begin
+                            consume_first(1'b1, leaf, lowest4(consumed_wc));
                         end else if (slot == 2'd3) begin
                             count_refused <= 1'b1;
                             finish;
@@ -687,7 +753,13 @@ module top_update_engine (
                     // split: choose the cut from the full leaf and the new key
                     ST_CUT_READ: begin
                         cut_index <= cut_choice;
-                        if (slot != 2'd3) begin
+                        if ((slot == 2'd0) && (consumed_fs != 4'd0)) begin
+                            resume_insert <= 1'b1;
+                            consume_write;
+                        end else if ((slot == 2'd0) && (node_cuts == 2'd3)) begin
+                            count_refused <= 1'b1;
+                            finish;
+                        end else if (slot != 2'd3) begin
                             slot <= slot + 2'd1;
                             prepare(OP_READ, 1'b0, leaf, slot + 2'd1, SRC_COPY);
                         end else if (cut_choice == NO_CUT) begin
@@ -766,9 +838,14 @@ module top_update_engine (
                         end
                     end
 
+                    // a consumed entry's delete takes the place of its consume delete
                     ST_DEL_HEADER: begin
                         count_delete <= 1'b1;
                         entries_fs <= entries_fs - 11'd1;
+                        clear_valid <= consumed_fs[slot];
+                        clear_tree <= 1'b0;
+                        clear_leaf <= leaf;
+                        clear_slot <= slot;
                         finish;
                     end
 
@@ -780,24 +857,16 @@ module top_update_engine (
                     ST_DEL_WC_WRITE: begin
                         count_delete <= 1'b1;
                         entries_wc <= entries_wc - 11'd1;
+                        clear_valid <= consumed_wc[slot];
+                        clear_tree <= 1'b1;
+                        clear_leaf <= leaf;
+                        clear_slot <= slot;
                         finish;
                     end
 
-                    // consume delete: an FS slot is taken from the consumed bits of its leaf
+                    // consume delete
                     ST_CON_READ: begin
-                        if (!job_tree && (consumed_fs != 4'd0)) begin
-                            slot <= lowest4(consumed_fs);
-                            occupied <= header_valid[lowest4(consumed_fs)];
-                            next_header <= rb_header_q & ~header_fields(4'd1 << lowest4(consumed_fs));
-                            prepare(OP_HEADER, 1'b0, leaf, lowest4(consumed_fs), SRC_HEADER);
-                            state <= ST_CON_WRITE;
-                        end else if (job_tree && consumed_wc[slot]) begin
-                            occupied <= (rb_entry_q[118:108] != 11'd2047) || rb_bad_q;
-                            prepare(OP_MERGE, 1'b1, leaf, slot, SRC_EMPTY);
-                            state <= ST_CON_WRITE;
-                        end else begin
-                            finish;
-                        end
+                        consume_write;
                     end
 
                     ST_CON_WRITE: begin
@@ -811,7 +880,7 @@ module top_update_engine (
                         if (occupied && job_tree) begin
                             entries_wc <= entries_wc - 11'd1;
                         end
-                        finish;
+                        job_done;
                     end
 
                     default: begin
