@@ -120,7 +120,7 @@ top-scan: $(SCAN_NETLIST) scripts/top_scan_shift.sv scripts/top_scan_cells.tcl
 # flat timing of the top with its eight engines, each corner and mode, beside the top alone against the engine's views
 # The engine's netlist and parasitics are those of its own sign-off run. Until that has them, its latest database
 # stands in, extracted here or estimated, and the summary says so.
-TOP_FLAT := $(TOP_BUILD)/flat
+TOP_FLAT := build/handoff/flat
 ENGINE_SIGNOFF ?= build/signoff/lookup_engine
 ENGINE_NETLIST ?= $(ENGINE_SIGNOFF)/layout/final.v
 ENGINE_SPEF_DIR ?= $(ENGINE_SIGNOFF)/parasitics
