@@ -17,8 +17,8 @@ include $(sort $(wildcard tools/*.mk))
 
 .PHONY: all signoff ci test
 
-# hand-off views of both levels
-all: engine-final engine-views top-final top-gds
+# hand-off views of both levels and the flat timing across them, under build/handoff
+all: handoff flat-timing
 
 # steps
 # $(call step,NAME,COMMAND,NEEDED,KEY) runs COMMAND into STEP_DIR/NAME.log and writes pass, open
@@ -89,7 +89,7 @@ signoff-engine: signoff-engine-build
 	$(call step,engine,$(SIGNOFF_QUEUE) $(call whole_verdict,signoff/lookup_engine.toml -j $(ENGINE_SIGNOFF_CORES) $(SIGNOFF_FLAGS)),engine-build)
 
 signoff-top-build: signoff-engine-build
-	$(call step,top-build,$(MAKE) --no-print-directory top-final top-gds,engine-build)
+	$(call step,top-build,$(MAKE) --no-print-directory top-final top-gds handoff,engine-build)
 
 signoff-top: signoff-engine signoff-top-build
 	$(call step,top,$(SIGNOFF_QUEUE) $(call whole_verdict,signoff/machias.toml -j $(TOP_SIGNOFF_CORES) $(SIGNOFF_FLAGS)),top-build)

@@ -19,7 +19,10 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The block's timing views leave the driver out, because the chip times its own.
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # crossings between clk and ring_clk
