@@ -441,8 +441,10 @@ A consumed slot is deleted by a consume delete, which reads the slot in one
 window and writes it in the next, whether or not the slot still holds the
 entry. A fully specified slot is cleared by a header write, a wildcarded one
 by a merge-write of an empty word. ``ENTRIES_FS`` or ``ENTRIES_WC`` drops only
-if the slot still held the entry (a valid header bit, or a wildcarded word
-that is uncorrectable or has an ID other than 2047). The consumed bit is
+if the slot still held the entry (a valid header bit, or a correctable
+wildcarded word with an ID other than 2047). An uncorrectable wildcarded word
+keeps its slot and its count, as every uncorrectable word does, so the consume
+delete writes nothing and only clears the slot's consumed bit. The consumed bit is
 cleared in phase 11 of the write's period, when every key that read the slot
 before the write has passed the arbiter. Until then inserts and splits treat
 the slot as occupied, so a consume delete can never erase a newer expectation.

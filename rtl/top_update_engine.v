@@ -515,7 +515,9 @@ module top_update_engine (
         end
     endtask
 
-    // consume delete, at the read of its slot: a fully specified slot is taken from the leaf's consumed bits
+    // Consume delete, at the read of its slot. A fully specified slot is taken from the leaf's
+    // consumed bits. An uncorrectable wildcarded word keeps its slot and its count, as every
+    // uncorrectable word does, so only its consumed bit is cleared.
     task consume_write;
         begin
             if (!job_tree && (consumed_fs != 4'd0)) begin
@@ -524,8 +526,14 @@ module top_update_engine (
                 next_header <= rb_header_q & ~header_fields(4'd1 << lowest4(consumed_fs));
                 prepare(OP_HEADER, 1'b0, leaf, lowest4(consumed_fs), SRC_HEADER);
                 state <= ST_CON_WRITE;
+            end else if (job_tree && consumed_wc[slot] && rb_bad_q) begin
+                clear_valid <= 1'b1;
+                clear_tree <= 1'b1;
+                clear_leaf <= leaf;
+                clear_slot <= slot;
+                job_done;
             end else if (job_tree && consumed_wc[slot]) begin
-                occupied <= (rb_entry_q[118:108] != 11'd2047) || rb_bad_q;
+                occupied <= (rb_entry_q[118:108] != 11'd2047);
                 prepare(OP_MERGE, 1'b1, leaf, slot, SRC_EMPTY);
                 state <= ST_CON_WRITE;
             end else begin
