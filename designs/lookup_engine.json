@@ -83,7 +83,8 @@
       "+test=ring",
       "+test=ecc",
       "+test=latency",
-      "+test=xcheck"
+      "+test=xcheck",
+      "+test=review"
     ]
   },
   "spec": "doc/plan.rst",

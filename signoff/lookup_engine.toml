@@ -6,6 +6,12 @@ synth = "build/lookup_engine/synth/lookup_engine.v"
 def = "build/lookup_engine/6_final.def"
 gds = "build/lookup_engine/6_final.gds"
 
+# the engine alone, for what only its ports show: a gated register clocked in test mode
+[[extra_bench]]
+top = "lookup_engine_tb"
+files = ["tb/lookup_engine_tb.sv"]
+plusargs = ["+test=gates"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lookup_engine.sdc"]
