@@ -14,69 +14,52 @@ Machias-EXP specification.
 Hand-off views
 --------------
 
-Every view is written by make under ``build/``, which is never committed. The
-make targets are listed in the Tools description. ``make all`` builds the
-engine's final layout and views, then the top's final layout and its GDS.
+``make`` writes every view from the committed files into ``build/handoff``,
+which is never committed, with ``MANIFEST`` holding the SHA-256 of each file.
+``make signoff`` writes the same views from the layouts that it signs off. The
+Tools description lists the make targets behind each file.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Path
-     - Make target
-     - State
-   * - Top GDS with the eight engines merged
-     - ``build/machias/6_final.gds``
-     - ``top-gds``
-     - built
-   * - Top routed netlist, engines as macros
-     - ``build/machias/6_final.v``
-     - ``top-final``
-     - built
-   * - Top routed database and DEF
-     - ``build/machias/6_final.odb``, ``.def``
-     - ``top-final``
-     - built
-   * - Top parasitics
-     - ``build/machias/6_final.spef``
-     - ``top-final``
-     - built, the router's extraction
-   * - Top constraints as timed
-     - ``build/machias/6_final.sdc``
-     - ``top-final``
-     - built
-   * - Constraints of the functional and shift modes
-     - ``constraints/machias_func.sdc``, ``constraints/machias_shift.sdc``
-     - in the repository
-     - written
-   * - Top abstract (LEF) and timing views (Liberty)
-     - none
-     - none
-     - not built
-   * - Flat timing reports, both levels, SS and FF, both modes
-     - ``build/machias/flat/summary.txt``, one log per level, corner and mode
-     - ``flat-timing``
-     - built, estimates
-   * - Engine GDS
-     - ``build/lookup_engine/6_final.gds``
-     - ``engine-final``
-     - built
-   * - Engine routed netlist, DEF and parasitics
-     - ``build/lookup_engine/6_final.v``, ``.def``, ``.spef``
-     - ``engine-final``
-     - built
-   * - Engine abstract
-     - ``build/lookup_engine/abstract/lookup_engine.lef``
-     - ``engine-views``
-     - built from the routed engine
-   * - Engine timing views at SS, TT and FF
-     - ``build/lookup_engine/views/lookup_engine_ss.lib`` (``_tt``, ``_ff``)
-     - ``engine-views``
-     - built from the routed engine and its extraction, estimates
-   * - Engine port budgets
-     - ``constraints/lookup_engine.sdc``, ``constraints/lookup_engine_shift.sdc``
-     - in the repository
-     - written
+   * - File under ``build/handoff``
+     - Content
+   * - ``machias/machias.gds``
+     - The top's layout with the eight engines' layouts merged.
+   * - ``machias/machias.v``
+     - The top's routed netlist, with the engines as cells.
+   * - ``machias/machias.spef``
+     - The top's parasitics from the router's extraction. The kit has one set
+       of extraction rules, so this file serves SS, TT and FF.
+   * - ``machias/machias.lef``
+     - The block's abstract: its pins, its M9 and M8 supply straps, and every
+       layer blocked over the outline.
+   * - ``machias/machias_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - The block's timing views, each written in a session with its corner
+       alone and from constraints without driving cells, with the engines
+       timed by their own views.
+   * - ``machias/machias_func.sdc``, ``machias_shift.sdc``
+     - The constraints of both modes as timed on the routed top, with the
+       reference register of each port budget resolved. The source files are
+       in ``machias/source``.
+   * - ``lookup_engine/lookup_engine.gds``, ``.v``, ``.spef``
+     - The engine's layout, routed netlist and parasitics.
+   * - ``lookup_engine/lookup_engine.lef``
+     - The engine's abstract, with the M6 band open but for its supply straps.
+   * - ``lookup_engine/lookup_engine_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - The engine's timing views, one corner a session, without driving
+       cells. The top reads copies whose clock pin load is unchanged for a
+       routed engine.
+   * - ``lookup_engine/lookup_engine_func.sdc``, ``_shift.sdc``
+     - The per-port budgets that hardened the engine, as timed on its routed
+       layout. The source files, with the table of budgets in the
+       specification (Port budgets of the lookup engine), are in
+       ``lookup_engine/source``.
+   * - ``flat/summary.txt`` and one log for each level, corner and mode
+     - Flat timing across both levels at SS and FF in both modes, with the
+       worst path of each crossing: consume offers and grants, the
+       maintenance (write and key) bus, the leaves, the read-back, the pipe
+       ports, the ring and scan.
 
 The top reads copies of the engine's views under ``build/machias/views/``. The
 abstract's copy has its obstructions clipped to the 151.2 um outline, because
