@@ -139,7 +139,7 @@ engine-scan: $(ENGINE_SCAN)/cells.v scripts/scan_chains.py scripts/scan_shift_tb
 	printf '%s\n' $(ENGINE_SCAN)/cells.v $(wildcard sim/macros/*.v) $(ENGINE_SCAN_NETLIST) scripts/scan_shift_tb.sv > $(ENGINE_SCAN)/files.f
 	timeout 1200 poppy sim -f $(ENGINE_SCAN)/files.f --top scan_shift_tb --seed 1 -nospecify \
 	    --threads 2 --build-threads 2 $$(cat $(ENGINE_SCAN)/chains.args) > $(ENGINE_SCAN)/scan.log 2>&1; \
-	    status=$$?; grep -E '^scan chain|SCAN|Error|error' $(ENGINE_SCAN)/scan.log | head -20; \
+	    status=$$?; grep -E '^scan chain|chain [0-9]|SCAN|Error|error' $(ENGINE_SCAN)/scan.log | head -20; \
 	    test $$status -eq 0 && grep -qx 'SCAN PASS' $(ENGINE_SCAN)/scan.log
 
 # the routed engine's own checks, on the final DEF
