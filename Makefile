@@ -75,8 +75,8 @@ ENGINE_SIGNOFF_CORES := 10
 TOP_SIGNOFF_CORES := 14
 SIGNOFF_FLAGS :=
 SIGNOFF_QUEUE := $(if $(wildcard /var/cache/machias/.),flock /var/cache/machias/signoff.lock)
-PROJECT_CHECKS := engine-check engine-vt engine-final-vt engine-scan top-check top-final-vt top-scan top-clocks sim flat-timing \
-    consume-tie
+PROJECT_CHECKS := engine-check engine-vt engine-final-vt engine-scan engine-layers top-check top-final-vt top-scan \
+    top-clocks sim flat-timing consume-tie
 SIGNOFF_STEPS := engine-build engine top-build top $(PROJECT_CHECKS)
 
 signoff:

@@ -152,11 +152,10 @@ if {[llength $misplaced]} {
     pass "pipe pins north, spine pins south on M5, consume pins at the middle"
 }
 
-# routing layers: nothing above M6, and no engine signal on M6 in the band
+# routing layers: no supply wire above M6
 set order {M1 M2 M3 M4 M5 M6}
 set band_top [expr {round($height / 3 * $dbu)}]
 set high {}
-set in_band {}
 set routed {}
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
@@ -177,7 +176,6 @@ foreach net [$block getNets] {
 # the layers and the band by scripts/routed_layers.py on the DEF.
 if {[llength $routed]} { fail "[llength $routed] nets are routed; check their wires with scripts/routed_layers.py" }
 if {[llength $high]} { fail "wires above M6: [lindex $high 0]" } else { pass "no wire above M6" }
-if {[llength $in_band]} { fail "[llength $in_band] signal nets on M6 in the band, first [lindex $in_band 0]" }
 
 set covered {}
 foreach obstruction [$block getObstructions] {
