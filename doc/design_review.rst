@@ -186,8 +186,8 @@ Changes after the review
 ------------------------
 
 The changes below were made after the two rounds above, while the design was
-built, and have not yet been through the same review. The Machias-EXP
-specification gives each of them in full.
+built. The Machias-EXP specification gives each of them in full. They were
+reviewed in a third round, whose findings follow the table.
 
 .. list-table::
    :header-rows: 1
@@ -237,3 +237,75 @@ specification gives each of them in full.
        missed setup by 80 ps, and the tree left the engine pins 59.5 ps
        apart.
      - Top outline, Top routing, Clocking
+
+Findings on the later changes
+-----------------------------
+
+The third round was held on the requirements, the specification and the
+interface manual alone, with the consume-once path as its focus. Each case
+below became a check in the testbench and was run on the design. Where the
+check failed, the design was changed for that case. The runs named are the
+testbench's, with the fixes of commits ad347de and aa47f66.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Pipes 0, 1 and 3 present a key that matches the consume-once entries A
+       and B and a wildcarded consume-once entry E, and pipe 5 a key that
+       matches only E, in one cycle. Pipes 0 and 1 take A and B, pipe 3
+       offers only A and B and takes a miss, and pipe 5 is granted E,
+       although the requirements give a same-cycle tie to the lowest pipe.
+     - high
+     - None in this design. A key offers at most two consume-once matches.
+       Offering every match makes each pipe's decision wait on all lower
+       pipes' decisions among eight offers, which does not fit one cycle at
+       the spine centre. The case stands as an open item (``consume-tie``).
+     - bench run tie, failing with 4 mismatches
+   * - T2
+     - A fully specified leaf of a node with two cuts holds four consume-once
+       entries that are all granted. An insert into that leaf is refused,
+       because no unconsumed entry gives a cut, though the leaf holds no live
+       expectation.
+     - medium
+     - An insert whose leaf has no free slot but a consumed one deletes the
+       lowest consumed slot first, as a consume delete would, and starts
+       again. The same holds for a wildcarded leaf.
+     - bench run review
+   * - T3
+     - The ALG inserts again an expectation E that was just granted. The
+       insert is dropped if E's consume delete has not yet run and stored if
+       it has, and the order of consume deletes is free, so the outcome is
+       undefined.
+     - medium
+     - An insert's probe hit is followed by a read of the hit slot. If the
+       slot is consumed, its consume delete runs first and the insert starts
+       again, so E is stored again in both orders.
+     - bench run review
+   * - T4
+     - With ``ECC_INJECT`` set, the delete of a wildcarded consume-once entry
+       E writes an uncorrectable empty word, and E is granted between the
+       delete's probe and its write. E's consume delete then counts that
+       word off ``ENTRIES_WC`` a second time, and a configure is accepted
+       with an entry stored.
+     - medium
+     - A delete that finds a granted entry clears its consumed mark and takes
+       the place of its consume delete. A consume delete that reads an
+       uncorrectable wildcarded word leaves it and its count in place, which
+       also covers a key granted in the cycle before the delete's write.
+     - bench run review, the grant in each cycle from the probe to the write
+   * - T5
+     - ``rst_n`` falls while a pipe has keys in flight. Neither document says
+       which results still leave, so a pipe cannot match results by tag
+       across the reset.
+     - medium
+     - The interface manual gives them (Pipe ports): a key accepted in cycle
+       E - 6 or earlier, where cycle E begins at the first edge that samples
+       ``rst_n`` low, gives its result, and a later one gives none.
+     - bench runs review and resets
