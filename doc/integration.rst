@@ -146,28 +146,37 @@ Clocks and resets
 
 Both clocks enter at the west edge and have their own trees in the block. The
 budgets of the Machias-EXP specification (Clocking) allow at most 300 ps from
-the ``clk`` port to an engine and 550 ps to any register. On the routed top
-whose engine pins were balanced, the clock check read 229.3 to 247.4 ps to the
-engines and 490.2 ps to the latest register at SS (estimates, on the views of
-the engine's first routed run).
+the ``clk`` port to an engine's clock pin, 550 ps to any register and 20 ps of
+spread between the eight engine pins. The figures of the signed layouts are
+in the README's targets table (``top-clocks``). The chip balances its own
+registers at the pipe and command ports against the mean clock arrival at the
+block's port registers, which the port budgets below count from. The block's
+timing views carry that insertion in their arcs, so they must be timed with a
+propagated clock at the ``clk`` pin (see the record Top timing view against
+its own and flat timing).
 
 Both resets may be asserted and released at any time, because each is
-synchronized inside the block before any register uses it. Note that ``rst_n``
-also reaches every ``pipe<p>_req_ready`` and ``cmd_ready`` through a gate with
-no register, so that no transfer is accepted in a cycle in which ``rst_n`` is
+synchronized inside the block before any register uses it. ``rst_n`` also
+reaches every ``pipe<p>_req_ready`` and ``cmd_ready`` through a gate with no
+register, so that no transfer is accepted in a cycle in which ``rst_n`` is
 low. Inside the block every path from a reset pin is bounded at one ``clk``
-period (941 ps), which covers that gate and the first stage of each
-synchronizer. The chip must time the path from its own ``rst_n`` source
-through the block to the pipes' and the ALG's ready inputs. With the 380 ps
-pipe budget outside, the block keeps 561 ps from ``rst_n`` to
-``pipe<p>_req_ready``. The farthest, ``pipe7_req_ready``, meets it by 7.2 ps in
-flat timing and misses it by 12.3 ps in the top's sign-off run, which times
-the engines by their views.
+period (941 ps), and each engine's arc from ``rst_n`` to its ``pipe_req_ready``
+at 180 ps. The chip must time the path from its own ``rst_n`` source through
+the block to the pipes' and the ALG's ready inputs. With the 380 ps pipe
+budget outside, the block keeps 561 ps from ``rst_n`` to
+``pipe<p>_req_ready``.
 
-After ``rst_n`` is released, the block takes four ``clk`` cycles to
-synchronize and distribute its reset and then 256 cycles to sweep its
-memories, so ``pipe<p>_req_ready`` rises about 260 cycles after the release
-and ``cmd_ready`` one cycle later.
+A reset of the ``clk`` domain alone resets the table, the counters, the
+pipelines and the command interface, and the ring keeps passing words. Keys in
+flight end as the interface manual gives (Pipe ports): a key accepted in
+cycle E - 6 or earlier, where cycle E begins at the first edge that samples
+``rst_n`` low, still gives its result, and a later one gives none. After
+``rst_n`` is released, the block takes four ``clk`` cycles to synchronize and
+distribute its reset and then 256 cycles to sweep its memories, so
+``pipe<p>_req_ready`` rises about 260 cycles after the release and
+``cmd_ready`` one cycle later. A reset of the ``ring_clk`` domain alone leaves
+lookups and commands undisturbed and drops ring accesses until each node's
+synchronized reset is over (interface manual, Reset of one domain alone).
 
 Power
 -----
