@@ -204,21 +204,22 @@ straps. The chip's supply to those straps is not part of that budget.
 
    * - Power (estimates)
      - Planned
-     - With the engine's sign-off figure
+     - Sign-off
    * - Each engine
      - about 23 mW, 18 mW in SRAMs
      - 32.4 mW, 26.7 mW in SRAMs
    * - Top's own logic
      - about 11 mW
-     - about 11 mW, not yet measured
+     - 7.6 mW
    * - Block
      - about 195 mW, 280 mA at 0.7 V
-     - about 270 mW, 390 mA at 0.7 V
+     - 266.8 mW, about 380 mA at 0.7 V
 
-The engine's figure is its sign-off's, at TT on the testbench's workload run,
-with the SRAMs' Liberty power, which is higher than the specification's SRAM
-figures. Its static drop there is 0.71% on VDD and 0.65% on VSS, against its
-1.0%.
+The sign-off figures are those of the clean ``make signoff`` (record Clean
+sign-off from one make), at TT on the testbench's workload run, with the
+SRAMs' Liberty power, which is higher than the specification's SRAM figures.
+The static drop is 0.63% on VDD and 0.65% on VSS in the engine against its
+1.0%, and 1.29% and 1.39% in the top against its 2.0%.
 
 Routing over the block
 ----------------------
@@ -249,7 +250,7 @@ clocks.
      - Flip-flops each
    * - 0, 1 (top)
      - ``clk``
-     - 1,612 and 1,613
+     - 1,613 each
    * - 2 (top)
      - ``ring_clk``
      - 75
@@ -321,19 +322,39 @@ figure that involves an SRAM is an estimate, at both levels.
        views are typical-only and carry a 10% derate.
    * - Engine sign-off slack, power and drop
      - Typical-only SRAM views, and the SRAMs' power from their Liberty views.
-   * - Top timing and clock figures
-     - The engine's timing views of its routed runs, as the specification
-       names them.
+   * - Top sign-off slack, clock figures and the block's timing views
+     - The engine's timing views, written from the engine of the same build.
    * - Flat timing
-     - The engine's sign-off netlist and parasitics of its second routed run.
-   * - Top power
-     - The specification's estimate. No figure has been recorded.
+     - The engine's sign-off netlist and parasitics, read for each of the
+       eight instances.
+   * - Top power and drop
+     - The sign-off's power of the final netlists on the testbench's
+       workload at TT, and the bump map given under Power.
+   * - Parasitics at SS, TT and FF
+     - One extraction, because the kit has one set of extraction rules.
 
-The engine's layout, timing, grid, drop, DRC and LVS pass its sign-off. It is
-not signed off while the mutant check (19 of 30 caught, 85% needed) and the
-record of the signing run stand in the sign-off pending list. The top's first
-whole sign-off run misses the output setup of ``pipe7_req_ready`` by 12.3 ps,
-which also stands in that list. The top's abstract and timing views are not
-built. The kit has no layout for the SRAMs, so DRC and LVS take them as their
-pins, and ASAP7 has no LVS deck, so LVS traces metal and vias to the cells'
-pins without extracting devices.
+The block is not signed off against one requirement. When three or more
+pipes' keys in one cycle match the same consume-once expectations, a key
+offers only its two best consume-once matches, so a pipe can take a miss
+while a higher-numbered pipe is granted a third match that it also had
+(design review, T1). The project's check ``consume-tie`` shows the case and
+stands open in ``signoff/pending``. Every other check of ``make signoff``
+passes, as the README gives.
+
+Other checks are limited as follows.
+
+- Antennas are not checked at either level. The sign-off command finds no
+  antenna rules in the kit, and the kit's library has no diode, so the
+  router's own check reads 0 for the same reason. The chip's antenna rules
+  must be checked on the merged layout.
+- DRC runs the kit's deck on the windows that the sign-off command draws, a
+  fifth of each die, and the router's own check of each whole layout reads
+  0 violations. The kit has no layout for the SRAMs, so DRC and LVS take
+  them as their pins, and ASAP7 has no LVS deck, so LVS traces metal and
+  vias to the cells' pins without extracting devices.
+- The top's drop rests on the bump map under Power. A chip with another
+  bump map must check the drop again.
+- An insert, delete or split whose fully specified node row holds two
+  flipped bits is undefined (interface manual, Where requests meet).
+- The top's own SLVT share is close to the specification's 32%, because
+  timing repair on the spine used SLVT cells.

@@ -1397,8 +1397,8 @@ Flat timing
 Flat timing links the top's final netlist with the engine's sign-off netlist,
 reads the top's extraction and each engine's extracted parasitics, and times
 every corner and mode in a session of its own. The same top is also timed
-against the engine's timing views. The run below is that of the top's run 12
-with the engine's SLVT-tree run (``flat-timing``).
+against the engine's timing views. The run below is that of the clean
+``make signoff`` of commit 7dee00f (``flat-timing``).
 
 .. list-table::
    :header-rows: 1
@@ -1408,29 +1408,31 @@ with the engine's SLVT-tree run (``flat-timing``).
      - Top against the engine's views
    * - Setup, SS, functional
      - 19.5
-     - 27.5
-   * - Setup, SS, worst crossing (consume offers)
-     - 76.8
-     - 73.2
+     - 20.4
+   * - Setup, SS, consume offers
+     - 69.2
+     - 65.0
    * - Hold, FF, functional
-     - 8.0
-     - 8.0
+     - 3.5
+     - 9.5
    * - Setup, FF, functional
-     - 230.6
-     - 232.9
+     - 248.6
+     - 250.9
    * - Hold, FF, pipe inputs
-     - 15.2
-     - 31.8
+     - 24.3
+     - 36.7
    * - Shift mode, setup and hold
-     - over 7 ns, 8.0
-     - over 7 ns, 8.0
+     - over 7 ns, 3.5
+     - over 7 ns, 9.5
 
-The flat run meets both corners in both modes. The path from ``rst_n``
-through engine 7 to ``pipe7_req_ready``, which missed by 12.3 ps before the
-engine's arc had a bound of its own, meets by 78.8 ps in the top's sign-off.
-At the pipe inputs the views read hold 17 ps better than the flat run, so hold
-there is judged flat (Clocking). These figures rest on the typical-only SRAM
-views and are estimates.
+The flat run meets both corners in both modes. Its worst hold, at the
+command inputs, is 6 ps under the top's own, because flat timing takes the
+ports' reference register from every register of the chip. The path from
+``rst_n`` through engine 7 to ``pipe7_req_ready``, which missed by 12.3 ps
+before the engine's arc had a bound of its own, meets by 77.3 ps in the top's
+sign-off. At the pipe inputs the views read hold 12 ps better than the flat
+run, so hold there is judged flat (Clocking). These figures rest on the
+typical-only SRAM views and are estimates.
 
 Sign-off targets
 ----------------

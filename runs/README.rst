@@ -257,3 +257,21 @@ of the day, so all are estimates. The whole sign-off runs are recorded in
      - 0
      - 0
      - 188,840
+   * - engine
+     - clean ``make signoff`` of commit 7dee00f (`clean <clean_signoff.rst>`__)
+     - fill, GDS, whole sign-off: SIGNOFF PASS
+     - +22.0 at sign-off
+     - 0
+     - +9.5 at sign-off
+     - 0
+     - 0
+     - 12,568
+   * - top
+     - update engine for the third review round, clean ``make signoff`` of commit 7dee00f (`clean <clean_signoff.rst>`__, `13 <machias/13_view_comparison.rst>`__)
+     - fill, GDS, hand-off views, flat timing, whole sign-off: SIGNOFF PASS
+     - +20.4 (+28.2 at sign-off)
+     - 0
+     - +9.5 (+9.2 at sign-off)
+     - 0
+     - 0
+     - 188,834

@@ -3,8 +3,10 @@ Top timing view against its own and flat timing
 
 Chip integration will time ``machias`` as one block through its Liberty
 view. ``make view-compare`` runs ``scripts/compare_views.tcl`` in OpenSTA
-3.1.0 and times the pipe and command ports of the top built from commit
-94522a5 on 2026-12-22 in three models, one session each:
+3.1.0 and times the pipe and command ports in three models, one session
+each. The figures below are those of the layouts of the clean ``make
+signoff`` of commit 7dee00f (record Clean sign-off from one make), read from
+that run's build folder:
 
 .. list-table::
    :header-rows: 1
@@ -45,113 +47,113 @@ Worst setup slack at SS, in ps:
      - View minus own
      - View minus flat
    * - Pipe 0 inputs
-     - 850.3
-     - 850.3
-     - 850.3
-     - 0.0
-     - 0.0
+     - 847.6
+     - 847.7
+     - 848.0
+     - -0.1
+     - -0.4
    * - Pipe 0 outputs
-     - 107.6
-     - 107.9
-     - 109.1
-     - -0.3
-     - -1.5
+     - 116.7
+     - 116.9
+     - 117.6
+     - -0.2
+     - -0.9
    * - Pipe 1 inputs
-     - 852.6
-     - 852.6
-     - 852.6
-     - 0.0
-     - 0.0
+     - 850.4
+     - 850.5
+     - 850.8
+     - -0.1
+     - -0.4
    * - Pipe 1 outputs
-     - 105.8
-     - 106.2
-     - 107.3
-     - -0.4
-     - -1.5
+     - 113.5
+     - 113.7
+     - 114.5
+     - -0.2
+     - -1.0
    * - Pipe 2 inputs
-     - 858.1
-     - 858.0
-     - 858.1
-     - 0.1
-     - 0.0
-   * - Pipe 2 outputs
-     - 99.5
-     - 99.9
-     - 101.0
-     - -0.4
-     - -1.5
-   * - Pipe 3 inputs
-     - 849.5
-     - 849.5
-     - 849.6
-     - 0.0
+     - 850.5
+     - 850.6
+     - 850.8
      - -0.1
-   * - Pipe 3 outputs
-     - 108.3
-     - 108.6
-     - 109.8
      - -0.3
-     - -1.5
-   * - Pipe 4 inputs
-     - 847.1
-     - 847.1
-     - 847.2
-     - 0.0
+   * - Pipe 2 outputs
+     - 113.4
+     - 113.6
+     - 114.5
+     - -0.2
+     - -1.1
+   * - Pipe 3 inputs
+     - 848.5
+     - 848.6
+     - 848.8
      - -0.1
-   * - Pipe 4 outputs
+     - -0.3
+   * - Pipe 3 outputs
      - 111.3
      - 111.6
-     - 112.8
+     - 112.5
      - -0.3
-     - -1.5
+     - -1.2
+   * - Pipe 4 inputs
+     - 847.3
+     - 847.4
+     - 847.8
+     - -0.1
+     - -0.5
+   * - Pipe 4 outputs
+     - 116.9
+     - 117.1
+     - 117.8
+     - -0.2
+     - -0.9
    * - Pipe 5 inputs
-     - 858.7
-     - 858.7
-     - 858.7
-     - 0.0
-     - 0.0
+     - 850.4
+     - 850.5
+     - 850.9
+     - -0.1
+     - -0.5
    * - Pipe 5 outputs
-     - 98.5
-     - 98.9
-     - 100.1
-     - -0.4
-     - -1.6
+     - 113.5
+     - 113.7
+     - 114.4
+     - -0.2
+     - -0.9
    * - Pipe 6 inputs
-     - 857.8
-     - 857.8
-     - 857.8
-     - 0.0
-     - 0.0
-   * - Pipe 6 outputs
-     - 99.9
-     - 100.3
-     - 101.4
-     - -0.4
-     - -1.5
-   * - Pipe 7 inputs
-     - 849.4
-     - 849.3
-     - 849.4
-     - 0.1
-     - 0.0
-   * - Pipe 7 outputs
-     - 108.5
-     - 108.8
-     - 110.0
+     - 849.8
+     - 849.9
+     - 850.1
+     - -0.1
      - -0.3
-     - -1.5
+   * - Pipe 6 outputs
+     - 114.2
+     - 114.4
+     - 115.3
+     - -0.2
+     - -1.1
+   * - Pipe 7 inputs
+     - 848.6
+     - 848.8
+     - 849.0
+     - -0.2
+     - -0.4
+   * - Pipe 7 outputs
+     - 111.2
+     - 111.4
+     - 112.3
+     - -0.2
+     - -1.1
    * - Command inputs
-     - 1,059.0
-     - 1,059.0
-     - 1,059.0
+     - 1,087.8
+     - 1,087.8
+     - 1,087.8
      - 0.0
      - 0.0
    * - Command output
-     - 307.9
-     - 308.4
-     - 308.4
-     - -0.5
-     - -0.5
+     - 279.4
+     - 279.5
+     - 279.5
+     - -0.1
+     - -0.1
 
 Worst hold slack at FF, in ps:
 
@@ -165,151 +167,137 @@ Worst hold slack at FF, in ps:
      - View minus own
      - View minus flat
    * - Pipe 0 inputs
-     - -197.3
-     - -197.3
-     - -193.2
-     - 0.0
-     - -4.1
+     - -206.6
+     - -206.5
+     - -206.4
+     - -0.1
+     - -0.2
    * - Pipe 0 outputs
-     - 304.5
-     - 304.5
-     - 304.0
+     - 319.8
+     - 319.8
+     - 319.7
      - 0.0
-     - 0.5
-   * - Pipe 1 inputs
-     - -194.2
-     - -194.1
-     - -190.1
-     - -0.1
-     - -4.1
-   * - Pipe 1 outputs
-     - 302.3
-     - 302.3
-     - 301.8
-     - 0.0
-     - 0.5
-   * - Pipe 2 inputs
-     - -200.3
-     - -200.2
-     - -196.1
-     - -0.1
-     - -4.2
-   * - Pipe 2 outputs
-     - 307.7
-     - 307.7
-     - 307.2
-     - 0.0
-     - 0.5
-   * - Pipe 3 inputs
-     - -201.6
-     - -201.6
-     - -197.6
-     - 0.0
-     - -4.0
-   * - Pipe 3 outputs
-     - 308.2
-     - 308.2
-     - 307.7
-     - 0.0
-     - 0.5
-   * - Pipe 4 inputs
-     - -195.0
-     - -195.0
-     - -191.0
-     - 0.0
-     - -4.0
-   * - Pipe 4 outputs
-     - 302.5
-     - 302.5
-     - 302.1
-     - 0.0
-     - 0.4
-   * - Pipe 5 inputs
-     - -197.8
-     - -197.7
-     - -193.7
-     - -0.1
-     - -4.1
-   * - Pipe 5 outputs
-     - 305.4
-     - 305.4
-     - 304.9
-     - 0.0
-     - 0.5
-   * - Pipe 6 inputs
-     - -200.0
-     - -199.9
-     - -195.8
-     - -0.1
-     - -4.2
-   * - Pipe 6 outputs
-     - 307.5
-     - 307.4
-     - 307.0
      - 0.1
-     - 0.5
-   * - Pipe 7 inputs
-     - -201.4
-     - -201.3
-     - -197.3
-     - -0.1
-     - -4.1
-   * - Pipe 7 outputs
-     - 308.0
-     - 308.0
-     - 307.5
+   * - Pipe 1 inputs
+     - -206.5
+     - -206.5
+     - -206.4
      - 0.0
-     - 0.5
+     - -0.1
+   * - Pipe 1 outputs
+     - 320.1
+     - 320.1
+     - 320.1
+     - 0.0
+     - 0.0
+   * - Pipe 2 inputs
+     - -203.5
+     - -203.4
+     - -203.2
+     - -0.1
+     - -0.3
+   * - Pipe 2 outputs
+     - 322.3
+     - 322.3
+     - 322.1
+     - 0.0
+     - 0.2
+   * - Pipe 3 inputs
+     - -203.6
+     - -203.5
+     - -203.0
+     - -0.1
+     - -0.6
+   * - Pipe 3 outputs
+     - 322.5
+     - 322.5
+     - 322.3
+     - 0.0
+     - 0.2
+   * - Pipe 4 inputs
+     - -206.6
+     - -206.6
+     - -206.3
+     - 0.0
+     - -0.3
+   * - Pipe 4 outputs
+     - 319.1
+     - 319.1
+     - 319.1
+     - 0.0
+     - 0.0
+   * - Pipe 5 inputs
+     - -206.5
+     - -206.4
+     - -206.4
+     - -0.1
+     - -0.1
+   * - Pipe 5 outputs
+     - 317.0
+     - 317.0
+     - 317.0
+     - 0.0
+     - 0.0
+   * - Pipe 6 inputs
+     - -203.4
+     - -203.4
+     - -203.2
+     - 0.0
+     - -0.2
+   * - Pipe 6 outputs
+     - 320.8
+     - 320.8
+     - 320.6
+     - 0.0
+     - 0.2
+   * - Pipe 7 inputs
+     - -203.5
+     - -203.4
+     - -203.1
+     - -0.1
+     - -0.4
+   * - Pipe 7 outputs
+     - 321.3
+     - 321.4
+     - 321.1
+     - -0.1
+     - 0.2
    * - Command inputs
-     - -220.5
-     - -220.3
-     - -220.3
+     - -234.8
+     - -234.6
+     - -234.6
      - -0.2
      - -0.2
    * - Command output
-     - 316.0
-     - 316.0
-     - 316.0
+     - 330.9
+     - 330.9
+     - 330.9
      - 0.0
      - 0.0
 
-The view reproduces the top's own timing within 0.5 ps in every group at
+The view reproduces the top's own timing within 0.3 ps in every group at
 both corners, as it should, because it was written from the same netlist,
-SPEF and engine views.
+SPEF and engine views. Against the flat run it is at most 1.2 ps
+pessimistic. At the pipe outputs at SS most of that is the top's last clock
+buffer ahead of each engine, which is faster in the flat run, where it
+drives the engine's clock wire and root buffer instead of the view's pin.
 
-Against the flat run the view differs by more than 2 ps only in hold at the
-pipe inputs, where it is 4.0 to 4.2 ps pessimistic. About 3.4 ps of this
-comes from the engine's FF view. Its hold constraint at ``pipe_req_valid``
-is 23.8 ps at a 10 ps clock slew and a 5 ps data slew, where the engine's
-netlist and SPEF give 20.4 ps. A session on the engine alone found the same
-3.4 ps at every slew tried, and its cause inside the engine's view was not
-traced further. The rest is the top's last clock buffer ahead of each
-engine, which is 0.9 ps faster in the flat run, where it drives the
-engine's clock wire and root buffer instead of the view's pin. The same
-buffer gives 0.8 ps of the 1.5 ps at the pipe outputs at SS. The worst
-pipe 0 input path in the own model ends at the engine's pin:
-
-::
-
-                            8.9   data arrival time
-             11.4    1.0  174.2 ^ u_engine0/clk (lookup_engine)
-                    23.9  206.1   library hold time
-
-In the flat run it ends at the register behind it:
-
-::
-
-                           98.2   data arrival time
-             19.5    3.0  276.6 ^ u_engine0/s1_key[73]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
-                     6.7  291.4   library hold time
+A first comparison on an earlier build of the top (commit 94522a5, with the
+engine's views of the previous session) gave the same agreement with the
+top's own timing but read pipe-input hold at FF 4.0 to 4.2 ps pessimistic
+against flat. About 3.4 ps of that came from that engine FF view, whose hold
+constraint at ``pipe_req_valid`` was 23.8 ps where the engine's netlist and
+SPEF gave 20.4 ps. With the views written again from the engine of the clean
+build the gap is 0.6 ps at most, and its cause in the older view was not
+traced further.
 
 The view has to be timed with a propagated clock. Its arcs include the
 block's own insertion, which the view also gives as ``min_clock_tree_path``
-and ``max_clock_tree_path`` groups on ``clk`` (348.5 and 417.6 ps at SS,
-233.3 and 289.8 ps at FF, at zero slew). With an ideal clock OpenSTA takes
+and ``max_clock_tree_path`` groups on ``clk`` (345.7 and 416.0 ps at SS,
+229.9 and 284.5 ps at FF, at zero slew). With an ideal clock OpenSTA takes
 that delay back out of every arc, as if the block's tree were ideal as
-well. A trial of the view with an ideal clock gave these figures for
-pipe 0:
+well. A trial of the earlier build's view with an ideal clock gave these
+figures for pipe 0:
 
 .. list-table::
    :header-rows: 1
