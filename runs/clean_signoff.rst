@@ -126,6 +126,35 @@ The project's own checks read on the same layouts:
      - five chains of 796, 797, 797, 797 and 56 flops; three of 1,613, 1,613
        and 75
 
+The flat run's summary (``build/handoff/flat/summary.txt``) for the
+functional mode, worst setup (max) and hold (min) slack in ps for each
+crossing of the boundary:
+
+::
+
+    flat SS func: crossing offers       max      69.2 min     130.0
+    flat SS func: crossing grants       max     118.0 min     212.5
+    flat SS func: crossing maintenance  max     139.6 min     149.1
+    flat SS func: crossing leaves       max     185.4 min     108.7
+    flat SS func: crossing readback     max     457.5 min     106.9
+    flat SS func: crossing pipe_in      max      32.4 min     113.2
+    flat SS func: crossing pipe_out     max      85.0 min      79.8
+    flat SS func: crossing ring         max    3004.9 min     159.6
+    flat SS func: crossing scan         max     103.4 min      88.6
+    flat SS func: whole flat SS func setup 19.5 hold 22.9
+    flat SS func: pass: flat SS func
+    flat FF func: crossing offers       max     413.9 min      62.2
+    flat FF func: crossing grants       max     465.5 min     102.0
+    flat FF func: crossing maintenance  max     463.4 min      74.7
+    flat FF func: crossing leaves       max     527.3 min      49.8
+    flat FF func: crossing readback     max     666.9 min      49.0
+    flat FF func: crossing pipe_in      max     275.8 min      24.3
+    flat FF func: crossing pipe_out     max     248.6 min      64.1
+    flat FF func: crossing ring         max    3417.5 min      78.0
+    flat FF func: crossing scan         max     373.9 min      38.5
+    flat FF func: whole flat FF func setup 248.6 hold 3.5
+    flat FF func: pass: flat FF func
+
 Flat timing reads hold at the command inputs 6 ps worse than the top alone,
 because it chooses the ports' reference register from every register of the
 chip. It passes, but with little margin.
