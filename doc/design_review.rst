@@ -266,7 +266,12 @@ testbench's, with the fixes of commits ad347de and aa47f66.
      - None in this design. A key offers at most two consume-once matches.
        Offering every match makes each pipe's decision wait on all lower
        pipes' decisions among eight offers, which does not fit one cycle at
-       the spine centre. The case stands as an open item (``consume-tie``).
+       the spine centre in the present arbiter. Because every key that
+       reaches a leaf ranks its slots by the same IDs, the grants could be
+       made slot by slot in ID order instead, four steps for each tree, but
+       the arbiter would then need each slot's rank in its leaf from every
+       engine. No design change was tried. The case stands as an open item
+       (``consume-tie``).
      - bench run tie, failing with 4 mismatches
    * - T2
      - A fully specified leaf of a node with two cuts holds four consume-once
