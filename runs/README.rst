@@ -275,3 +275,12 @@ of the day, so all are estimates. The whole sign-off runs are recorded in
      - 0
      - 0
      - 188,834
+   * - both
+     - release bars on the clean build of commit 7dee00f (`release <release_runs.rst>`__)
+     - whole sign-off of each level with ``--release``: SIGNOFF PASS
+     - +22.0, +28.2 at sign-off
+     - 0
+     - +9.5, +9.2 at sign-off
+     - 0
+     - 0
+     -
