@@ -153,7 +153,9 @@ registers at the pipe and command ports against the mean clock arrival at the
 block's port registers, which the port budgets below count from. The block's
 timing views carry that insertion in their arcs, so they must be timed with a
 propagated clock at the ``clk`` pin (see the record Top timing view against
-its own and flat timing).
+its own and flat timing). The views give the ``clk`` insertion to the block's
+registers as 345.7 to 416.0 ps at SS and 229.9 to 284.5 ps at FF, at zero
+input slew, which is the latency that the chip's tree balances against.
 
 Both resets may be asserted and released at any time, because each is
 synchronized inside the block before any register uses it. ``rst_n`` also
