@@ -15,10 +15,7 @@ endif
 
 include $(sort $(wildcard tools/*.mk))
 
-.PHONY: all signoff ci test consume-tie
-
-# the requirement's same-cycle tie, beyond the two consume-once offers of a key
-consume-tie: sim-tie
+.PHONY: all signoff ci test
 
 # hand-off views of both levels and the flat timing across them, under build/handoff
 all: handoff flat-timing
@@ -76,7 +73,7 @@ TOP_SIGNOFF_CORES := 14
 SIGNOFF_FLAGS :=
 SIGNOFF_QUEUE := $(if $(wildcard /var/cache/machias/.),flock /var/cache/machias/signoff.lock)
 PROJECT_CHECKS := engine-check engine-vt engine-final-vt engine-scan engine-layers top-check top-final-vt top-scan \
-    top-clocks sim flat-timing consume-tie
+    top-clocks sim flat-timing
 SIGNOFF_STEPS := engine-build engine top-build top $(PROJECT_CHECKS)
 
 signoff:

@@ -38,10 +38,10 @@ set_input_delay {*}$clk_edge -max 450 $spine_inputs
 set_input_delay {*}$clk_edge -min 0 $spine_inputs
 
 # spine: consume offers and grants
-set_input_delay {*}$clk_edge -max 350 [get_ports {grant0 grant1}]
-set_input_delay {*}$clk_edge -min 0 [get_ports {grant0 grant1}]
-set_output_delay {*}$clk_edge -max 700 [get_ports {cons0_* cons1_*}]
-set_output_delay {*}$clk_edge -min 0 [get_ports {cons0_* cons1_*}]
+set_input_delay {*}$clk_edge -max 350 [get_ports {grant[*]}]
+set_input_delay {*}$clk_edge -min 0 [get_ports {grant[*]}]
+set_output_delay {*}$clk_edge -max 700 [get_ports {cons_*}]
+set_output_delay {*}$clk_edge -min 0 [get_ports {cons_*}]
 
 # spine: early leaves and read-back
 set spine_outputs [get_ports {lk_* rb_*}]

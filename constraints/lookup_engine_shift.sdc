@@ -46,10 +46,10 @@ set_output_delay {*}$clk_edge -min 0 $pipe_outputs
 set spine_inputs [get_ports {win maint_* core_rst_n xing_rst_n}]
 set_input_delay {*}$clk_edge -max 450 $spine_inputs
 set_input_delay {*}$clk_edge -min 0 $spine_inputs
-set_input_delay {*}$clk_edge -max 350 [get_ports {grant0 grant1}]
-set_input_delay {*}$clk_edge -min 0 [get_ports {grant0 grant1}]
-set_output_delay {*}$clk_edge -max 700 [get_ports {cons0_* cons1_*}]
-set_output_delay {*}$clk_edge -min 0 [get_ports {cons0_* cons1_*}]
+set_input_delay {*}$clk_edge -max 350 [get_ports {grant[*]}]
+set_input_delay {*}$clk_edge -min 0 [get_ports {grant[*]}]
+set_output_delay {*}$clk_edge -max 700 [get_ports {cons_*}]
+set_output_delay {*}$clk_edge -min 0 [get_ports {cons_*}]
 set spine_outputs [get_ports {lk_* rb_*}]
 set_output_delay {*}$clk_edge -max 500 $spine_outputs
 set_output_delay {*}$clk_edge -min 0 $spine_outputs

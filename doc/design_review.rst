@@ -170,9 +170,9 @@ Findings on the revised design
      - A key whose best consume-once match is already consumed misses a second
        live consume-once match.
      - medium
-     - Each key offers its two best consume-once matches, and the arbiter
-       grants the first that is neither consumed nor taken by a lower pipe. A
-       third match is not offered, which is a listed limitation.
+     - Each key offers every consume-once match that ranks above its best
+       persistent match, and the arbiter grants the first that is neither
+       consumed nor taken by a lower pipe.
      - bench run consume
    * - S6
      - Separate reset synchronizers let the engines leave reset in different
@@ -263,16 +263,15 @@ testbench's, with the fixes of commits ad347de and aa47f66.
        offers only A and B and takes a miss, and pipe 5 is granted E,
        although the requirements give a same-cycle tie to the lowest pipe.
      - high
-     - None in this design. A key offers at most two consume-once matches.
-       Offering every match makes each pipe's decision wait on all lower
-       pipes' decisions among eight offers, which does not fit one cycle at
-       the spine centre in the present arbiter. Because every key that
-       reaches a leaf ranks its slots by the same IDs, the grants could be
-       made slot by slot in ID order instead, four steps for each tree, but
-       the arbiter would then need each slot's rank in its leaf from every
-       engine. No design change was tried. The case stands as an open item
-       (``consume-tie``).
-     - bench run tie, failing with 4 mismatches
+     - Each engine now offers every consume-once match above its best
+       persistent match, in rank order, and the arbiter grants them slot by
+       slot in that order: fully specified slots by each pipe's place among
+       the lower pipes with the same offers, then wildcarded slots rank by
+       rank to the lowest pipe still without a grant. This equals the decision
+       pipe by pipe. The leaf comparisons are registered a cycle ahead so that
+       the decision fits one cycle.
+     - bench run tie, with 12 rounds of random ties over up to seven
+       consume-once matches a key
    * - T2
      - A fully specified leaf of a node with two cuts holds four consume-once
        entries that are all granted. An insert into that leaf is refused,

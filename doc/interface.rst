@@ -186,16 +186,20 @@ either persistent or consume-once and granted:
 1. fully specified matches, lowest ID first;
 2. wildcarded matches, lowest ID first.
 
+Two matches of equal ID in one tree rank by slot, the lower slot first. An
+insert takes the lowest slot of its leaf that is free, so between two
+expectations of equal ID in one leaf the order of their inserts, and of the
+deletes and splits before them, decides which ranks first.
+
 A key that matches nothing in that list is a miss. A consume-once expectation
 matches exactly one key chip-wide. Among keys that reach the consume arbiter in
 the same cycle, the lowest-numbered pipe wins. A consume-once expectation that
 was granted earlier is never granted again; a key that reaches it later is
-refused that expectation and takes its other offered match or its fallback, as
-follows. Each key offers at most its two
-best consume-once matches that rank above its best persistent match; a key
-whose two offered consume-once matches are both refused takes its best
-persistent match, or a miss, even if a third consume-once expectation would
-match.
+refused that expectation and takes its next match in the list. The grants of
+one cycle are those of a decision made pipe by pipe in pipe order, in which
+each key takes the first expectation of its list that is persistent, or
+consume-once and neither granted earlier nor taken by a lower pipe in the
+cycle.
 
 A granted consume-once expectation is deleted from the table by the top, without
 a command (see `Consume-once`_).
@@ -616,11 +620,15 @@ Where requests meet
    * - Case
      - Outcome
    * - Several pipes match one consume-once expectation in one cycle
-     - The lowest-numbered pipe is granted; the others take their next offered
-       consume-once match, else their best persistent match, else a miss.
+     - The lowest-numbered pipe is granted. Each other pipe takes the next
+       expectation of its list in the Result order that is persistent, or
+       consume-once and not taken by a lower pipe, else a miss. A
+       consume-once match that ranks below the pipe's best persistent match
+       is never granted.
    * - A key reaches a consume-once expectation that is already granted
      - Refused; the key falls back as above, and ``REFUSED_CONSUMES`` counts
-       the key if all its offered matches were refused.
+       the key if every consume-once match that ranks above its best
+       persistent match was refused.
    * - Many consume-once grants in a short time
      - All granted; deletes queue without limit.
    * - A consume of an entry that a split is moving
@@ -742,22 +750,26 @@ E0 at which a key is accepted: stage k runs in cycle k and ends at edge Ek.
      - 1, 8, 6
      - The leaves that a key reaches, at the pin in cycle 3. In the window's
        pipeline slot they are not read by the top
-   * - ``cons0_valid``, ``cons0_id``, ``cons0_tree``, ``cons0_leaf``, ``cons0_slot``
+   * - ``cons_fs_valid``, ``cons_fs_slot``
      - out
-     - 1, 11, 1, 8, 2
-     - First offered consume-once match, at the pin in cycle 7. A wildcarded
-       offer has its leaf in ``consN_leaf[5:0]`` with bits 7 and 6 at 0
-   * - ``cons1_*``
+     - 4, 8
+     - Fully specified consume-once matches that rank above the best
+       persistent match, at the pin in cycle 7, in rank order: bit k of
+       ``cons_fs_valid`` and ``cons_fs_slot[2k+1:2k]`` give the slot of rank k.
+       The rank orders the leaf's banks that the key read by ID, then by slot,
+       and those it did not read after them by slot
+   * - ``cons_wc_valid``, ``cons_wc_slot``
      - out
-     - as cons0
-     - Second offered match, never valid without ``cons0_valid``
-   * - ``grant0``, ``grant1``
+     - 4, 8
+     - Wildcarded consume-once matches in the same form, ranked by ID, then
+       by slot
+   * - ``grant``
      - in
-     - 1, 1
-     - Grant of the offer at the pin in the previous cycle, at most one set.
-       The top decides by slot address (``consN_tree``, ``consN_slot`` and the
-       leaf from ``lk_*`` four cycles earlier); ``consN_id`` and
-       ``consN_leaf`` are not read by the top
+     - 8
+     - Grant of a slot offered at the pin in the previous cycle, at most one
+       bit set: bit s for fully specified slot s, bit 4 + s for wildcarded
+       slot s. The top decides by slot address, with the leaves from ``lk_*``
+       four cycles earlier
    * - ``rb_valid``
      - out
      - 1

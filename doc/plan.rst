@@ -103,8 +103,9 @@ A wildcarded slot matches when its ID is not 2047, the word is not
 uncorrectable and every field is equal, where an all-zero source address,
 destination address or source port in the entry matches any value. Stage 6
 orders the matches as the interface manual's Result section gives and picks
-the result, with up to two consume-once offers for the arbiter. Two matches of
-equal ID in one tree rank by slot, the lower slot first.
+the result, and offers the arbiter every consume-once match that ranks above the
+best persistent match. Two matches of equal ID in one tree rank by slot, the
+lower slot first.
 
 Error correction
 ~~~~~~~~~~~~~~~~
@@ -154,12 +155,13 @@ edge Ek.
    * - 5
      - Correction and the eight masked compares.
    * - 6
-     - Priority select. The offers are registered at the spine edge, and the
-       best persistent match is held. A probe or read registers its read-back.
+     - Priority select. The offers are registered at the spine edge in rank
+       order, and the best persistent match and every slot's ID and action are
+       held. A probe or read registers its read-back.
    * - 7
      - The arbiter in the top decides and registers its grants.
    * - 8
-     - The result is the granted offer, else the best persistent match, else a
+     - The result is the granted slot, else the best persistent match, else a
        miss. It is registered at the pipe edge.
 
 The result is at the pin in cycle 9, nine cycles after acceptance. A key that
@@ -413,29 +415,48 @@ The arbiter works on slot addresses (tree, leaf and slot), not on IDs. Each
 engine sends its two leaf numbers (``lk_*``) at the pin in cycle 3. The
 arbiter delays them to cycle 6 and reads both leaves' consumed bits then,
 including the marks written at the end of that cycle, so the read is complete
-up to the grants of cycle 5. In cycle 7 the offers arrive with their tree and
-slot, and the leaf is taken from the same key's ``lk_*``. A slot counts as
-consumed if its bit was read as set or a grant of cycle 6 named the same
-tree, leaf and slot. Grants are made in pipe order. Offer k of pipe p is
-granted if its slot is not consumed, no lower-numbered pipe is granted the
-same slot in the cycle, and, for the second offer, the first offer of the pipe
-was not granted. Grants are registered at E7 and reach the engines in cycle 8.
-The grant also registers a mark, which sets the slot's bit at the end of
-cycle 8. While a split of the slot's node is active, the mark also sets the
-bit of the same slot in the sibling leaf, and the comparison with the previous
-cycle's grants ignores the new cut bit, so the copy that the split makes is
-consumed too.
+up to the grants of cycle 5. In cycle 7 the offers arrive, and the leaf is
+taken from the same key's ``lk_*``. A slot counts as consumed if its bit was
+read as set or a grant of cycle 6 named the same tree, leaf and slot.
+
+Each engine sends its offers in rank order, one list for each tree: up to four
+fully specified and four wildcarded slots, each with a valid bit. The rank is
+the slot's place among all slots of its leaf by the Result section's order, so
+two keys that read the same banks of one leaf rank its slots alike. A fully
+specified bank that a key did not read (its header signature differs) ranks
+after the read ones, by slot. The grants must equal those of a decision made
+pipe by pipe, in which each pipe takes its best offer that no lower pipe took.
+That chain of eight decisions does not fit one cycle, so the arbiter reaches
+the same result in two steps that use only the order of the slots.
+
+Fully specified offers come first. A fully specified expectation matches one
+key value, so two keys on one leaf offer the same fully specified slots or
+none in common, and the keys that offer the same slots read the same banks.
+Among them, the n-th pipe in pipe order takes the n-th of those slots that is
+still free, and takes none if fewer are free. The arbiter counts, for each
+pipe, the lower pipes on the same leaf whose offered slots overlap its own.
+
+The pipes left then take wildcarded slots rank by rank. The slot of rank 0 of
+each leaf goes to the lowest pipe that offers it, the slot of rank 1 to the
+lowest pipe that offers it and has not taken a slot, and so on to rank 3.
+Because every pipe prefers the slots of one leaf in the same order and every
+slot prefers the lower pipe, this gives the same grants as the decision pipe
+by pipe. The leaf comparisons, both among the keys of the cycle and against
+the previous cycle's grants, are registered a cycle ahead from the leaves of
+cycle 6, so the decision starts from registers.
+
+The grant returns to the engine as one bit for each of its eight slots and is
+registered at E7. It reaches the engines in cycle 8. The grant also registers a
+mark, which sets the slot's bit at the end of cycle 8. While a split of the
+slot's node is active, the mark also sets the bit of the same slot in the
+sibling leaf, and the comparison with the previous cycle's grants ignores the
+new cut bit, so the copy that the split makes is consumed too.
 
 In the window's pipeline slot no key reaches the arbiter, so the leaves and
 offers of that slot are ignored. Engine 0's read port instead reads the
 operation's leaf, and the update engine takes those consumed bits in phase 9.
 This is how every insert, split and consume delete learns which slots wait for
 deletion.
-
-A key offers only its two best consume-once matches that rank above its best
-persistent match. If both are refused it takes the persistent match or a miss,
-even when a third consume-once expectation would match. This is a listed
-limitation of the design.
 
 A consumed slot is deleted by a consume delete, which reads the slot in one
 window and writes it in the next, whether or not the slot still holds the
@@ -855,9 +876,9 @@ three groups from west to east.
    * - Read-back, ring, scan, ``ring_clk``, raw resets, ``ring_node``, test controls
      - 4 to 60
      - 264
-   * - Consume group: ``lk_*``, ``cons0_*``, ``cons1_*``, ``grant0``, ``grant1``, ``clk``
-     - 60 to 92, with ``clk`` at 76.2
-     - 64
+   * - Consume group: ``lk_*``, ``cons_*``, ``grant``, ``clk``
+     - 60 to 92, with ``clk`` at the middle
+     - 48
    * - ``win``, ``maint_*``, ``core_rst_n``, ``xing_rst_n``
      - 92 to 147
      - 145
@@ -1312,11 +1333,11 @@ command port and 2 ns on the ring.
      - 450
      -
      - 461
-   * - ``grant0``, ``grant1``
+   * - ``grant``
      - 350
      -
      - 561
-   * - ``cons0_*``, ``cons1_*``
+   * - ``cons_*``
      -
      - 700
      - 211

@@ -3,19 +3,16 @@ module engine_priority #(
 ) (
     input  wire [FS_SLOTS+3:0]        match,
     input  wire [FS_SLOTS+3:0]        once,
+    input  wire [FS_SLOTS-1:0]        fs_read,
     input  wire [11*(FS_SLOTS+4)-1:0] id,
     input  wire [10*(FS_SLOTS+4)-1:0] action,
-    output wire        offer0_valid,
-    output reg  [2:0]  offer0_slot,
-    output reg  [10:0] offer0_id,
-    output reg  [9:0]  offer0_action,
-    output wire        offer1_valid,
-    output reg  [2:0]  offer1_slot,
-    output reg  [10:0] offer1_id,
-    output reg  [9:0]  offer1_action,
-    output wire        persist_hit,
-    output reg  [10:0] persist_id,
-    output reg  [9:0]  persist_action
+    output reg  [FS_SLOTS-1:0]        fs_offer,
+    output reg  [2*FS_SLOTS-1:0]      fs_order,
+    output reg  [3:0]                 wc_offer,
+    output reg  [7:0]                 wc_order,
+    output wire                       persist_hit,
+    output reg  [10:0]                persist_id,
+    output reg  [9:0]                 persist_action
 );
 
     localparam COUNT = FS_SLOTS + 4;
@@ -26,11 +23,12 @@ module engine_priority #(
     reg [COUNT-1:0] consume;
     reg [COUNT-1:0] best_persistent;
     reg [COUNT-1:0] eligible;
-    reg [COUNT-1:0] first;
-    reg [COUNT-1:0] second;
+    reg [COUNT-1:0] order [0:COUNT-1];
+    reg [2:0]       rank [0:COUNT-1];
 
     integer row;
     integer column;
+    integer position;
 
     always @* begin
         for (row = 0; row < COUNT; row = row + 1) begin
@@ -63,47 +61,62 @@ module engine_priority #(
         end
     end
 
-    // first and second offers
+    // rank of each slot among the slots of its tree, matching or not
+    // Keys that reach one leaf and read the same banks see the same IDs there,
+    // so the arbiter can compare their offers rank by rank. A fully specified
+    // bank that was not read holds a stale ID and ranks last, by slot.
     always @* begin
-        for (column = 0; column < COUNT; column = column + 1) begin
-            first[column] = eligible[column];
-            for (row = 0; row < COUNT; row = row + 1) begin
-                if (eligible[row] && ahead[row][column]) begin
-                    first[column] = 1'b0;
+        for (row = 0; row < COUNT; row = row + 1) begin
+            for (column = 0; column < COUNT; column = column + 1) begin
+                if ((row >= FS_SLOTS) || (column >= FS_SLOTS) || (fs_read[row] && fs_read[column])) begin
+                    order[row][column] = ahead[row][column];
+                end else if (fs_read[row] != fs_read[column]) begin
+                    order[row][column] = fs_read[row];
+                end else begin
+                    order[row][column] = (row < column);
                 end
             end
         end
         for (column = 0; column < COUNT; column = column + 1) begin
-            second[column] = eligible[column] && !first[column];
+            rank[column] = 3'd0;
             for (row = 0; row < COUNT; row = row + 1) begin
-                if (eligible[row] && !first[row] && ahead[row][column]) begin
-                    second[column] = 1'b0;
+                if (((row < FS_SLOTS) == (column < FS_SLOTS)) && order[row][column]) begin
+                    rank[column] = rank[column] + 3'd1;
                 end
             end
         end
     end
 
-    assign offer0_valid = |first;
-    assign offer1_valid = |second;
+    // offers in rank order
+    always @* begin
+        fs_offer = {FS_SLOTS{1'b0}};
+        fs_order = {2*FS_SLOTS{1'b0}};
+        wc_offer = 4'd0;
+        wc_order = 8'd0;
+        for (position = 0; position < FS_SLOTS; position = position + 1) begin
+            for (column = 0; column < FS_SLOTS; column = column + 1) begin
+                if (rank[column] == position) begin
+                    fs_offer[position] = fs_offer[position] | eligible[column];
+                    fs_order[2 * position +: 2] = fs_order[2 * position +: 2] | column[1:0];
+                end
+            end
+        end
+        for (position = 0; position < 4; position = position + 1) begin
+            for (column = 0; column < 4; column = column + 1) begin
+                if (rank[FS_SLOTS + column] == position) begin
+                    wc_offer[position] = wc_offer[position] | eligible[FS_SLOTS + column];
+                    wc_order[2 * position +: 2] = wc_order[2 * position +: 2] | column[1:0];
+                end
+            end
+        end
+    end
+
     assign persist_hit = |best_persistent;
 
-    // one-hot selects
     always @* begin
-        offer0_slot = 3'd0;
-        offer0_id = 11'd0;
-        offer0_action = 10'd0;
-        offer1_slot = 3'd0;
-        offer1_id = 11'd0;
-        offer1_action = 10'd0;
         persist_id = 11'd0;
         persist_action = 10'd0;
         for (row = 0; row < COUNT; row = row + 1) begin
-            offer0_slot = offer0_slot | ({3{first[row]}} & row[2:0]);
-            offer0_id = offer0_id | ({11{first[row]}} & id[11 * row +: 11]);
-            offer0_action = offer0_action | ({10{first[row]}} & action[10 * row +: 10]);
-            offer1_slot = offer1_slot | ({3{second[row]}} & row[2:0]);
-            offer1_id = offer1_id | ({11{second[row]}} & id[11 * row +: 11]);
-            offer1_action = offer1_action | ({10{second[row]}} & action[10 * row +: 10]);
             persist_id = persist_id | ({11{best_persistent[row]}} & id[11 * row +: 11]);
             persist_action = persist_action | ({10{best_persistent[row]}} & action[10 * row +: 10]);
         end

@@ -39,18 +39,11 @@ module lookup_engine #(
     output reg  [7:0]   lk_fs_leaf,
     output reg  [5:0]   lk_wc_leaf,
 
-    output reg          cons0_valid,
-    output reg  [10:0]  cons0_id,
-    output reg          cons0_tree,
-    output reg  [7:0]   cons0_leaf,
-    output reg  [1:0]   cons0_slot,
-    output reg          cons1_valid,
-    output reg  [10:0]  cons1_id,
-    output reg          cons1_tree,
-    output reg  [7:0]   cons1_leaf,
-    output reg  [1:0]   cons1_slot,
-    input  wire         grant0,
-    input  wire         grant1,
+    output reg  [LEAF_SLOTS-1:0]   cons_fs_valid,
+    output reg  [2*LEAF_SLOTS-1:0] cons_fs_slot,
+    output reg  [3:0]              cons_wc_valid,
+    output reg  [7:0]              cons_wc_slot,
+    input  wire [LEAF_SLOTS+3:0]   grant,
 
     output reg          rb_valid,
     output reg          rb_hit,
@@ -626,25 +619,18 @@ module lookup_engine #(
     reg  [5:0]          s6_wc_leaf;
     reg  [SLOTS-1:0]    s6_match;
     reg  [SLOTS-1:0]    s6_once;
+    reg  [LEAF_SLOTS-1:0] s6_fs_read;
     reg  [11*SLOTS-1:0] s6_id;
     reg  [10*SLOTS-1:0] s6_action;
     reg  [SLOTS-1:0]    s6_corrected;
     reg  [SLOTS-1:0]    s6_uncorrectable;
-    wire                offer0_valid;
-    wire [2:0]          offer0_slot;
-    wire [10:0]         offer0_id;
-    wire [9:0]          offer0_action;
-    wire                offer1_valid;
-    wire [2:0]          offer1_slot;
-    wire [10:0]         offer1_id;
-    wire [9:0]          offer1_action;
-    wire                persist_hit;
-    wire [10:0]         persist_id;
-    wire [9:0]          persist_action;
-    wire                offer0_tree;
-    wire                offer1_tree;
-    wire [1:0]          offer0_offset;
-    wire [1:0]          offer1_offset;
+    wire [LEAF_SLOTS-1:0]   fs_offer;
+    wire [2*LEAF_SLOTS-1:0] fs_order;
+    wire [3:0]              wc_offer;
+    wire [7:0]              wc_order;
+    wire                    persist_hit;
+    wire [10:0]             persist_id;
+    wire [9:0]              persist_action;
 
     always @(posedge clk) begin
         if (!core_rst_n) begin
@@ -664,6 +650,7 @@ module lookup_engine #(
 
     always @(posedge clk) begin
         s6_tag <= s5_tag;
+        s6_fs_read <= s5_fs_select;
         s6_fs_leaf <= s5_fs_leaf;
         s6_wc_leaf <= s5_wc_leaf;
     end
@@ -683,61 +670,41 @@ module lookup_engine #(
     ) u_priority (
         .match          (s6_match),
         .once           (s6_once),
+        .fs_read        (s6_fs_read),
         .id             (s6_id),
         .action         (s6_action),
-        .offer0_valid   (offer0_valid),
-        .offer0_slot    (offer0_slot),
-        .offer0_id      (offer0_id),
-        .offer0_action  (offer0_action),
-        .offer1_valid   (offer1_valid),
-        .offer1_slot    (offer1_slot),
-        .offer1_id      (offer1_id),
-        .offer1_action  (offer1_action),
+        .fs_offer       (fs_offer),
+        .fs_order       (fs_order),
+        .wc_offer       (wc_offer),
+        .wc_order       (wc_order),
         .persist_hit    (persist_hit),
         .persist_id     (persist_id),
         .persist_action (persist_action)
     );
 
-    assign offer0_tree = (offer0_slot >= WC_BASE);
-    assign offer1_tree = (offer1_slot >= WC_BASE);
-    assign offer0_offset = offer0_tree ? offer0_slot[1:0] - WC_OFFSET : offer0_slot[1:0];
-    assign offer1_offset = offer1_tree ? offer1_slot[1:0] - WC_OFFSET : offer1_slot[1:0];
-
     // stage 7: offers at the spine edge while the arbiter decides
-    reg          s7_valid;
-    reg  [7:0]   s7_tag;
-    reg          s7_persist_hit;
-    reg  [10:0]  s7_persist_id;
-    reg  [9:0]   s7_persist_action;
-    reg  [9:0]   s7_offer0_action;
-    reg  [9:0]   s7_offer1_action;
+    reg                 s7_valid;
+    reg  [7:0]          s7_tag;
+    reg                 s7_persist_hit;
+    reg  [10:0]         s7_persist_id;
+    reg  [9:0]          s7_persist_action;
+    reg  [11*SLOTS-1:0] s7_id;
+    reg  [10*SLOTS-1:0] s7_action;
 
     always @(posedge clk) begin
         if (!core_rst_n) begin
             s7_valid <= 1'b0;
-            cons0_valid <= 1'b0;
-            cons0_id <= 11'd0;
-            cons0_tree <= 1'b0;
-            cons0_leaf <= 8'd0;
-            cons0_slot <= 2'd0;
-            cons1_valid <= 1'b0;
-            cons1_id <= 11'd0;
-            cons1_tree <= 1'b0;
-            cons1_leaf <= 8'd0;
-            cons1_slot <= 2'd0;
+            cons_fs_valid <= {LEAF_SLOTS{1'b0}};
+            cons_fs_slot <= {2*LEAF_SLOTS{1'b0}};
+            cons_wc_valid <= 4'd0;
+            cons_wc_slot <= 8'd0;
             rb_valid <= 1'b0;
         end else begin
             s7_valid <= s6_valid;
-            cons0_valid <= s6_valid && offer0_valid;
-            cons0_id <= offer0_id;
-            cons0_tree <= offer0_tree;
-            cons0_leaf <= offer0_valid ? (offer0_tree ? {2'd0, s6_wc_leaf} : s6_fs_leaf) : 8'd0;
-            cons0_slot <= offer0_offset;
-            cons1_valid <= s6_valid && offer1_valid;
-            cons1_id <= offer1_id;
-            cons1_tree <= offer1_tree;
-            cons1_leaf <= offer1_valid ? (offer1_tree ? {2'd0, s6_wc_leaf} : s6_fs_leaf) : 8'd0;
-            cons1_slot <= offer1_offset;
+            cons_fs_valid <= s6_valid ? fs_offer : {LEAF_SLOTS{1'b0}};
+            cons_fs_slot <= fs_order;
+            cons_wc_valid <= s6_valid ? wc_offer : 4'd0;
+            cons_wc_slot <= wc_order;
             rb_valid <= s6_op && (is_probe || is_read);
         end
     end
@@ -747,20 +714,20 @@ module lookup_engine #(
         s7_persist_hit <= persist_hit;
         s7_persist_id <= persist_id;
         s7_persist_action <= persist_action;
-        s7_offer0_action <= offer0_action;
-        s7_offer1_action <= offer1_action;
+        s7_id <= s6_id;
+        s7_action <= s6_action;
     end
 
     // stage 8: grant returns, result at the pipe edge
-    reg          s8_valid;
-    reg  [7:0]   s8_tag;
-    reg          s8_persist_hit;
-    reg  [10:0]  s8_persist_id;
-    reg  [9:0]   s8_persist_action;
-    reg  [10:0]  s8_offer0_id;
-    reg  [9:0]   s8_offer0_action;
-    reg  [10:0]  s8_offer1_id;
-    reg  [9:0]   s8_offer1_action;
+    reg                 s8_valid;
+    reg  [7:0]          s8_tag;
+    reg                 s8_persist_hit;
+    reg  [10:0]         s8_persist_id;
+    reg  [9:0]          s8_persist_action;
+    reg  [11*SLOTS-1:0] s8_id;
+    reg  [10*SLOTS-1:0] s8_action;
+    reg  [10:0]         granted_id;
+    reg  [9:0]          granted_action;
 
     always @(posedge clk) begin
         if (!core_rst_n) begin
@@ -775,10 +742,20 @@ module lookup_engine #(
         s8_persist_hit <= s7_persist_hit;
         s8_persist_id <= s7_persist_id;
         s8_persist_action <= s7_persist_action;
-        s8_offer0_id <= cons0_id;
-        s8_offer0_action <= s7_offer0_action;
-        s8_offer1_id <= cons1_id;
-        s8_offer1_action <= s7_offer1_action;
+        s8_id <= s7_id;
+        s8_action <= s7_action;
+    end
+
+    // the grant is one-hot over the slots
+    integer granted;
+
+    always @* begin
+        granted_id = 11'd0;
+        granted_action = 10'd0;
+        for (granted = 0; granted < SLOTS; granted = granted + 1) begin
+            granted_id = granted_id | ({11{grant[granted]}} & s8_id[11 * granted +: 11]);
+            granted_action = granted_action | ({10{grant[granted]}} & s8_action[10 * granted +: 10]);
+        end
     end
 
     always @(posedge clk) begin
@@ -791,14 +768,10 @@ module lookup_engine #(
         end else begin
             pipe_rsp_valid <= 1'b1;
             pipe_rsp_tag <= s8_tag;
-            if (grant0) begin
+            if (|grant) begin
                 pipe_rsp_hit <= 1'b1;
-                pipe_rsp_id <= s8_offer0_id;
-                pipe_rsp_action <= s8_offer0_action;
-            end else if (grant1) begin
-                pipe_rsp_hit <= 1'b1;
-                pipe_rsp_id <= s8_offer1_id;
-                pipe_rsp_action <= s8_offer1_action;
+                pipe_rsp_id <= granted_id;
+                pipe_rsp_action <= granted_action;
             end else begin
                 pipe_rsp_hit <= s8_persist_hit;
                 pipe_rsp_id <= s8_persist_id;

@@ -8,14 +8,11 @@ module top_consume_arbiter (
     input  wire        op_stage3,
     input  wire [7:0]  op_leaf,
 
-    input  wire [7:0]  cons0_valid,
-    input  wire [7:0]  cons0_tree,
-    input  wire [15:0] cons0_slot,
-    input  wire [7:0]  cons1_valid,
-    input  wire [7:0]  cons1_tree,
-    input  wire [15:0] cons1_slot,
-    output reg  [7:0]  grant0,
-    output reg  [7:0]  grant1,
+    input  wire [31:0] cons_fs_valid,
+    input  wire [63:0] cons_fs_slot,
+    input  wire [31:0] cons_wc_valid,
+    input  wire [63:0] cons_wc_slot,
+    output reg  [63:0] grant,
 
     input  wire        split_active,
     input  wire [3:0]  split_node,
@@ -81,17 +78,59 @@ module top_consume_arbiter (
     assign read_wc_leaf = wc6;
     assign op_bits = early[7:0];
 
-    // slots granted in the previous cycle, which the early read did not see
-    reg  [3:0]  span [0:7];
+    // leaf relations, a cycle ahead of the decision
+    // pair: two keys of the decision on one leaf. prior: a key of the decision
+    // against a key of the cycle before, whose grant is in the mark registers.
+    reg  [7:0]  pair_fs [0:7];
+    reg  [7:0]  pair_wc [0:7];
+    reg  [7:0]  prior_fs_high [0:7];
+    reg  [31:0] prior_fs_low [0:7];
+    reg  [7:0]  prior_wc [0:7];
     integer     pipe;
     integer     other;
     integer     slot;
+    integer     position;
+
+    always @(posedge clk) begin
+        for (pipe = 0; pipe < 8; pipe = pipe + 1) begin
+            for (other = 0; other < 8; other = other + 1) begin
+                pair_fs[pipe][other] <= (fs6[8 * pipe +: 8] == fs6[8 * other +: 8]);
+                pair_wc[pipe][other] <= (wc6[6 * pipe +: 6] == wc6[6 * other +: 6]);
+                prior_fs_high[pipe][other] <= (fs6[8 * pipe + 4 +: 4] == fs7[8 * other + 4 +: 4]);
+                prior_fs_low[pipe][4 * other +: 4] <= fs6[8 * pipe +: 4] ^ fs7[8 * other +: 4];
+                prior_wc[pipe][other] <= (wc6[6 * pipe +: 6] == wc7[6 * other +: 6]);
+            end
+        end
+    end
+
+    // slots granted in the previous cycle, which the early read did not see
+    // The split state is taken a cycle late, so that the update engine's far registers do not
+    // start the decision. A grant marks the sibling from the split's second cycle to one cycle
+    // after its end. The split reads the consumed bits windows after it starts, and its copies
+    // stand in the same slots as their originals, so neither end changes what is copied.
+    reg         split_seen;
+    reg  [3:0]  split_seen_node;
+    reg  [3:0]  split_seen_span;
+    reg  [3:0]  span [0:7];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            split_seen <= 1'b0;
+        end else begin
+            split_seen <= split_active;
+        end
+    end
+
+    always @(posedge clk) begin
+        split_seen_node <= split_node;
+        split_seen_span <= split_span;
+    end
 
     always @* begin
         for (pipe = 0; pipe < 8; pipe = pipe + 1) begin
             span[pipe] = 4'd0;
-            if (split_active && !mark_tree[pipe] && (mark_leaf[8 * pipe + 4 +: 4] == split_node)) begin
-                span[pipe] = split_span;
+            if (split_seen && !mark_tree[pipe] && (mark_leaf[8 * pipe + 4 +: 4] == split_seen_node)) begin
+                span[pipe] = split_seen_span;
             end
         end
     end
@@ -113,11 +152,11 @@ module top_consume_arbiter (
             for (other = 0; other < 8; other = other + 1) begin
                 for (slot = 0; slot < 4; slot = slot + 1) begin
                     if (mark_valid[other] && !mark_tree[other] && (mark_slot[2 * other +: 2] == slot[1:0])
-                        && (((mark_leaf[8 * other +: 8] ^ fs7[8 * pipe +: 8]) & ~{4'd0, span[other]}) == 8'd0)) begin
+                        && prior_fs_high[pipe][other] && ((prior_fs_low[pipe][4 * other +: 4] & ~span[other]) == 4'd0)) begin
                         recent_fs[pipe][slot] = 1'b1;
                     end
                     if (mark_valid[other] && mark_tree[other] && (mark_slot[2 * other +: 2] == slot[1:0])
-                        && (mark_leaf[8 * other +: 6] == wc7[6 * pipe +: 6])) begin
+                        && prior_wc[pipe][other]) begin
                         recent_wc[pipe][slot] = 1'b1;
                     end
                 end
@@ -125,22 +164,9 @@ module top_consume_arbiter (
         end
     end
 
-    // leaves shared by two pipes, from registers ahead of the offers
-    reg  [7:0]  same_fs [0:7];
-    reg  [7:0]  same_wc [0:7];
-
-    always @* begin
-        for (pipe = 0; pipe < 8; pipe = pipe + 1) begin
-            for (other = 0; other < 8; other = other + 1) begin
-                same_fs[pipe][other] = (fs7[8 * pipe +: 8] == fs7[8 * other +: 8]);
-                same_wc[pipe][other] = (wc7[6 * pipe +: 6] == wc7[6 * other +: 6]);
-            end
-        end
-    end
-
-    // offers still free after the early read and the previous cycle's grants
-    reg  [7:0]  free0;
-    reg  [7:0]  free1;
+    // offers still free, in rank order
+    reg  [3:0]  free_fs [0:7];
+    reg  [3:0]  free_wc [0:7];
     reg  [3:0]  busy_fs;
     reg  [3:0]  busy_wc;
 
@@ -148,79 +174,130 @@ module top_consume_arbiter (
         for (pipe = 0; pipe < 8; pipe = pipe + 1) begin
             busy_fs = early[8 * pipe +: 4] | recent_fs[pipe];
             busy_wc = early[8 * pipe + 4 +: 4] | recent_wc[pipe];
-            free0[pipe] = live7[pipe] && cons0_valid[pipe]
-                       && !(cons0_tree[pipe] ? busy_wc[cons0_slot[2 * pipe +: 2]] : busy_fs[cons0_slot[2 * pipe +: 2]]);
-            free1[pipe] = live7[pipe] && cons1_valid[pipe]
-                       && !(cons1_tree[pipe] ? busy_wc[cons1_slot[2 * pipe +: 2]] : busy_fs[cons1_slot[2 * pipe +: 2]]);
+            for (position = 0; position < 4; position = position + 1) begin
+                free_fs[pipe][position] = live7[pipe] && cons_fs_valid[4 * pipe + position]
+                                       && !busy_fs[cons_fs_slot[8 * pipe + 2 * position +: 2]];
+                free_wc[pipe][position] = live7[pipe] && cons_wc_valid[4 * pipe + position]
+                                       && !busy_wc[cons_wc_slot[8 * pipe + 2 * position +: 2]];
+            end
         end
     end
 
-    // same-cycle ties in pipe order: an offer loses to a lower pipe that takes the same slot
-    reg  [7:0]  take0;
-    reg  [7:0]  take1;
-    reg         lost0;
-    reg         lost1;
+    // fully specified offers
+    // A fully specified expectation matches one key value, so two keys on one
+    // leaf offer the same fully specified slots or none in common. The n-th
+    // pipe, in pipe order, of the keys that offer the same slots takes the
+    // n-th of them that is still free.
+    reg  [3:0]  offered_fs [0:7];
+    reg  [3:0]  ahead_fs [0:7];
+    reg  [3:0]  seen;
+    reg  [3:0]  take_fs [0:7];
+    reg  [7:0]  won_fs;
 
-    function same_slot;
-        input       tree_a;
-        input [1:0] slot_a;
-        input       tree_b;
-        input [1:0] slot_b;
-        input       fs_leaf_equal;
-        input       wc_leaf_equal;
-        begin
-            same_slot = (tree_a == tree_b) && (slot_a == slot_b) && (tree_a ? wc_leaf_equal : fs_leaf_equal);
-        end
-    endfunction
-
+    // keys with other signatures read other banks and rank them otherwise, so slots are compared by address
     always @* begin
         for (pipe = 0; pipe < 8; pipe = pipe + 1) begin
-            lost0 = 1'b0;
-            lost1 = 1'b0;
-            for (other = 0; other < pipe; other = other + 1) begin
-                if (free0[other] && same_slot(cons0_tree[other], cons0_slot[2 * other +: 2], cons0_tree[pipe], cons0_slot[2 * pipe +: 2],
-                                              same_fs[pipe][other], same_wc[pipe][other])) begin
-                    lost0 = 1'b1;
-                end
-                if (free1[other] && !take0[other] && same_slot(cons1_tree[other], cons1_slot[2 * other +: 2], cons0_tree[pipe], cons0_slot[2 * pipe +: 2],
-                                                               same_fs[pipe][other], same_wc[pipe][other])) begin
-                    lost0 = 1'b1;
-                end
-                if (free0[other] && same_slot(cons0_tree[other], cons0_slot[2 * other +: 2], cons1_tree[pipe], cons1_slot[2 * pipe +: 2],
-                                              same_fs[pipe][other], same_wc[pipe][other])) begin
-                    lost1 = 1'b1;
-                end
-                if (free1[other] && !take0[other] && same_slot(cons1_tree[other], cons1_slot[2 * other +: 2], cons1_tree[pipe], cons1_slot[2 * pipe +: 2],
-                                                               same_fs[pipe][other], same_wc[pipe][other])) begin
-                    lost1 = 1'b1;
+            offered_fs[pipe] = 4'd0;
+            for (position = 0; position < 4; position = position + 1) begin
+                if (cons_fs_valid[4 * pipe + position]) begin
+                    offered_fs[pipe][cons_fs_slot[8 * pipe + 2 * position +: 2]] = 1'b1;
                 end
             end
-            take0[pipe] = free0[pipe] && !lost0;
-            take1[pipe] = free1[pipe] && !take0[pipe] && !lost1;
+        end
+    end
+
+    // counts as thermometer codes: bit j set for at least j + 1
+    always @* begin
+        for (pipe = 0; pipe < 8; pipe = pipe + 1) begin
+            ahead_fs[pipe] = 4'd0;
+            for (other = 0; other < pipe; other = other + 1) begin
+                if (pair_fs[pipe][other] && live7[other] && live7[pipe]
+                    && ((offered_fs[pipe] & offered_fs[other]) != 4'd0)) begin
+                    ahead_fs[pipe] = {ahead_fs[pipe][2:0], 1'b1};
+                end
+            end
+            seen = 4'd0;
+            for (position = 0; position < 4; position = position + 1) begin
+                take_fs[pipe][position] = free_fs[pipe][position] && (seen == ahead_fs[pipe]);
+                if (free_fs[pipe][position]) begin
+                    seen = {seen[2:0], 1'b1};
+                end
+            end
+            won_fs[pipe] = |take_fs[pipe];
+        end
+    end
+
+    // wildcarded offers of the keys left, rank by rank
+    // Every key ranks the slots of one leaf alike, so granting each rank to the
+    // lowest pipe that still wants it gives the same result as deciding pipe
+    // by pipe.
+    reg  [3:0]  take_wc [0:7];
+    reg  [7:0]  won_wc;
+    reg  [7:0]  wanting;
+    reg  [7:0]  beaten;
+
+    always @* begin
+        won_wc = 8'd0;
+        for (position = 0; position < 4; position = position + 1) begin
+            for (pipe = 0; pipe < 8; pipe = pipe + 1) begin
+                wanting[pipe] = free_wc[pipe][position] && !won_fs[pipe] && !won_wc[pipe];
+            end
+            for (pipe = 0; pipe < 8; pipe = pipe + 1) begin
+                beaten[pipe] = 1'b0;
+                for (other = 0; other < pipe; other = other + 1) begin
+                    if (wanting[other] && pair_wc[pipe][other]) begin
+                        beaten[pipe] = 1'b1;
+                    end
+                end
+                take_wc[pipe][position] = wanting[pipe] && !beaten[pipe];
+            end
+            for (pipe = 0; pipe < 8; pipe = pipe + 1) begin
+                won_wc[pipe] = won_wc[pipe] | take_wc[pipe][position];
+            end
         end
     end
 
     // grants and the granted slots
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            grant0 <= 8'd0;
-            grant1 <= 8'd0;
-            mark_valid <= 8'd0;
-            refused <= 8'd0;
-        end else begin
-            grant0 <= take0;
-            grant1 <= take1;
-            mark_valid <= take0 | take1;
-            refused <= live7 & cons0_valid & ~take0 & ~take1;
+    reg  [63:0] grant_next;
+    reg  [15:0] slot_next;
+
+    always @* begin
+        grant_next = 64'd0;
+        slot_next = 16'd0;
+        for (pipe = 0; pipe < 8; pipe = pipe + 1) begin
+            for (position = 0; position < 4; position = position + 1) begin
+                if (take_fs[pipe][position]) begin
+                    grant_next[8 * pipe + cons_fs_slot[8 * pipe + 2 * position +: 2]] = 1'b1;
+                    slot_next[2 * pipe +: 2] = slot_next[2 * pipe +: 2] | cons_fs_slot[8 * pipe + 2 * position +: 2];
+                end
+                if (take_wc[pipe][position]) begin
+                    grant_next[8 * pipe + 4 + cons_wc_slot[8 * pipe + 2 * position +: 2]] = 1'b1;
+                    slot_next[2 * pipe +: 2] = slot_next[2 * pipe +: 2] | cons_wc_slot[8 * pipe + 2 * position +: 2];
+                end
+            end
         end
     end
 
     always @(posedge clk) begin
+        if (!rst_n) begin
+            grant <= 64'd0;
+            mark_valid <= 8'd0;
+            refused <= 8'd0;
+        end else begin
+            grant <= grant_next;
+            mark_valid <= won_fs | won_wc;
+            for (pipe = 0; pipe < 8; pipe = pipe + 1) begin
+                refused[pipe] <= live7[pipe] && ((cons_fs_valid[4 * pipe +: 4] | cons_wc_valid[4 * pipe +: 4]) != 4'd0)
+                              && !won_fs[pipe] && !won_wc[pipe];
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        mark_tree <= ~won_fs;
+        mark_slot <= slot_next;
         for (pipe = 0; pipe < 8; pipe = pipe + 1) begin
-            mark_tree[pipe] <= take0[pipe] ? cons0_tree[pipe] : cons1_tree[pipe];
-            mark_slot[2 * pipe +: 2] <= take0[pipe] ? cons0_slot[2 * pipe +: 2] : cons1_slot[2 * pipe +: 2];
-            mark_leaf[8 * pipe +: 8] <= (take0[pipe] ? cons0_tree[pipe] : cons1_tree[pipe])
-                                      ? {2'd0, wc7[6 * pipe +: 6]} : fs7[8 * pipe +: 8];
+            mark_leaf[8 * pipe +: 8] <= won_fs[pipe] ? fs7[8 * pipe +: 8] : {2'd0, wc7[6 * pipe +: 6]};
         end
     end
 

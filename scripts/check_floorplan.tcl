@@ -141,7 +141,7 @@ foreach bterm [$block getBTerms] {
     set side [expr {$y > $height - 1.0 ? "north" : ($y < 1.0 ? "south" : "east or west")}]
     set wanted [expr {[string match pipe_* $name] ? "north" : "south"}]
     if {$side ne $wanted} { lappend misplaced "$name on the $side edge" }
-    if {[regexp {^(cons[01]_|grant[01])} $name] && abs($x - $width / 2) > 16.0} {
+    if {[regexp {^(cons_|grant)} $name] && abs($x - $width / 2) > 16.0} {
         lappend misplaced "$name at x = $x, away from the middle"
     }
     if {[[$box getTechLayer] getName] ne "M5"} { lappend misplaced "$name on [[$box getTechLayer] getName]" }

@@ -104,8 +104,8 @@ if {$missing > 0} {
 # crossings
 # Each group is the set of engine pins that one kind of transfer passes.
 set crossings {
-    offers {cons0_* cons1_*}
-    grants {grant0 grant1}
+    offers {cons_*}
+    grants {grant*}
     maintenance {win maint_* core_rst_n xing_rst_n}
     leaves {lk_*}
     readback {rb_*}

@@ -118,9 +118,9 @@ set west [concat scan_en test_mode [bus scan_in 4] [bus scan_out 4] rst_n ring_r
     rb_valid rb_hit rb_tree [bus rb_leaf 7] [bus rb_slot 1] [bus rb_ecc 1] [bus rb_fs_leaf 7] \
     [bus rb_wc_leaf 5] [bus rb_node 29] [bus rb_header 31] [bus rb_entry 119]]
 set consume [concat [bus lk_fs_leaf 7] \
-    cons0_valid [bus cons0_id 10] cons0_tree [bus cons0_leaf 7] [bus cons0_slot 1] grant0 \
+    [bus cons_fs_valid 3] [bus cons_fs_slot 7] [bus grant 3] \
     clk \
-    grant1 cons1_valid [bus cons1_id 10] cons1_tree [bus cons1_leaf 7] [bus cons1_slot 1] \
+    [bus grant 7 4] [bus cons_wc_valid 3] [bus cons_wc_slot 7] \
     lk_valid [bus lk_wc_leaf 5]]
 set east [concat core_rst_n xing_rst_n win [bus maint_op 2] maint_tree [bus maint_leaf 7] \
     [bus maint_slot 1] [bus maint_data 127]]
