@@ -6,10 +6,7 @@ SIM_THREADS ?= 2
 SIM_SEED ?= 1
 SIM_PERIOD_NS ?= 0.941
 SIM_DIR ?= build/sim
-SIM_TESTS ?= workload consume splits fill resets ring ecc latency xcheck review
-
-# the requirement's same-cycle tie beyond two consume-once offers, a listed miss of the design
-SIM_REQUIREMENT_TESTS := tie
+SIM_TESTS ?= workload consume splits fill resets ring ecc latency xcheck review tie
 
 # the kit's sequential cell models give the clock gate cell; they are read where they lie
 SIM_KIT_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -17,7 +14,7 @@ SIM_KIT_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RV
 SIM_DESIGN_FILES = $(sort $(wildcard rtl/*.v rtl/*.sv)) $(sort $(wildcard sim/macros/*.v))
 SIM_BENCH_FILES = $(shell cat tb/machias_tb.f)
 
-.PHONY: sim $(addprefix sim-,$(SIM_TESTS) $(SIM_REQUIREMENT_TESTS))
+.PHONY: sim $(addprefix sim-,$(SIM_TESTS))
 
 $(SIM_DIR)/files.f: tb/machias_tb.f $(SIM_DESIGN_FILES)
 	@mkdir -p $(SIM_DIR)
@@ -26,7 +23,7 @@ $(SIM_DIR)/files.f: tb/machias_tb.f $(SIM_DESIGN_FILES)
 	printf '%s\n' $(SIM_KIT_CELLS) $(SIM_DESIGN_FILES) $(SIM_BENCH_FILES) > $@
 
 # a run passes only when the simulator exits 0, the bench printed BENCH PASS and no BENCH FAIL
-$(addprefix sim-,$(SIM_TESTS) $(SIM_REQUIREMENT_TESTS)): sim-%: $(SIM_DIR)/files.f
+$(addprefix sim-,$(SIM_TESTS)): sim-%: $(SIM_DIR)/files.f
 	timeout 3600 $(POPPY) sim -f $(SIM_DIR)/files.f --top machias_tb --seed $(SIM_SEED) \
 	  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
 	  +test=$* +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/$*.log 2>&1; \
