@@ -313,3 +313,54 @@ testbench's, with the fixes of commits ad347de and aa47f66.
        E - 6 or earlier, where cycle E begins at the first edge that samples
        ``rst_n`` low, gives its result, and a later one gives none.
      - bench runs review and resets
+
+Findings on the arbiter change
+------------------------------
+
+The change that closed T1 replaced the arbiter's two offers by every offer in
+rank order, so it was reviewed again on the requirements, the specification and
+the interface manual alone. The decision itself gave the pipe-by-pipe result in
+every case worked where the eight copies of the table are equal. The faults
+found are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - Key K matches a fully specified consume-once F (ID 20), a wildcarded
+       persistent P (ID 30) and a wildcarded consume-once C (ID 50), on pipes
+       0 and 1 in one cycle. The interface manual's table of cases let pipe 1
+       take C, where the Result section gives it P.
+     - medium
+     - The table of cases now gives the fall-back as the Result section does:
+       a persistent match ends it, and a consume-once match below it is never
+       granted. The design already behaved so.
+     - bench run tie
+   * - U2
+     - Two wildcarded expectations of equal ID, one consume-once and one
+       persistent, match one key. Which ranks first depended on slot order,
+       which the interface manual did not give.
+     - medium
+     - The Result section now gives the order by slot and the slot that an
+       insert takes. No bench check was added, because the reference model
+       orders equal IDs by insert order, which equals slot order only while
+       no delete has freed a lower slot.
+     - not run
+   * - U3
+     - The copies differ: engine 0's copy of one fully specified bank row
+       holds an uncorrectable word, or its leaf header (which has no check
+       bits) an upset valid bit. Keys K on pipes 0 and 3 then offer unequal
+       lists, and the count of lower pipes with the same offers gives both
+       pipes the same slot.
+     - medium
+     - None. The guarantee that a consume-once expectation is granted once
+       holds for equal copies. A guard that drops a grant of a slot that a
+       lower pipe takes would need copies that differ to be tested, which the
+       testbench cannot make from the ports. The case is a listed weakness.
+     - not run

@@ -452,6 +452,15 @@ slot's node is active, the mark also sets the bit of the same slot in the
 sibling leaf, and the comparison with the previous cycle's grants ignores the
 new cut bit, so the copy that the split makes is consumed too.
 
+The arbiter registers the update engine's split state once more before it
+uses it, because the update engine stands far from the spine centre. The
+sibling is therefore marked from the split's second cycle to one cycle after
+its end. Neither end changes what is copied. The split reads the leaf's
+consumed bits windows after it starts, so a mark of its first cycle is seen by
+that read. In the cycle after the split ends the sibling slot is empty or holds
+the copy of the granted entry, because copies keep the slot of their original
+and no insert writes within one cycle.
+
 In the window's pipeline slot no key reaches the arbiter, so the leaves and
 offers of that slot are ignored. Engine 0's read port instead reads the
 operation's leaf, and the update engine takes those consumed bits in phase 9.
