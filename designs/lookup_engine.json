@@ -84,7 +84,8 @@
       "+test=ecc",
       "+test=latency",
       "+test=xcheck",
-      "+test=review"
+      "+test=review",
+      "+test=tie"
     ]
   },
   "spec": "doc/plan.rst",

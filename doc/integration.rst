@@ -335,13 +335,11 @@ figure that involves an SRAM is an estimate, at both levels.
    * - Parasitics at SS, TT and FF
      - One extraction, because the kit has one set of extraction rules.
 
-The block is not signed off against one requirement. When three or more
-pipes' keys in one cycle match the same consume-once expectations, a key
-offers only its two best consume-once matches, so a pipe can take a miss
-while a higher-numbered pipe is granted a third match that it also had
-(design review, T1). The project's check ``consume-tie`` shows the case and
-stands open in ``signoff/pending``. Every other check of ``make signoff``
-passes, as the README gives.
+Consume-once grants rest on the eight copies of the table being equal. If one
+engine's copy differs, by an upset in its leaf header (which has no check
+bits) or an uncorrectable word in one copy of a bank, two pipes can be granted
+the same fully specified expectation in one cycle (design review, U3). The
+engines count such words in ``ECC_UNCORRECTABLE``.
 
 Other checks are limited as follows.
 
