@@ -136,6 +136,53 @@ if {$rounds == 0} {
     write_def $build/5_3_eco.def
 }
 
+# leakage
+# Repair picks SLVT wherever it gains, which took the top's own share past the
+# specification's 32%. An SLVT cell outside the clock tree whose outputs have
+# 100 ps in hand goes back to LVT. That footprint has the same pins, so no
+# wire changes. A swapped cell whose output then has less than 5 ps in hand
+# goes back to SLVT, round by round, until setup is as good as before.
+proc output_slack {inst} {
+    set worst 1e9
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        if {[get_property $pin direction] ne "output"} continue
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack ne "INF" && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+proc set_flavour {inst flavour} {
+    set name [regsub {_ASAP7_75t_S?L$} [[$inst getMaster] getName] "_ASAP7_75t_$flavour"]
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} { return 0 }
+    $inst swapMaster $master
+    return 1
+}
+set setup_before [sta::worst_slack_cmd max]
+set swapped {}
+foreach inst [$block getInsts] {
+    if {![string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} continue
+    set clock 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clock 1 }
+    }
+    if {!$clock && [output_slack $inst] >= 100 && [set_flavour $inst L]} { lappend swapped $inst }
+}
+puts "vt: [llength $swapped] cells to LVT"
+for {set round 1} {$round <= 6 && [sta::worst_slack_cmd max] < min($setup_before, $setup_target)} {incr round} {
+    set kept {}
+    foreach inst $swapped {
+        if {[output_slack $inst] < 5} { set_flavour $inst SL } else { lappend kept $inst }
+    }
+    puts "vt round $round: [expr {[llength $swapped] - [llength $kept]}] cells back to SLVT"
+    set swapped $kept
+}
+puts [format "vt: %d cells stay LVT, setup %.2f ps, was %.2f ps" [llength $swapped] \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {$setup_before * 1e12}]]
+write_db $build/5_3_eco.odb
+write_def $build/5_3_eco.def
+
 # reports
 report_worst_slack -max
 report_worst_slack -min
