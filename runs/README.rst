@@ -284,3 +284,39 @@ of the day, so all are estimates. The whole sign-off runs are recorded in
      - 0
      - 0
      -
+   * - engine
+     - every consume-once match offered in rank order (`14 <machias/14_tie_arbiter.rst>`__)
+     - fill, GDS, views
+     - +17.2
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 12,582
+   * - top
+     - every offer, first arbiter RTL with summed counts (`14 <machias/14_tie_arbiter.rst>`__)
+     - detailed route, stopped
+     - -124.5
+     - -10,901 (global route)
+     - +8.0 (global route)
+     - 0
+     - 0
+     -
+   * - top
+     - every offer, counts in thermometer code and the split state registered at the arbiter (`14 <machias/14_tie_arbiter.rst>`__)
+     - fill, GDS, flat timing (engine estimate), clock check; own Vt check failed at 42.5% SLVT
+     - +0.8
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 189,533
+   * - top
+     - SLVT cells with 100 ps in hand back to LVT after the ECO (`14 <machias/14_tie_arbiter.rst>`__)
+     - fill, GDS, record runs of both levels
+     - +0.9 (+7.3 at sign-off)
+     - 0
+     - +9.3 (+8.2 at sign-off)
+     - 0
+     - 0
+     - 189,533

@@ -127,9 +127,14 @@ run as the recipe runs them, with their inputs given to the script.
      - 1
 
 An exit status of 1 is the script's own, which make reports as an error and
-exit 2. The eleventh step, ``consume-tie``, is the testbench's run ``tie``,
-which fails on the design itself as the design review's finding T1 gives, so
-its failing input is the design.
+exit 2. The eleventh step, ``consume-tie``, was the testbench's run ``tie``,
+which failed on the design itself as the design review's finding T1 gave. It
+was dropped when the arbiter change closed T1 and ``tie`` joined the ``sim``
+step (``machias/14_tie_arbiter.rst``). On that RTL the ``sim`` step's run
+``tie`` was seen to fail again on a bad input: the arbiter's wildcarded offers
+with the consumed-slot check cut (``free_wc`` without ``!busy_wc[...]``, the
+sign-off's surviving mutant 3 of the top) gave 120 mismatches, where the run
+``workload`` still passed.
 
 Notes
 -----

@@ -74,3 +74,32 @@ sign-off parasitics, read setup +0.8 ps at SS and hold +9.3 ps at FF, and the
 clock check passed (engine pins 242.9 to 256.1 ps, spread 13.1 ps, any
 register 426.1 ps). The sign-off figures are those of the clean run that
 follows (``runs/clean_signoff.rst``).
+
+Vt share
+--------
+
+The first ``make signoff`` of the new RTL (commit a6ffcc1, in a fresh clone)
+stopped at both whole runs, because the sign-off command writes the record in
+a run of its own and the release bars compare with it, and its own checks
+showed the top's SLVT share at 42.5% of its 51,476 cells (``top-final-vt``),
+against 28.1% before. The chip's share was 17.2%. The routed repairs had
+chosen SLVT wherever it gained, and most of those cells had slack to spare:
+
+::
+
+    SLVT cells of the top by output slack at SS
+    under 40 ps     1,215
+    40 to 100 ps   11,115
+    100 ps and up   9,555
+
+The ECO stage now returns each SLVT cell outside the clock tree whose outputs
+have 100 ps in hand to LVT, on the routed database, and returns to SLVT any
+swapped cell that then ends a path with less than 5 ps. A try on the same
+database swapped 9,374, returned 13 and left setup at +0.9 ps. In the stage
+itself 7,284 cells stay LVT with setup at +0.91 ps against +0.80 ps before,
+and the top's own share is 28.4% (14,601 cells), the chip's 14.1%. Hold is
+unchanged at +9.3 ps, since no clock cell is swapped.
+
+The record of both levels was then written by ``signoff run --record`` with
+the checks that give its figures, on that build (engine setup +21.1 ps and
+hold +9.3 ps, top setup +7.3 ps and hold +8.2 ps at sign-off).
