@@ -5,8 +5,8 @@ Chip integration will time ``machias`` as one block through its Liberty
 view. ``make view-compare`` runs ``scripts/compare_views.tcl`` in OpenSTA
 3.1.0 and times the pipe and command ports in three models, one session
 each. The figures below are those of the layouts of the clean ``make
-signoff`` of commit 7dee00f (record Clean sign-off from one make), read from
-that run's build folder:
+signoff`` of commit 2bd26be (record Release sign-off on a clean build), read
+from that run's build folder:
 
 .. list-table::
    :header-rows: 1
@@ -47,113 +47,113 @@ Worst setup slack at SS, in ps:
      - View minus own
      - View minus flat
    * - Pipe 0 inputs
-     - 847.6
-     - 847.7
-     - 848.0
-     - -0.1
-     - -0.4
+     - 891.6
+     - 891.6
+     - 891.3
+     - 0.0
+     - 0.3
    * - Pipe 0 outputs
-     - 116.7
-     - 116.9
-     - 117.6
-     - -0.2
-     - -0.9
+     - 232.2
+     - 232.9
+     - 234.2
+     - -0.7
+     - -2.0
    * - Pipe 1 inputs
-     - 850.4
-     - 850.5
-     - 850.8
-     - -0.1
-     - -0.4
+     - 895.3
+     - 895.3
+     - 895.3
+     - 0.0
+     - 0.0
    * - Pipe 1 outputs
-     - 113.5
-     - 113.7
-     - 114.5
-     - -0.2
-     - -1.0
+     - 228.5
+     - 229.2
+     - 230.3
+     - -0.7
+     - -1.8
    * - Pipe 2 inputs
-     - 850.5
-     - 850.6
-     - 850.8
-     - -0.1
-     - -0.3
+     - 891.2
+     - 891.2
+     - 891.1
+     - 0.0
+     - 0.1
    * - Pipe 2 outputs
-     - 113.4
-     - 113.6
-     - 114.5
-     - -0.2
-     - -1.1
+     - 242.5
+     - 243.2
+     - 244.3
+     - -0.7
+     - -1.8
    * - Pipe 3 inputs
-     - 848.5
-     - 848.6
-     - 848.8
+     - 890.9
+     - 891.0
+     - 890.8
      - -0.1
-     - -0.3
+     - 0.1
    * - Pipe 3 outputs
-     - 111.3
-     - 111.6
-     - 112.5
+     - 255.9
+     - 256.2
+     - 257.2
      - -0.3
-     - -1.2
+     - -1.3
    * - Pipe 4 inputs
-     - 847.3
-     - 847.4
-     - 847.8
+     - 886.6
+     - 886.7
+     - 886.6
      - -0.1
-     - -0.5
+     - 0.0
    * - Pipe 4 outputs
-     - 116.9
-     - 117.1
-     - 117.8
-     - -0.2
-     - -0.9
+     - 238.2
+     - 238.9
+     - 240.0
+     - -0.7
+     - -1.8
    * - Pipe 5 inputs
-     - 850.4
-     - 850.5
-     - 850.9
+     - 889.0
+     - 889.1
+     - 889.0
      - -0.1
-     - -0.5
+     - 0.0
    * - Pipe 5 outputs
-     - 113.5
-     - 113.7
-     - 114.4
-     - -0.2
-     - -0.9
+     - 229.3
+     - 230.0
+     - 231.0
+     - -0.7
+     - -1.7
    * - Pipe 6 inputs
-     - 849.8
-     - 849.9
-     - 850.1
-     - -0.1
-     - -0.3
+     - 901.6
+     - 901.6
+     - 901.1
+     - 0.0
+     - 0.5
    * - Pipe 6 outputs
-     - 114.2
-     - 114.4
-     - 115.3
-     - -0.2
-     - -1.1
-   * - Pipe 7 inputs
-     - 848.6
-     - 848.8
-     - 849.0
-     - -0.2
+     - 240.7
+     - 241.1
+     - 242.6
      - -0.4
+     - -1.9
+   * - Pipe 7 inputs
+     - 890.9
+     - 891.0
+     - 890.8
+     - -0.1
+     - 0.1
    * - Pipe 7 outputs
-     - 111.2
-     - 111.4
-     - 112.3
-     - -0.2
-     - -1.1
+     - 255.9
+     - 256.2
+     - 257.3
+     - -0.3
+     - -1.4
    * - Command inputs
-     - 1,087.8
-     - 1,087.8
-     - 1,087.8
+     - 1,065.2
+     - 1,065.2
+     - 1,065.2
      - 0.0
      - 0.0
    * - Command output
-     - 279.4
-     - 279.5
-     - 279.5
-     - -0.1
-     - -0.1
+     - 293.9
+     - 294.5
+     - 294.5
+     - -0.6
+     - -0.6
 
 Worst hold slack at FF, in ps:
 
@@ -167,134 +167,141 @@ Worst hold slack at FF, in ps:
      - View minus own
      - View minus flat
    * - Pipe 0 inputs
-     - -206.6
-     - -206.5
-     - -206.4
-     - -0.1
-     - -0.2
+     - -216.4
+     - -216.4
+     - -212.0
+     - 0.0
+     - -4.4
    * - Pipe 0 outputs
-     - 319.8
-     - 319.8
-     - 319.7
+     - 304.4
+     - 304.4
+     - 303.6
      - 0.0
-     - 0.1
+     - 0.8
    * - Pipe 1 inputs
-     - -206.5
-     - -206.5
-     - -206.4
+     - -222.5
+     - -222.5
+     - -218.4
      - 0.0
-     - -0.1
+     - -4.1
    * - Pipe 1 outputs
-     - 320.1
-     - 320.1
-     - 320.1
+     - 315.1
+     - 315.1
+     - 314.6
      - 0.0
-     - 0.0
+     - 0.5
    * - Pipe 2 inputs
-     - -203.5
-     - -203.4
-     - -203.2
-     - -0.1
-     - -0.3
+     - -220.2
+     - -220.2
+     - -216.4
+     - 0.0
+     - -3.8
    * - Pipe 2 outputs
-     - 322.3
-     - 322.3
-     - 322.1
+     - 314.9
+     - 314.9
+     - 314.5
      - 0.0
-     - 0.2
+     - 0.4
    * - Pipe 3 inputs
-     - -203.6
-     - -203.5
-     - -203.0
-     - -0.1
-     - -0.6
+     - -220.6
+     - -220.6
+     - -216.8
+     - 0.0
+     - -3.8
    * - Pipe 3 outputs
-     - 322.5
-     - 322.5
-     - 322.3
+     - 315.2
+     - 315.2
+     - 314.8
      - 0.0
-     - 0.2
+     - 0.4
    * - Pipe 4 inputs
-     - -206.6
-     - -206.6
-     - -206.3
+     - -215.1
+     - -215.1
+     - -211.5
      - 0.0
-     - -0.3
+     - -3.6
    * - Pipe 4 outputs
-     - 319.1
-     - 319.1
-     - 319.1
+     - 303.3
+     - 303.3
+     - 303.0
      - 0.0
-     - 0.0
+     - 0.3
    * - Pipe 5 inputs
-     - -206.5
-     - -206.4
-     - -206.4
-     - -0.1
-     - -0.1
+     - -221.4
+     - -221.4
+     - -217.6
+     - 0.0
+     - -3.8
    * - Pipe 5 outputs
-     - 317.0
-     - 317.0
-     - 317.0
-     - 0.0
-     - 0.0
+     - 302.3
+     - 302.4
+     - 302.0
+     - -0.1
+     - 0.3
    * - Pipe 6 inputs
-     - -203.4
-     - -203.4
-     - -203.2
+     - -218.5
+     - -218.5
+     - -213.9
      - 0.0
-     - -0.2
+     - -4.6
    * - Pipe 6 outputs
-     - 320.8
-     - 320.8
-     - 320.6
+     - 318.5
+     - 318.5
+     - 317.5
      - 0.0
-     - 0.2
+     - 1.0
    * - Pipe 7 inputs
-     - -203.5
-     - -203.4
-     - -203.1
-     - -0.1
-     - -0.4
+     - -220.6
+     - -220.6
+     - -216.8
+     - 0.0
+     - -3.8
    * - Pipe 7 outputs
-     - 321.3
-     - 321.4
-     - 321.1
-     - -0.1
-     - 0.2
+     - 315.1
+     - 315.1
+     - 314.7
+     - 0.0
+     - 0.4
    * - Command inputs
-     - -234.8
-     - -234.6
-     - -234.6
+     - -219.5
+     - -219.3
+     - -219.3
      - -0.2
      - -0.2
    * - Command output
-     - 330.9
-     - 330.9
-     - 330.9
-     - 0.0
-     - 0.0
+     - 324.1
+     - 324.4
+     - 324.4
+     - -0.3
+     - -0.3
 
-The view reproduces the top's own timing within 0.3 ps in every group at
-both corners, as it should, because it was written from the same netlist,
-SPEF and engine views. Against the flat run it is at most 1.2 ps
-pessimistic. At the pipe outputs at SS most of that is the top's last clock
-buffer ahead of each engine, which is faster in the flat run, where it
-drives the engine's clock wire and root buffer instead of the view's pin.
+The view reproduces the top's own timing within 0.7 ps in every group at
+both corners, on the pessimistic side, because it was written from the same
+netlist, SPEF and engine views. Against the flat run it is up to 2.0 ps
+pessimistic in output setup at SS and 3.6 to 4.6 ps pessimistic in input hold
+at FF, and up to 0.5 ps optimistic in input setup at SS and 1.0 ps optimistic
+in output hold at FF (pipe 6). The optimistic gaps are under a tenth of the
+slack in those groups. At the pipe outputs at SS most of the gap is the top's
+last clock buffer ahead of each engine, which is faster in the flat run,
+where it drives the engine's clock wire and root buffer instead of the view's
+pin.
 
-A first comparison on an earlier build of the top (commit 94522a5, with the
-engine's views of the previous session) gave the same agreement with the
-top's own timing but read pipe-input hold at FF 4.0 to 4.2 ps pessimistic
-against flat. About 3.4 ps of that came from that engine FF view, whose hold
-constraint at ``pipe_req_valid`` was 23.8 ps where the engine's netlist and
-SPEF gave 20.4 ps. With the views written again from the engine of the clean
-build the gap is 0.6 ps at most, and its cause in the older view was not
-traced further.
+The pipe-input hold gap at FF was 0.6 ps at most on the build of commit
+7dee00f and 4.0 to 4.2 ps on a first comparison of commit 94522a5. On this
+build, of the 4.4 ps at pipe 0, 1.3 ps is that same leaf buffer, whose output
+switches at 171.1 ps with the view's pin load and at 169.8 ps in the flat
+run. The rest lies between the engine's FF view (a hold arc of 46.0 ps at
+``pipe_req_valid``) and the engine's netlist and SPEF, which the flat run
+times through 99.8 ps of the engine's own tree to ``s1_key[40]``; it was not
+traced further. On commit 94522a5 about 3.4 ps of the gap had come from that
+engine FF view, whose hold constraint at ``pipe_req_valid`` was 23.8 ps where
+the engine's netlist and SPEF gave 20.4 ps. The chip reads this gap on the
+safe side.
 
 The view has to be timed with a propagated clock. Its arcs include the
 block's own insertion, which the view also gives as ``min_clock_tree_path``
-and ``max_clock_tree_path`` groups on ``clk`` (345.7 and 416.0 ps at SS,
-229.9 and 284.5 ps at FF, at zero slew). With an ideal clock OpenSTA takes
+and ``max_clock_tree_path`` groups on ``clk`` (344.8 and 401.0 ps at SS,
+240.9 and 283.7 ps at FF, rising, at zero slew). With an ideal clock OpenSTA takes
 that delay back out of every arc, as if the block's tree were ideal as
 well. A trial of the earlier build's view with an ideal clock gave these
 figures for pipe 0:
@@ -322,7 +329,7 @@ Every other group moved by the same amounts. An ideal clock thus makes
 input hold and output setup optimistic by the latest insertion, and input
 setup and output hold pessimistic by the earliest.
 
-The run took about 13 minutes at four threads, most of it in the two flat
+The run took about 7 minutes at four threads, most of it in the two flat
 sessions. ``build/handoff/compare`` keeps the summary, the wrapper netlists
 and a log of each session with the worst path of every group. Not compared
 were the TT view, shift mode, the ring and scan ports, and the arc from
