@@ -17,7 +17,9 @@ Hand-off views
 ``make`` writes every view from the committed files into ``build/handoff``,
 which is never committed, with ``MANIFEST`` holding the SHA-256 of each file.
 ``make signoff`` writes the same views from the layouts that it signs off. The
-Tools description lists the make targets behind each file.
+views of release 1.0 are those of the clean ``make signoff`` of commit
+2bd26be, and the record Release sign-off on a clean build lists the SHA-256 of
+each. The Tools description lists the make targets behind each file.
 
 .. list-table::
    :header-rows: 1
@@ -154,8 +156,9 @@ block's port registers, which the port budgets below count from. The block's
 timing views carry that insertion in their arcs, so they must be timed with a
 propagated clock at the ``clk`` pin (see the record Top timing view against
 its own and flat timing). The views give the ``clk`` insertion to the block's
-registers as 345.7 to 416.0 ps at SS and 229.9 to 284.5 ps at FF, at zero
-input slew, which is the latency that the chip's tree balances against.
+registers as 344.8 to 401.0 ps at SS and 240.9 to 283.7 ps at FF, at zero
+input slew (rising edge, views of the clean ``make signoff`` of commit
+2bd26be), which is the latency that the chip's tree balances against.
 
 Both resets may be asserted and released at any time, because each is
 synchronized inside the block before any register uses it. ``rst_n`` also
@@ -209,19 +212,19 @@ straps. The chip's supply to those straps is not part of that budget.
      - Sign-off
    * - Each engine
      - about 23 mW, 18 mW in SRAMs
-     - 32.4 mW, 26.7 mW in SRAMs
+     - 32.8 mW, 26.7 mW in SRAMs
    * - Top's own logic
      - about 11 mW
-     - 7.6 mW
+     - 9.0 mW
    * - Block
      - about 195 mW, 280 mA at 0.7 V
-     - 266.8 mW, about 380 mA at 0.7 V
+     - 271.4 mW, about 390 mA at 0.7 V
 
-The sign-off figures are those of the clean ``make signoff`` (record Clean
-sign-off from one make), at TT on the testbench's workload run, with the
-SRAMs' Liberty power, which is higher than the specification's SRAM figures.
-The static drop is 0.63% on VDD and 0.65% on VSS in the engine against its
-1.0%, and 1.29% and 1.39% in the top against its 2.0%.
+The sign-off figures are those of the clean ``make signoff`` of commit
+2bd26be (record Release sign-off on a clean build), at TT on the testbench's
+workload run, with the SRAMs' Liberty power, which is higher than the specification's SRAM figures.
+The static drop is 0.60% on VDD and 0.65% on VSS in the engine against its
+1.0%, and 1.31% and 1.41% in the top against its 2.0%.
 
 Routing over the block
 ----------------------

@@ -1301,13 +1301,13 @@ the SRAM views are typical-only, so these figures are estimates too.
    * - Engine sign-off (estimate)
      - Figure
    * - Total power
-     - 32.4 mW
+     - 32.8 mW
    * - SRAMs
      - 26.7 mW
    * - Clock tree, leakage
-     - 1.6 mW, 1.1 mW
+     - 1.8 mW, 1.1 mW
    * - Static drop, VDD
-     - 0.71% (4.94 mV), at the node memory's clock buffer
+     - 0.60% (4.20 mV), at a clock buffer beside wildcarded bank 0
    * - Static drop, VSS
      - 0.65% (4.55 mV), at the node memory
 
@@ -1428,7 +1428,8 @@ Flat timing links the top's final netlist with the engine's sign-off netlist,
 reads the top's extraction and each engine's extracted parasitics, and times
 every corner and mode in a session of its own. The same top is also timed
 against the engine's timing views. The run below is that of the clean
-``make signoff`` of commit 7dee00f (``flat-timing``).
+``make signoff`` of commit 2bd26be (``flat-timing``; record Release sign-off
+on a clean build).
 
 .. list-table::
    :header-rows: 1
@@ -1437,31 +1438,33 @@ against the engine's timing views. The run below is that of the clean
      - Flat
      - Top against the engine's views
    * - Setup, SS, functional
-     - 19.5
-     - 20.4
+     - 0.9
+     - 0.9
    * - Setup, SS, consume offers
-     - 69.2
-     - 65.0
+     - 24.1
+     - 21.5
    * - Hold, FF, functional
-     - 3.5
-     - 9.5
+     - 9.3
+     - 9.0
    * - Setup, FF, functional
-     - 248.6
-     - 250.9
+     - 230.2
+     - 235.3
    * - Hold, FF, pipe inputs
-     - 24.3
-     - 36.7
+     - 16.7
+     - 17.3
    * - Shift mode, setup and hold
-     - over 7 ns, 3.5
-     - over 7 ns, 9.5
+     - over 6.9 ns, 9.3
+     - over 6.9 ns, 9.0
 
-The flat run meets both corners in both modes. Its worst hold, at the
-command inputs, is 6 ps under the top's own, because flat timing takes the
-ports' reference register from every register of the chip. The path from
+The flat run meets both corners in both modes. Its worst setup at SS lies
+inside the top's update engine and is the same path as the top's own. Its
+worst hold at FF, 9.3 ps, is a scan input inside two engines
+(``s7_action[59]``) and equals the engine's own sign-off hold; the top's own
+worst hold is the ring's scan input at ``ring_out_data[9]``. The path from
 ``rst_n`` through engine 7 to ``pipe7_req_ready``, which missed by 12.3 ps
-before the engine's arc had a bound of its own, meets by 77.3 ps in the top's
-sign-off. At the pipe inputs the views read hold 12 ps better than the flat
-run, so hold there is judged flat (Clocking). These figures rest on the
+before the engine's arc had a bound of its own, meets by 83.3 ps in the top's
+sign-off. At the pipe inputs the views read hold 0.6 ps better than the flat
+run; hold there is judged flat (Clocking). These figures rest on the
 typical-only SRAM views and are estimates.
 
 Sign-off targets
