@@ -320,3 +320,12 @@ of the day, so all are estimates. The whole sign-off runs are recorded in
      - 0
      - 0
      - 189,533
+   * - both
+     - clean ``make signoff`` of commit 2bd26be, then the release bars on the same layouts (`release <release_signoff.rst>`__, `13 <machias/13_view_comparison.rst>`__)
+     - GDS, hand-off views, flat timing, whole sign-off of each level, plain and with ``--release``: SIGNOFF PASS
+     - +21.1, +7.3 at sign-off
+     - 0
+     - +9.3, +8.2 at sign-off
+     - 0
+     - 0
+     - 12,582, 189,533
