@@ -61,7 +61,11 @@ each. The Tools description lists the make targets behind each file.
      - Flat timing across both levels at SS and FF in both modes, with the
        worst path of each crossing: consume offers and grants, the
        maintenance (write and key) bus, the leaves, the read-back, the pipe
-       ports, the ring and scan.
+       ports, the ring and scan. The engine enters as its sign-off netlist and
+       extracted parasitics once its whole sign-off run has written them, as
+       in ``make signoff``; under ``make`` alone on an empty build folder it
+       enters as an estimate extracted from its latest database, and the
+       summary's first line says which.
 
 The top reads copies of the engine's views under ``build/machias/views/``. The
 abstract's copy has its obstructions clipped to the 151.2 um outline, because
