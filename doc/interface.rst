@@ -199,7 +199,8 @@ refused that expectation and takes its next match in the list. The grants of
 one cycle are those of a decision made pipe by pipe in pipe order, in which
 each key takes the first expectation of its list that is persistent, or
 consume-once and neither granted earlier nor taken by a lower pipe in the
-cycle.
+cycle. This holds while the eight engines' copies of the table are equal; when
+an upset makes them differ, the grants follow `When the copies differ`_.
 
 A granted consume-once expectation is deleted from the table by the top, without
 a command (see `Consume-once`_).
@@ -408,6 +409,48 @@ that read the slot before the delete has passed the arbiter. While a split of a
 node is in progress, a grant of a slot of that node marks both the slot and its
 sibling slot, so the copy made by the split is consumed too.
 
+When the copies differ
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every engine holds a copy of the table, and all eight are written together, so
+they differ only after an upset. A leaf header has no check bits, so an upset
+valid bit or signature hides a stored entry from one engine, or makes one
+engine read a slot that the others hold as empty. A word with two flipped bits
+is uncorrectable in the one copy that holds it. Keys on two pipes that reach
+one leaf in one cycle can then offer unequal lists, and the grants of that
+cycle are made as follows. An offer is free when its slot is neither consumed
+nor granted in the cycle before.
+
+1. Fully specified offers. For each pipe p, let n be the number of lower pipes
+   whose keys reach the same fully specified leaf and offer at least one of the
+   slots that p offers. Pipe p is granted the (n + 1)-th of its free offers in
+   its rank order, or nothing when it has fewer.
+2. Wildcarded offers, rank by rank for k = 0 to 3. A pipe without a grant whose
+   offer of rank k is free is granted it, unless a lower pipe whose key reaches
+   the same wildcarded leaf is also without a grant and has a free offer of
+   rank k.
+3. Doubled grants. When pipes p and q, p lower, are granted the same slot (the
+   same tree, leaf and slot), pipe q's grant is withdrawn. Its result leaves as
+   a miss (``rsp_hit``, ``rsp_id`` and ``rsp_action`` 0), in the same cycle as
+   any other result, and its key is counted in ``REFUSED_CONSUMES`` and not in
+   ``GRANTED_CONSUMES``. The top sets ``ERROR_FLAGS`` bit 3. The slot is
+   consumed once, by pipe p's key.
+
+For equal copies these steps give the pipe-by-pipe decision of the Result
+section, and step 3 never applies. For unequal copies a key can be refused a
+slot that the pipe-by-pipe decision would grant it, or granted another of its
+offers, but no slot is granted to two keys in one cycle, and a slot granted
+once is not granted again until its consume delete has run. The engine of a
+withdrawn key still counts its result in ``HITS_LO``. An uncorrectable word in
+one copy is counted in that engine's ``ECC_UNCORRECTABLE`` at every lookup that
+reads it. An upset header bit is not detected. A valid bit that an upset sets
+shows that engine the word last written to the slot, which after a delete or
+consume delete is the removed entry, and its keys then match that entry as if
+it were stored.
+
+Consume deletes
+~~~~~~~~~~~~~~~
+
 Deletes of consumed entries share the maintenance windows with commands. When
 both wait, at most three consume deletes run for each command that starts. A
 consume delete takes two windows (64 cycles), so the sustained rate with no
@@ -542,7 +585,8 @@ Top registers (node 0)
      - 0
      - Bit 0 reserved opcode, bit 1 configure refused, bit 2 uncorrectable
        slot returned by an addressed read of the update engine (a probe never
-       returns one)
+       returns one), bit 3 a grant withdrawn because a lower pipe was granted
+       the same slot in the same cycle (see `When the copies differ`_)
    * - 0x0C
      - ``SPLITS``
      - RO
@@ -625,6 +669,10 @@ Where requests meet
        consume-once and not taken by a lower pipe, else a miss. A
        consume-once match that ranks below the pipe's best persistent match
        is never granted.
+   * - Two pipes granted one slot in one cycle, possible only when the
+       engines' copies of the table differ
+     - The higher pipe's result is a miss, counted as refused, and the top's
+       ``ERROR_FLAGS`` bit 3 is set (see `When the copies differ`_).
    * - A key reaches a consume-once expectation that is already granted
      - Refused; the key falls back as above, and ``REFUSED_CONSUMES`` counts
        the key if every consume-once match that ranks above its best

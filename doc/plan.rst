@@ -162,7 +162,12 @@ edge Ek.
      - The arbiter in the top decides and registers its grants.
    * - 8
      - The result is the granted slot, else the best persistent match, else a
-       miss. It is registered at the pipe edge.
+       miss. It is registered at the pipe edge. The top compares the
+       registered grants of the eight pipes and registers which of them to
+       withdraw.
+   * - 9
+     - The result leaves the engine, and the top turns a withdrawn one into a
+       miss on its way to the pins.
 
 The result is at the pin in cycle 9, nine cycles after acceptance. A key that
 is valid at the pin in a window cycle is accepted in the next cycle, so the
@@ -461,6 +466,40 @@ that read. In the cycle after the split ends the sibling slot is empty or holds
 the copy of the granted entry, because copies keep the slot of their original
 and no insert writes within one cycle.
 
+Doubled grants
+~~~~~~~~~~~~~~
+
+The two steps rely on every engine offering the same list for one key value.
+Copies of the table that differ after an upset break that, and the counts can
+then grant one slot to two pipes (the interface manual's When the copies
+differ). The exact decision for unequal lists is the chain of eight that does
+not fit the cycle, and the path from the engines' offer pins to the grant and
+mark registers has under 1 ps of setup left at SS in the flat timing of
+release 1.0, so nothing is added to it. Instead the arbiter compares the
+registered marks in cycle 8, pipe against every lower pipe, by tree, leaf and
+slot, and registers a withdraw bit for each pipe whose slot a lower pipe also
+holds. In cycle 9 that bit forces the pipe's ``rsp_hit``, ``rsp_id`` and
+``rsp_action`` to 0 between the engine's pins and the top's output buffers. The
+compare has a whole cycle, and the gate adds about 25 ps to output paths that
+had over 200 ps in hand. The result still leaves in cycle 9, so the latency
+stays at 9 cycles from acceptance and 10 from a key valid at the pin.
+
+The withdrawn pipe's engine has already taken the grant, so the result it
+would otherwise give (its best persistent match, or a lower consume-once
+offer) is lost and a miss leaves instead. The slot's mark is set twice in the
+same cycle, which sets one consumed bit, so the consume delete and the
+consumed bits are unchanged. ``GRANTED_CONSUMES`` counts the marks less the
+withdrawn ones, ``REFUSED_CONSUMES`` counts the withdrawn keys as refused, and
+the top's ``ERROR_FLAGS`` bit 3 records the event. With equal copies no two
+pipes are granted one slot, so the check never acts.
+
+This check is ECO 1 of release 1.0. The RTL of release 1.0 lacks it; the
+change stands as a patch beside the released sources, and the integration
+notes give the views it changes.
+
+Window slot and consume deletes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 In the window's pipeline slot no key reaches the arbiter, so the leaves and
 offers of that slot are ignored. Engine 0's read port instead reads the
 operation's leaf, and the update engine takes those consumed bits in phase 9.
@@ -545,6 +584,9 @@ detail open.
      - Set by a read-back flagged uncorrectable. A probe never returns such a
        slot, because an uncorrectable slot never matches, so in practice only
        addressed reads set it.
+   * - Top ``ERROR_FLAGS`` bit 3
+     - Set at the edge that registers the withdraw bit, so it reads 1 from
+       the cycle in which the miss leaves.
    * - ``GRANTED_CONSUMES``, ``REFUSED_CONSUMES``
      - Updated one cycle later than the other top counters, because the
        grants of a cycle are summed in a register first.
