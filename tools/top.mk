@@ -83,8 +83,12 @@ top-image: $(TOP_BUILD)/3_3_placed.odb
 	DEF=$(TOP_BUILD)/3_3_placed.def IMAGE=$(TOP_BUILD)/3_3_placed.png QT_QPA_PLATFORM=offscreen \
 	    openroad -threads $(TOP_THREADS) -exit flow/machias/image.tcl > $(TOP_LOGS)/image.log 2>&1
 
-top-check: $(TOP_BUILD)/3_3_placed.odb
-	DEF=$(TOP_BUILD)/3_3_placed.def openroad -threads $(TOP_THREADS) -exit scripts/check_top_floorplan.tcl
+# the checks of the routed top name its layout through TOP_FINAL, and the ECO's runs set it
+TOP_FINAL ?= $(TOP_BUILD)/6_final
+TOP_CHECK_DEF ?= $(TOP_BUILD)/3_3_placed.def
+
+top-check: $(TOP_CHECK_DEF:.def=.odb)
+	DEF=$(TOP_CHECK_DEF) openroad -threads $(TOP_THREADS) -exit scripts/check_top_floorplan.tcl
 
 top-early: $(TOP_BUILD)/3_3_placed.odb
 	signoff run signoff/machias.toml --early $(TOP_BUILD)/3_3_placed.def
@@ -95,23 +99,24 @@ top-route-image: $(TOP_BUILD)/6_final.odb
 
 # clock budgets of the specification on the routed top, at SS
 # SLVT share of the top's own cells, and of the chip's with eight engines
-top-final-vt: $(TOP_BUILD)/6_final.odb $(ENGINE_BUILD)/6_final.odb
-	python3 scripts/vt_share.py $(TOP_BUILD)/6_final.def
-	python3 scripts/vt_share.py $(TOP_BUILD)/6_final.def $(foreach engine,0 1 2 3 4 5 6 7,$(ENGINE_BUILD)/6_final.def)
+top-final-vt: $(TOP_FINAL).odb $(ENGINE_BUILD)/6_final.odb
+	python3 scripts/vt_share.py $(TOP_FINAL).def
+	python3 scripts/vt_share.py $(TOP_FINAL).def $(foreach engine,0 1 2 3 4 5 6 7,$(ENGINE_BUILD)/6_final.def)
 
-top-clocks: $(TOP_BUILD)/6_final.spef
-	DEF=$(TOP_BUILD)/6_final.def SPEF=$(TOP_BUILD)/6_final.spef \
+top-clocks: $(TOP_FINAL).spef
+	DEF=$(TOP_FINAL).def SPEF=$(TOP_FINAL).spef \
 	    openroad -threads $(TOP_THREADS) -exit scripts/top_clock_check.tcl
 
 # scan shift of the top's own three chains through the final netlist, at the lengths the stitching gave
-TOP_SCAN := $(TOP_BUILD)/scan
-SCAN_NETLIST ?= $(TOP_BUILD)/6_final.v
+TOP_SCAN ?= $(TOP_BUILD)/scan
+SCAN_NETLIST ?= $(TOP_FINAL).v
+STITCH_LOG ?= $(TOP_LOGS)/3_2_stitch.log
 SCAN_ENGINE_RTL := $(filter-out rtl/machias.v rtl/top_%.v,$(wildcard rtl/*.v)) $(wildcard sim/macros/*.v)
 top-scan: $(SCAN_NETLIST) scripts/top_scan_shift.sv scripts/top_scan_cells.tcl
 	mkdir -p $(TOP_SCAN)
 	tclsh scripts/top_scan_cells.tcl $(FLOW_HOME)/platforms/asap7/verilog/stdcell $(TOP_SCAN)/cells.v
-	lengths=$$(sed -n 's/^chain \([0-2]\) ([a-z_]*): \([0-9]*\) flops$$/+length\1=\2/p' $(TOP_LOGS)/3_2_stitch.log); \
-	test $$(echo $$lengths | wc -w) -eq 3 || { echo "chain lengths missing from $(TOP_LOGS)/3_2_stitch.log"; exit 1; }; \
+	lengths=$$(sed -n 's/^chain \([0-2]\) ([a-z_]*): \([0-9]*\) flops$$/+length\1=\2/p' $(STITCH_LOG)); \
+	test $$(echo $$lengths | wc -w) -eq 3 || { echo "chain lengths missing from $(STITCH_LOG)"; exit 1; }; \
 	timeout 600 poppy sim -nospecify $(TOP_SCAN)/cells.v $(SCAN_ENGINE_RTL) $(SCAN_NETLIST) scripts/top_scan_shift.sv \
 	    --top top_scan_shift_tb --threads $(TOP_THREADS) --build-threads $(TOP_THREADS) $$lengths > $(TOP_SCAN)/shift.log 2>&1; \
 	status=$$?; tail -n 4 $(TOP_SCAN)/shift.log; \
@@ -120,7 +125,7 @@ top-scan: $(SCAN_NETLIST) scripts/top_scan_shift.sv scripts/top_scan_cells.tcl
 # flat timing of the top with its eight engines, each corner and mode, beside the top alone against the engine's views
 # The engine's netlist and parasitics are those of its own sign-off run. Until that has them, its latest database
 # stands in, extracted here or estimated, and the summary says so.
-TOP_FLAT := build/handoff/flat
+TOP_FLAT ?= build/handoff/flat
 ENGINE_SIGNOFF ?= build/signoff/lookup_engine
 ENGINE_NETLIST ?= $(ENGINE_SIGNOFF)/layout/final.v
 ENGINE_SPEF_DIR ?= $(ENGINE_SIGNOFF)/parasitics
@@ -142,11 +147,11 @@ $(TOP_FLAT)/engine_estimate.v $(TOP_FLAT)/engine_estimate.spef: $(ENGINE_ESTIMAT
 	DATABASE=$(ENGINE_ESTIMATE_DB) NETLIST=$(TOP_FLAT)/engine_estimate.v SPEF=$(TOP_FLAT)/engine_estimate.spef \
 	    laypnr -threads $(TOP_THREADS) -exit scripts/engine_estimate.tcl > $(TOP_FLAT)/engine_estimate.log 2>&1
 
-flat-timing: $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(FLAT_ENGINE_FILES) scripts/flat_timing.tcl
+flat-timing: $(TOP_FINAL).v $(TOP_FINAL).spef $(FLAT_ENGINE_FILES) scripts/flat_timing.tcl
 	mkdir -p $(TOP_FLAT)
 	echo "engine: $(FLAT_KIND)" > $(TOP_FLAT)/summary.txt
 	failed=0; for corner in SS FF; do for mode in func shift; do for level in flat top; do \
-	    CORNER=$$corner MODE=$$mode LEVEL=$$level TOP_NETLIST=$(TOP_BUILD)/6_final.v TOP_SPEF=$(TOP_BUILD)/6_final.spef \
+	    CORNER=$$corner MODE=$$mode LEVEL=$$level TOP_NETLIST=$(TOP_FINAL).v TOP_SPEF=$(TOP_FINAL).spef \
 	    ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) ENGINE_SPEF=$(FLAT_ENGINE_SPEF) \
 	    ENGINE_LIB=$(TOP_BUILD)/views/lookup_engine_$$(echo $$corner | tr A-Z a-z).lib \
 	    laypnr -threads $(TOP_THREADS) -exit scripts/flat_timing.tcl > $(TOP_FLAT)/$${level}_$${corner}_$${mode}.log 2>&1 || failed=1; \
