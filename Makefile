@@ -17,8 +17,9 @@ include $(sort $(wildcard tools/*.mk))
 
 .PHONY: all signoff ci test
 
-# hand-off views of both levels and the flat timing across them, under build/handoff
-all: handoff flat-timing
+# hand-off views of both levels and the flat timing across them, under build/handoff, and those of
+# ECO 1 under build/handoff/eco1
+all: handoff flat-timing eco1-handoff eco1-pins eco1-flat-timing
 
 # steps
 # $(call step,NAME,COMMAND,NEEDED,KEY) runs COMMAND into STEP_DIR/NAME.log and writes pass, open
@@ -65,16 +66,18 @@ endef
 
 # whole sign-off
 # Both levels are built to GDS first, the engine's whole run then goes beside the top's build,
-# and the project's checks follow the top's whole run. The command's runs take most of the
-# machine's memory, so they queue on a lock where the shared cache folder exists.
-# SIGNOFF_FLAGS=--release gives both whole runs the release bars.
+# and the project's checks follow the top's whole run. ECO 1 then changes the routed top, and its
+# whole run and checks follow. The command's runs take most of the machine's memory, so they
+# queue on a lock where the shared cache folder exists.
+# SIGNOFF_FLAGS=--release gives the whole runs the release bars.
 ENGINE_SIGNOFF_CORES := 10
 TOP_SIGNOFF_CORES := 14
 SIGNOFF_FLAGS :=
 SIGNOFF_QUEUE := $(if $(wildcard /var/cache/machias/.),flock /var/cache/machias/signoff.lock)
 PROJECT_CHECKS := engine-check engine-vt engine-final-vt engine-scan engine-layers top-check top-final-vt top-scan \
     top-clocks sim flat-timing
-SIGNOFF_STEPS := engine-build engine top-build top $(PROJECT_CHECKS)
+ECO1_CHECKS := eco1-check eco1-final-vt eco1-scan eco1-clocks eco1-sim eco1-catch eco1-flat-timing eco1-pins
+SIGNOFF_STEPS := engine-build engine top-build top $(PROJECT_CHECKS) eco1-build eco1 $(ECO1_CHECKS)
 
 signoff:
 	@rm -rf build/checks && mkdir -p build/checks
@@ -100,6 +103,15 @@ signoff-top: signoff-engine signoff-top-build
 # the checks follow both whole runs, two at a time
 $(addprefix signoff-,$(PROJECT_CHECKS)): signoff-%: signoff-top
 	$(call step,$*,$(MAKE) --no-print-directory $*,,$*)
+
+signoff-eco1-build: signoff-top-build
+	$(call step,eco1-build,$(MAKE) --no-print-directory eco1-sources eco1-synth eco1-gds eco1-handoff,top-build)
+
+signoff-eco1: signoff-top signoff-eco1-build
+	$(call step,eco1,$(SIGNOFF_QUEUE) $(call whole_verdict,signoff/machias_eco1.toml -j $(TOP_SIGNOFF_CORES) $(SIGNOFF_FLAGS)),eco1-build)
+
+$(addprefix signoff-,$(ECO1_CHECKS)): signoff-%: signoff-eco1
+	$(call step,$*,$(MAKE) --no-print-directory $*,eco1-build,$*)
 
 # continuous integration
 # The engine's flow runs to its placed database, the last stage before the clock tree, and the
