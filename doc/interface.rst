@@ -200,7 +200,8 @@ one cycle are those of a decision made pipe by pipe in pipe order, in which
 each key takes the first expectation of its list that is persistent, or
 consume-once and neither granted earlier nor taken by a lower pipe in the
 cycle. This holds while the eight engines' copies of the table are equal; when
-an upset makes them differ, the grants follow `When the copies differ`_.
+an upset makes them differ, the grants and results follow `When the copies
+differ`_.
 
 A granted consume-once expectation is deleted from the table by the top, without
 a command (see `Consume-once`_).
@@ -370,7 +371,8 @@ Leaf header
 One 32-bit header per fully specified leaf. Slot s uses bits ``[5s+4:5s]``:
 bit 5s+4 is valid and ``[5s+3:5s]`` is the signature, key bits ``[27:24]`` of the
 entry. Bits 31 to 20 are 0. Only banks whose slot is valid with a matching
-signature are read.
+signature are read. The header has no check bits (see `When the copies
+differ`_).
 
 Node row
 ~~~~~~~~
@@ -432,8 +434,9 @@ nor granted in the cycle before.
 3. Doubled grants. When pipes p and q, p lower, are granted the same slot (the
    same tree, leaf and slot), pipe q's grant is withdrawn. Its result leaves as
    a miss (``rsp_hit``, ``rsp_id`` and ``rsp_action`` 0), in the same cycle as
-   any other result, and its key is counted in ``REFUSED_CONSUMES`` and not in
-   ``GRANTED_CONSUMES``. The top sets ``ERROR_FLAGS`` bit 3. The slot is
+   any other result, even when a persistent expectation or another of its
+   offers matches the key. The key is counted in ``REFUSED_CONSUMES`` and not
+   in ``GRANTED_CONSUMES``. The top sets ``ERROR_FLAGS`` bit 3. The slot is
    consumed once, by pipe p's key.
 
 For equal copies these steps give the pipe-by-pipe decision of the Result
@@ -443,10 +446,23 @@ offers, but no slot is granted to two keys in one cycle, and a slot granted
 once is not granted again until its consume delete has run. The engine of a
 withdrawn key still counts its result in ``HITS_LO``. An uncorrectable word in
 one copy is counted in that engine's ``ECC_UNCORRECTABLE`` at every lookup that
-reads it. An upset header bit is not detected. A valid bit that an upset sets
-shows that engine the word last written to the slot, which after a delete or
-consume delete is the removed entry, and its keys then match that entry as if
-it were stored.
+reads it. An uncorrectable word ranks among the slots of its leaf by its ID
+bits as stored, so an offer list of that engine can place the leaf's other
+slots at other ranks than the healthy copies do. An upset header bit is not
+detected. A valid bit that an upset sets shows that engine the word last
+written to the slot, which after a delete or consume delete is the removed
+entry, and its keys then match that entry as if it were stored, a consumed
+consume-once entry included.
+
+The update engine merges every header write from engine 0's read-back (see the
+specification, Table maintenance), so an upset header bit in engine 0 does not
+stay in one copy. The next insert, delete, split or consume delete that
+rewrites that leaf's header writes engine 0's bit to all eight copies. A
+cleared valid bit over a stored entry lets an insert take that slot, which
+overwrites the entry in every copy and leaves ``ENTRIES_FS`` one above the
+entries stored. A set valid bit over a removed entry makes that entry match
+again on every pipe. Neither is detected, and only a reset of ``clk``'s domain
+clears the count.
 
 Consume deletes
 ~~~~~~~~~~~~~~~
@@ -663,7 +679,8 @@ Where requests meet
 
    * - Case
      - Outcome
-   * - Several pipes match one consume-once expectation in one cycle
+   * - Several pipes match one consume-once expectation in one cycle, the
+       copies of the table being equal
      - The lowest-numbered pipe is granted. Each other pipe takes the next
        expectation of its list in the Result order that is persistent, or
        consume-once and not taken by a lower pipe, else a miss. A
@@ -673,7 +690,8 @@ Where requests meet
        engines' copies of the table differ
      - The higher pipe's result is a miss, counted as refused, and the top's
        ``ERROR_FLAGS`` bit 3 is set (see `When the copies differ`_).
-   * - A key reaches a consume-once expectation that is already granted
+   * - A key reaches a consume-once expectation that is already granted,
+       the copies of the table being equal
      - Refused; the key falls back as above, and ``REFUSED_CONSUMES`` counts
        the key if every consume-once match that ranks above its best
        persistent match was refused.
@@ -810,7 +828,8 @@ E0 at which a key is accepted: stage k runs in cycle k and ends at edge Ek.
      - out
      - 4, 8
      - Wildcarded consume-once matches in the same form, ranked by ID, then
-       by slot
+       by slot. In both lists an uncorrectable word ranks by its ID bits as
+       stored, uncorrected
    * - ``grant``
      - in
      - 8

@@ -479,10 +479,17 @@ release 1.0, so nothing is added to it. Instead the arbiter compares the
 registered marks in cycle 8, pipe against every lower pipe, by tree, leaf and
 slot, and registers a withdraw bit for each pipe whose slot a lower pipe also
 holds. In cycle 9 that bit forces the pipe's ``rsp_hit``, ``rsp_id`` and
-``rsp_action`` to 0 between the engine's pins and the top's output buffers. The
-compare has a whole cycle, and the gate adds about 25 ps to output paths that
-had over 200 ps in hand. The result still leaves in cycle 9, so the latency
-stays at 9 cycles from acceptance and 10 from a key valid at the pin.
+``rsp_action`` to 0 between the engine's pins and the top's output buffers.
+Each pipe's withdraw register stands in its port strip beside those buffers,
+so the wire from the compare at the spine centre, up to about 450 um and over
+the engine on M7, falls in cycle 8, which has the whole period. Cycle 9 then
+carries only the register, the gates and the buffer. The gate comes out of the
+40 ps that the pipe ports' budget leaves the top (Port budgets of the lookup
+engine), and more than that: the engine drives its results straight from its
+E8 registers, so the result pins of release 1.0 had over 200 ps in hand at SS,
+and the flat timing of the ECO's layout is what holds them. The result still
+leaves in cycle 9, so the latency stays at 9 cycles from acceptance and 10 from
+a key valid at the pin.
 
 The withdrawn pipe's engine has already taken the grant, so the result it
 would otherwise give (its best persistent match, or a lower consume-once
@@ -1013,7 +1020,8 @@ Channels
 
 Nothing of the top passes between two engines of a row. Each pipe's pins are
 above its own engine, the maintenance bus uses the bands, and every other
-connection is on the spine edge. A channel is therefore only the separation of
+connection is on the spine edge. ECO 1 adds one wire a pipe from the spine
+centre to the port strip, which crosses its engine on M7. A channel is therefore only the separation of
 two abstracts, 2 um of halo on each side and the remainder of the 0.432 um
 column grid between them. The channels are 5.184, 5.616 and 5.184 um from west
 to east, within the specification's 12 um. They hold no rows, since rows that
@@ -1025,7 +1033,7 @@ Spine
 The spine runs from the west column to the east keep-out between the two rows.
 It holds, from west to east, the command interface and the update engine, the
 top's ring node and register block, and at its centre the consume arbiter with
-the consumed-slot bits, the window generator, the reset distribution and the
+the consumed-slot bits and its doubled-grant compare, the window generator, the reset distribution and the
 maintenance bus register.
 
 The spine's wires alone need about 12 um of height. The busiest cut is just
