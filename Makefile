@@ -120,7 +120,7 @@ $(addprefix signoff-,$(ECO1_CHECKS)): signoff-%: signoff-eco1
 # other three.
 ENGINE_PLACED := build/lookup_engine/3_3_placed
 CI_STEPS := lock engine-function top-function engine-place engine-equiv engine-early engine-check \
-    top-synth top-early
+    top-synth top-early eco1-function
 
 ci:
 	@rm -rf build/ci && mkdir -p build/ci
@@ -143,6 +143,11 @@ ci-engine-function: | ci-lock
 
 ci-top-function: | ci-lock
 	$(call step,top-function,$(call verdict,signoff/machias.toml --only $(CI_FUNCTION) -j 6 --out build/ci/top_function))
+
+# ECO 1's bench on its patched sources
+ci-eco1-function: | ci-lock
+	$(call step,eco1-function,$(MAKE) --no-print-directory eco1-sources && \
+	    $(call verdict,signoff/machias_eco1.toml --only lock$(comma)design$(comma)bench -j 3 --out build/ci/eco1_function))
 
 ci-engine-place: | ci-lock
 	$(call step,engine-place,$(MAKE) --no-print-directory engine-place)
