@@ -451,8 +451,9 @@ bits as stored, so an offer list of that engine can place the leaf's other
 slots at other ranks than the healthy copies do. An upset header bit is not
 detected. A valid bit that an upset sets shows that engine the word last
 written to the slot, which after a delete or consume delete is the removed
-entry, and its keys then match that entry as if it were stored, a consumed
-consume-once entry included.
+entry. Those writes clear the slot's signature with its valid bit, so the
+removed entry matches that engine's keys again, as if it were stored, only
+when its key bits ``[27:24]`` are 0, a consumed consume-once entry included.
 
 The update engine merges every header write from engine 0's read-back (see the
 specification, Table maintenance), so an upset header bit in engine 0 does not
@@ -460,8 +461,8 @@ stay in one copy. The next insert, delete, split or consume delete that
 rewrites that leaf's header writes engine 0's bit to all eight copies. A
 cleared valid bit over a stored entry lets an insert take that slot, which
 overwrites the entry in every copy and leaves ``ENTRIES_FS`` one above the
-entries stored. A set valid bit over a removed entry makes that entry match
-again on every pipe. Neither is detected, and only a reset of ``clk``'s domain
+entries stored. A set valid bit over a removed entry whose key bits
+``[27:24]`` are 0 makes that entry match again on every pipe. Neither is detected, and only a reset of ``clk``'s domain
 clears the count.
 
 Consume deletes
