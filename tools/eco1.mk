@@ -28,7 +28,8 @@ $(ECO1)/old/.patched: eco/eco1_bench.patch $(shell git ls-files $(ECO1_TREES))
 
 
 # the reference of the equivalence proof: the patched top, synthesized as the release was
-$(ECO1)/synth/machias.v: $(ECO1)/src/.patched $(TOP_SDC) tools/synth.tcl $(ENGINE_LIB)
+# the top's make include is read after this one, so its names are not used in prerequisites
+$(ECO1)/synth/machias.v: $(ECO1)/src/.patched constraints/machias_func.sdc tools/synth.tcl build/machias/views/lookup_engine_ss.lib
 	mkdir -p $(ECO1_LOGS)
 	gatesyn tools/synth.tcl top=machias sdc=$(TOP_SDC) out=$(ECO1)/synth "files=$$(ls $(ECO1)/src/rtl/*.v | grep -v /lookup_engine.v)" \
 	    blackbox=lookup_engine libs=$(ENGINE_LIB) threads=$(TOP_THREADS) > $(ECO1_LOGS)/1_synth.log 2>&1
@@ -38,17 +39,17 @@ $(ECO1)/synth/machias.v: $(ECO1)/src/.patched $(TOP_SDC) tools/synth.tcl $(ENGIN
 # build/machias is the ECO's layout beside the released engine views, so that no script is copied.
 ECO1_ROOT := $(ECO1)/root
 ECO1_BLOCK := $(ECO1)/block
-ECO1_VIEW_ENV := ENGINE_LEF=$(CURDIR)/$(ENGINE_LEF) ENGINE_LIB=$(CURDIR)/$(ENGINE_LIB) ENGINE_FAST_LIB=$(CURDIR)/$(ENGINE_FAST_LIB)
+ECO1_VIEW_ENV = ENGINE_LEF=$(CURDIR)/$(ENGINE_LEF) ENGINE_LIB=$(CURDIR)/$(ENGINE_LIB) ENGINE_FAST_LIB=$(CURDIR)/$(ENGINE_FAST_LIB)
 
 $(ECO1_ROOT)/.linked: $(ECO1)/6_final.odb $(ECO1)/6_final.spef
 	rm -rf $(ECO1_ROOT) && mkdir -p $(ECO1_ROOT)/build/machias $(ECO1_BLOCK)
 	ln -s $(CURDIR)/flow $(CURDIR)/constraints $(ECO1_ROOT)/
 	ln -s $(CURDIR)/build/lookup_engine $(ECO1_ROOT)/build/lookup_engine
-	ln -s $(CURDIR)/$(ECO1)/6_final.odb $(CURDIR)/$(ECO1)/6_final.spef $(CURDIR)/$(TOP_BUILD)/views $(ECO1_ROOT)/build/machias/
+	ln -s $(CURDIR)/$(ECO1)/6_final.odb $(CURDIR)/$(ECO1)/6_final.spef $(CURDIR)/build/machias/views $(ECO1_ROOT)/build/machias/
 	ln -s $(CURDIR)/$(ECO1_BLOCK) $(ECO1_ROOT)/build/machias/block
 	touch $@
 
-$(ECO1_BLOCK)/machias_%.lib: $(ECO1_ROOT)/.linked $(TOP_BUILD)/views/lookup_engine_%.lib flow/machias/views.tcl constraints/machias_func.sdc
+$(ECO1_BLOCK)/machias_%.lib: $(ECO1_ROOT)/.linked build/machias/views/lookup_engine_%.lib flow/machias/views.tcl constraints/machias_func.sdc
 	cd $(ECO1_ROOT) && CORNER=$$(echo $* | tr a-z A-Z) $(ECO1_VIEW_ENV) laypnr -threads 4 -no_splash -exit flow/machias/views.tcl \
 	    > $(CURDIR)/$(ECO1_LOGS)/views_$*.log 2>&1
 
@@ -62,7 +63,7 @@ $(ECO1_BLOCK)/machias_%.sdc: $(ECO1_ROOT)/.linked flow/machias/constraints.tcl c
 # the ECO's views under their hand-off names; the engines' views are the released ones
 ECO1_HANDOFF := build/handoff/eco1
 ECO1_HANDOFF_SOURCES := $(ECO1)/6_final.gds $(ECO1)/6_final.v $(ECO1)/6_final.spef $(ECO1_BLOCK)/machias.lef \
-    $(foreach corner,$(VIEW_CORNERS),$(ECO1_BLOCK)/machias_$(corner).lib) $(foreach mode,$(MODES),$(ECO1_BLOCK)/machias_$(mode).sdc)
+    $(foreach corner,ss tt ff,$(ECO1_BLOCK)/machias_$(corner).lib) $(foreach mode,func shift,$(ECO1_BLOCK)/machias_$(mode).sdc)
 
 .PHONY: eco1-handoff eco1-pins eco1-view-compare eco1-flat-timing eco1-check eco1-final-vt eco1-scan eco1-clocks eco1-sim eco1-catch
 
@@ -78,8 +79,8 @@ $(ECO1_HANDOFF)/MANIFEST: $(ECO1_HANDOFF_SOURCES)
 	cd $(ECO1_HANDOFF) && find machias -type f | sort | xargs sha256sum > MANIFEST.tmp && mv MANIFEST.tmp MANIFEST
 
 # the block's pins in the ECO's abstract against the release's
-eco1-pins: $(ECO1_HANDOFF)/MANIFEST $(HANDOFF)/MANIFEST scripts/compare_lef_pins.py
-	python3 scripts/compare_lef_pins.py $(HANDOFF)/machias/machias.lef $(ECO1_HANDOFF)/machias/machias.lef
+eco1-pins: $(ECO1_HANDOFF)/MANIFEST build/handoff/MANIFEST scripts/compare_lef_pins.py
+	python3 scripts/compare_lef_pins.py build/handoff/machias/machias.lef $(ECO1_HANDOFF)/machias/machias.lef
 
 eco1-view-compare: $(ECO1_HANDOFF)/MANIFEST
 	$(MAKE) --no-print-directory view-compare COMPARE=$(ECO1_HANDOFF)/compare COMPARE_FINAL=$(ECO1)/6_final COMPARE_HANDOFF=$(ECO1_HANDOFF)
@@ -103,17 +104,17 @@ eco1-scan: $(ECO1)/6_final.odb
 	$(MAKE) --no-print-directory top-scan $(ECO1_TOP_CHECK) TOP_SCAN=$(ECO1)/scan
 
 # the simulator's four-state runs of the patched bench on the patched RTL
-ECO1_SIM_TESTS := $(SIM_TESTS) copies
+ECO1_SIM_TESTS = $(SIM_TESTS) copies
 
 eco1-sim: $(ECO1)/src/.patched
 	$(MAKE) --no-print-directory sim SIM_DIR=$(ECO1)/sim SIM_TESTS="$(ECO1_SIM_TESTS)" \
-	    SIM_DESIGN_FILES="$$(ls $(ECO1)/src/rtl/*.v) $(ECO1)/src/sim/memory_upsets.sv $$(ls $(ECO1)/src/sim/macros/*.v)" \
+	    SIM_DESIGN_FILES="$$(ls $(ECO1)/src/rtl/*.v | tr '\n' ' ') $(ECO1)/src/sim/memory_upsets.sv $$(ls $(ECO1)/src/sim/macros/*.v | tr '\n' ' ')" \
 	    SIM_BENCH_FILES="$(ECO1)/src/model/machias_model_pkg.sv $(ECO1)/src/tb/machias_tb.sv"
 
 # The copies run on the release's RTL must fail, and on the double grant, which its log names.
 eco1-catch: $(ECO1)/old/.patched
 	$(MAKE) --no-print-directory sim-copies SIM_DIR=$(ECO1)/old_sim SIM_TESTS=copies \
-	    SIM_DESIGN_FILES="$$(ls $(ECO1)/old/rtl/*.v) $(ECO1)/old/sim/memory_upsets.sv $$(ls $(ECO1)/old/sim/macros/*.v)" \
+	    SIM_DESIGN_FILES="$$(ls $(ECO1)/old/rtl/*.v | tr '\n' ' ') $(ECO1)/old/sim/memory_upsets.sv $$(ls $(ECO1)/old/sim/macros/*.v | tr '\n' ' ')" \
 	    SIM_BENCH_FILES="$(ECO1)/old/model/machias_model_pkg.sv $(ECO1)/old/tb/machias_tb.sv"; \
 	status=$$?; test $$status -ne 0 || { echo "the copies run passed on the release RTL"; exit 1; }
-	grep -m 3 'double grant' $(ECO1)/old_sim/copies.log
+	grep -m 3 'double grant: consume-once id' $(ECO1)/old_sim/copies.log
