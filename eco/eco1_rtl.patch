@@ -1,19 +1,16 @@
-diff --git a/rtl/machias.v b/rtl/machias.v
-index c9c583b..bbb1b38 100644
+diff -ruN a/rtl/machias.v b/rtl/machias.v
 --- a/rtl/machias.v
 +++ b/rtl/machias.v
-@@ -146,6 +146,10 @@ module machias (
+@@ -146,6 +146,8 @@
      wire [15:0]  mark_slot;
      wire [31:0]  mark_span;
      wire [7:0]   refused;
 +    wire [7:0]   doubled;
 +    wire [7:0]   withdraw;
-+    wire [7:0]   granted_once;
-+    wire [7:0]   refused_all;
  
      wire         cand_valid;
      wire         cand_tree;
-@@ -323,9 +327,15 @@ module machias (
+@@ -323,9 +325,13 @@
          .mark_leaf    (mark_leaf),
          .mark_slot    (mark_slot),
          .mark_span    (mark_span),
@@ -23,26 +20,20 @@ index c9c583b..bbb1b38 100644
 +        .withdraw     (withdraw)
      );
  
-+    // a doubled grant counts as refused, and its result leaves as a miss
-+    assign granted_once = mark_valid & ~doubled;
-+    assign refused_all = refused | doubled;
++
 +
      top_consumed_bits u_consumed_bits (
          .clk          (clk),
          .rst_n        (core_rst_n),
-@@ -379,8 +389,9 @@ module machias (
-         .count_delete        (count_delete),
-         .count_refused       (count_refused),
+@@ -381,6 +387,7 @@
          .count_split         (count_split),
--        .granted             (mark_valid),
--        .refused             (refused),
-+        .granted             (granted_once),
-+        .refused             (refused_all),
+         .granted             (mark_valid),
+         .refused             (refused),
 +        .withdrawn           (doubled),
          .error_opcode        (error_opcode),
          .error_configure     (error_configure),
          .error_uncorrectable (error_uncorrectable),
-@@ -405,6 +416,36 @@ module machias (
+@@ -405,6 +412,36 @@
      // the top's own chains are stitched after placement
      assign scan_out[2:0] = 3'd0;
  
@@ -79,7 +70,7 @@ index c9c583b..bbb1b38 100644
      lookup_engine u_engine0 (
          .clk             (clk),
          .ring_clk        (ring_clk),
-@@ -422,9 +463,9 @@ module machias (
+@@ -422,9 +459,9 @@
          .pipe_req_key    (pipe0_req_key),
          .pipe_req_tag    (pipe0_req_tag),
          .pipe_rsp_valid  (pipe0_rsp_valid),
@@ -92,7 +83,7 @@ index c9c583b..bbb1b38 100644
          .pipe_rsp_tag    (pipe0_rsp_tag),
          .ring_in_valid   (ring_valid[0]),
          .ring_in_data    (ring_data[15:0]),
-@@ -474,9 +515,9 @@ module machias (
+@@ -474,9 +511,9 @@
          .pipe_req_key    (pipe1_req_key),
          .pipe_req_tag    (pipe1_req_tag),
          .pipe_rsp_valid  (pipe1_rsp_valid),
@@ -105,7 +96,7 @@ index c9c583b..bbb1b38 100644
          .pipe_rsp_tag    (pipe1_rsp_tag),
          .ring_in_valid   (ring_valid[1]),
          .ring_in_data    (ring_data[31:16]),
-@@ -526,9 +567,9 @@ module machias (
+@@ -526,9 +563,9 @@
          .pipe_req_key    (pipe2_req_key),
          .pipe_req_tag    (pipe2_req_tag),
          .pipe_rsp_valid  (pipe2_rsp_valid),
@@ -118,7 +109,7 @@ index c9c583b..bbb1b38 100644
          .pipe_rsp_tag    (pipe2_rsp_tag),
          .ring_in_valid   (ring_valid[2]),
          .ring_in_data    (ring_data[47:32]),
-@@ -578,9 +619,9 @@ module machias (
+@@ -578,9 +615,9 @@
          .pipe_req_key    (pipe3_req_key),
          .pipe_req_tag    (pipe3_req_tag),
          .pipe_rsp_valid  (pipe3_rsp_valid),
@@ -131,7 +122,7 @@ index c9c583b..bbb1b38 100644
          .pipe_rsp_tag    (pipe3_rsp_tag),
          .ring_in_valid   (ring_valid[3]),
          .ring_in_data    (ring_data[63:48]),
-@@ -630,9 +671,9 @@ module machias (
+@@ -630,9 +667,9 @@
          .pipe_req_key    (pipe4_req_key),
          .pipe_req_tag    (pipe4_req_tag),
          .pipe_rsp_valid  (pipe4_rsp_valid),
@@ -144,7 +135,7 @@ index c9c583b..bbb1b38 100644
          .pipe_rsp_tag    (pipe4_rsp_tag),
          .ring_in_valid   (ring_valid[7]),
          .ring_in_data    (ring_data[127:112]),
-@@ -682,9 +723,9 @@ module machias (
+@@ -682,9 +719,9 @@
          .pipe_req_key    (pipe5_req_key),
          .pipe_req_tag    (pipe5_req_tag),
          .pipe_rsp_valid  (pipe5_rsp_valid),
@@ -157,7 +148,7 @@ index c9c583b..bbb1b38 100644
          .pipe_rsp_tag    (pipe5_rsp_tag),
          .ring_in_valid   (ring_valid[6]),
          .ring_in_data    (ring_data[111:96]),
-@@ -734,9 +775,9 @@ module machias (
+@@ -734,9 +771,9 @@
          .pipe_req_key    (pipe6_req_key),
          .pipe_req_tag    (pipe6_req_tag),
          .pipe_rsp_valid  (pipe6_rsp_valid),
@@ -170,7 +161,7 @@ index c9c583b..bbb1b38 100644
          .pipe_rsp_tag    (pipe6_rsp_tag),
          .ring_in_valid   (ring_valid[5]),
          .ring_in_data    (ring_data[95:80]),
-@@ -786,9 +827,9 @@ module machias (
+@@ -786,9 +823,9 @@
          .pipe_req_key    (pipe7_req_key),
          .pipe_req_tag    (pipe7_req_tag),
          .pipe_rsp_valid  (pipe7_rsp_valid),
@@ -183,11 +174,10 @@ index c9c583b..bbb1b38 100644
          .pipe_rsp_tag    (pipe7_rsp_tag),
          .ring_in_valid   (ring_valid[4]),
          .ring_in_data    (ring_data[79:64]),
-diff --git a/rtl/top_consume_arbiter.v b/rtl/top_consume_arbiter.v
-index 357ed6c..eaa5b3c 100644
+diff -ruN a/rtl/top_consume_arbiter.v b/rtl/top_consume_arbiter.v
 --- a/rtl/top_consume_arbiter.v
 +++ b/rtl/top_consume_arbiter.v
-@@ -29,7 +29,9 @@ module top_consume_arbiter (
+@@ -29,7 +29,9 @@
      output reg  [15:0] mark_slot,
      output wire [31:0] mark_span,
  
@@ -198,7 +188,7 @@ index 357ed6c..eaa5b3c 100644
  );
  
      // leaf pipeline from the engine pins (cycle 3) to the decision (cycle 7)
-@@ -301,4 +303,26 @@ module top_consume_arbiter (
+@@ -301,4 +303,26 @@
          end
      end
  
@@ -225,11 +215,10 @@ index 357ed6c..eaa5b3c 100644
 +    end
 +
  endmodule
-diff --git a/rtl/top_regs.v b/rtl/top_regs.v
-index ec75928..ffe89ed 100644
+diff -ruN a/rtl/top_regs.v b/rtl/top_regs.v
 --- a/rtl/top_regs.v
 +++ b/rtl/top_regs.v
-@@ -14,6 +14,7 @@ module top_regs (
+@@ -14,6 +14,7 @@
      input  wire        count_split,
      input  wire [7:0]  granted,
      input  wire [7:0]  refused,
@@ -237,7 +226,7 @@ index ec75928..ffe89ed 100644
      input  wire        error_opcode,
      input  wire        error_configure,
      input  wire        error_uncorrectable,
-@@ -42,7 +43,7 @@ module top_regs (
+@@ -42,7 +43,7 @@
  
      reg  [15:0] scratch;
      reg         enabled;
@@ -246,7 +235,35 @@ index ec75928..ffe89ed 100644
      reg  [15:0] inserts;
      reg  [15:0] deletes;
      reg  [15:0] refused_inserts;
-@@ -110,7 +111,7 @@ module top_regs (
+@@ -76,13 +77,25 @@
+     endfunction
+ 
+     // consume counts arrive up to eight a cycle
++    // The withdrawn grants come from the compare at the spine centre, so the grants are
++    // registered here once more and summed with them a cycle later.
++    reg  [7:0]  granted_q;
++    reg  [7:0]  refused_q;
++    reg  [7:0]  withdrawn_q;
++
+     always @(posedge clk) begin
+         if (!rst_n) begin
++            granted_q <= 8'd0;
++            refused_q <= 8'd0;
++            withdrawn_q <= 8'd0;
+             granted_sum <= 4'd0;
+             refused_sum <= 4'd0;
+         end else begin
+-            granted_sum <= ones(granted);
+-            refused_sum <= ones(refused);
++            granted_q <= granted;
++            refused_q <= refused;
++            withdrawn_q <= withdrawn;
++            granted_sum <= ones(granted_q & ~withdrawn_q);
++            refused_sum <= ones(refused_q | withdrawn_q);
+         end
+     end
+ 
+@@ -110,7 +123,7 @@
              scratch <= 16'd0;
              enabled <= 1'b1;
              inject <= 16'd0;
@@ -255,18 +272,18 @@ index ec75928..ffe89ed 100644
          end else begin
              if (write && (reg_addr == A_SCRATCH)) begin
                  scratch <= reg_wdata;
-@@ -123,8 +124,8 @@ module top_regs (
+@@ -123,8 +136,8 @@
              end else if (inject_taken) begin
                  inject <= 16'd0;
              end
 -            errors <= (errors & ~((write && (reg_addr == A_ERROR_FLAGS)) ? reg_wdata[2:0] : 3'd0))
 -                    | {error_uncorrectable, error_configure, error_opcode};
 +            errors <= (errors & ~((write && (reg_addr == A_ERROR_FLAGS)) ? reg_wdata[3:0] : 4'd0))
-+                    | {withdrawn != 8'd0, error_uncorrectable, error_configure, error_opcode};
++                    | {withdrawn_q != 8'd0, error_uncorrectable, error_configure, error_opcode};
          end
      end
  
-@@ -142,7 +143,7 @@ module top_regs (
+@@ -142,7 +155,7 @@
              A_GRANTED_CONSUMES: reg_rdata = granted_consumes;
              A_ENTRIES_FS: reg_rdata = {5'd0, entries_fs};
              A_ENTRIES_WC: reg_rdata = {5'd0, entries_wc};
