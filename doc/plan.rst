@@ -498,8 +498,9 @@ same cycle, which sets one consumed bit, so the consume delete and the
 consumed bits are unchanged. ``GRANTED_CONSUMES`` counts the marks less the
 withdrawn ones, ``REFUSED_CONSUMES`` counts the withdrawn keys as refused, and
 the top's ``ERROR_FLAGS`` bit 3 records the event. The register block stands
-at the west end of the spine, so the marks, the refusals and the compare's
-result are registered there once more before they are summed. With equal copies no two
+at the west end of the spine, up to 500 um from the withdraw registers, so the
+withdraw bits are registered there once more in the cycle after, and the marks
+and refusals wait two cycles for them before they are summed. With equal copies no two
 pipes are granted one slot, so the check never acts.
 
 This check is ECO 1 of release 1.0. The RTL of release 1.0 lacks it; the
@@ -595,11 +596,11 @@ detail open.
        addressed reads set it.
    * - Top ``ERROR_FLAGS`` bit 3
      - Set from a copy of the withdraw bits registered beside the register
-       block, so it reads 1 from the cycle after the miss leaves.
+       block, so it reads 1 from the second cycle after the miss leaves.
    * - ``GRANTED_CONSUMES``, ``REFUSED_CONSUMES``
-     - Updated two cycles later than the other top counters, because the
-       grants of a cycle are registered beside the register block with the
-       withdraw bits and then summed in a register. Release 1.0, without
+     - Updated three cycles later than the other top counters, because the
+       grants of a cycle wait two cycles beside the register block for the
+       withdraw bits and are then summed in a register. Release 1.0, without
        ECO 1, updates them one cycle later.
    * - ``ENTRIES_FS``, ``ENTRIES_WC``
      - Not counters. ``CONTROL`` neither stops nor clears them.

@@ -1,22 +1,20 @@
 diff -ruN a/rtl/machias.v b/rtl/machias.v
 --- a/rtl/machias.v
 +++ b/rtl/machias.v
-@@ -146,6 +146,8 @@
+@@ -146,6 +146,7 @@
      wire [15:0]  mark_slot;
      wire [31:0]  mark_span;
      wire [7:0]   refused;
-+    wire [7:0]   doubled;
 +    wire [7:0]   withdraw;
  
      wire         cand_valid;
      wire         cand_tree;
-@@ -323,9 +325,13 @@
+@@ -323,9 +324,12 @@
          .mark_leaf    (mark_leaf),
          .mark_slot    (mark_slot),
          .mark_span    (mark_span),
 -        .refused      (refused)
 +        .refused      (refused),
-+        .doubled      (doubled),
 +        .withdraw     (withdraw)
      );
  
@@ -25,15 +23,15 @@ diff -ruN a/rtl/machias.v b/rtl/machias.v
      top_consumed_bits u_consumed_bits (
          .clk          (clk),
          .rst_n        (core_rst_n),
-@@ -381,6 +387,7 @@
+@@ -381,6 +385,7 @@
          .count_split         (count_split),
          .granted             (mark_valid),
          .refused             (refused),
-+        .withdrawn           (doubled),
++        .withdrawn           (withdraw),
          .error_opcode        (error_opcode),
          .error_configure     (error_configure),
          .error_uncorrectable (error_uncorrectable),
-@@ -405,6 +412,36 @@
+@@ -405,6 +410,36 @@
      // the top's own chains are stitched after placement
      assign scan_out[2:0] = 3'd0;
  
@@ -70,7 +68,7 @@ diff -ruN a/rtl/machias.v b/rtl/machias.v
      lookup_engine u_engine0 (
          .clk             (clk),
          .ring_clk        (ring_clk),
-@@ -422,9 +459,9 @@
+@@ -422,9 +457,9 @@
          .pipe_req_key    (pipe0_req_key),
          .pipe_req_tag    (pipe0_req_tag),
          .pipe_rsp_valid  (pipe0_rsp_valid),
@@ -83,7 +81,7 @@ diff -ruN a/rtl/machias.v b/rtl/machias.v
          .pipe_rsp_tag    (pipe0_rsp_tag),
          .ring_in_valid   (ring_valid[0]),
          .ring_in_data    (ring_data[15:0]),
-@@ -474,9 +511,9 @@
+@@ -474,9 +509,9 @@
          .pipe_req_key    (pipe1_req_key),
          .pipe_req_tag    (pipe1_req_tag),
          .pipe_rsp_valid  (pipe1_rsp_valid),
@@ -96,7 +94,7 @@ diff -ruN a/rtl/machias.v b/rtl/machias.v
          .pipe_rsp_tag    (pipe1_rsp_tag),
          .ring_in_valid   (ring_valid[1]),
          .ring_in_data    (ring_data[31:16]),
-@@ -526,9 +563,9 @@
+@@ -526,9 +561,9 @@
          .pipe_req_key    (pipe2_req_key),
          .pipe_req_tag    (pipe2_req_tag),
          .pipe_rsp_valid  (pipe2_rsp_valid),
@@ -109,7 +107,7 @@ diff -ruN a/rtl/machias.v b/rtl/machias.v
          .pipe_rsp_tag    (pipe2_rsp_tag),
          .ring_in_valid   (ring_valid[2]),
          .ring_in_data    (ring_data[47:32]),
-@@ -578,9 +615,9 @@
+@@ -578,9 +613,9 @@
          .pipe_req_key    (pipe3_req_key),
          .pipe_req_tag    (pipe3_req_tag),
          .pipe_rsp_valid  (pipe3_rsp_valid),
@@ -122,7 +120,7 @@ diff -ruN a/rtl/machias.v b/rtl/machias.v
          .pipe_rsp_tag    (pipe3_rsp_tag),
          .ring_in_valid   (ring_valid[3]),
          .ring_in_data    (ring_data[63:48]),
-@@ -630,9 +667,9 @@
+@@ -630,9 +665,9 @@
          .pipe_req_key    (pipe4_req_key),
          .pipe_req_tag    (pipe4_req_tag),
          .pipe_rsp_valid  (pipe4_rsp_valid),
@@ -135,7 +133,7 @@ diff -ruN a/rtl/machias.v b/rtl/machias.v
          .pipe_rsp_tag    (pipe4_rsp_tag),
          .ring_in_valid   (ring_valid[7]),
          .ring_in_data    (ring_data[127:112]),
-@@ -682,9 +719,9 @@
+@@ -682,9 +717,9 @@
          .pipe_req_key    (pipe5_req_key),
          .pipe_req_tag    (pipe5_req_tag),
          .pipe_rsp_valid  (pipe5_rsp_valid),
@@ -148,7 +146,7 @@ diff -ruN a/rtl/machias.v b/rtl/machias.v
          .pipe_rsp_tag    (pipe5_rsp_tag),
          .ring_in_valid   (ring_valid[6]),
          .ring_in_data    (ring_data[111:96]),
-@@ -734,9 +771,9 @@
+@@ -734,9 +769,9 @@
          .pipe_req_key    (pipe6_req_key),
          .pipe_req_tag    (pipe6_req_tag),
          .pipe_rsp_valid  (pipe6_rsp_valid),
@@ -161,7 +159,7 @@ diff -ruN a/rtl/machias.v b/rtl/machias.v
          .pipe_rsp_tag    (pipe6_rsp_tag),
          .ring_in_valid   (ring_valid[5]),
          .ring_in_data    (ring_data[95:80]),
-@@ -786,9 +823,9 @@
+@@ -786,9 +821,9 @@
          .pipe_req_key    (pipe7_req_key),
          .pipe_req_tag    (pipe7_req_tag),
          .pipe_rsp_valid  (pipe7_rsp_valid),
@@ -177,22 +175,23 @@ diff -ruN a/rtl/machias.v b/rtl/machias.v
 diff -ruN a/rtl/top_consume_arbiter.v b/rtl/top_consume_arbiter.v
 --- a/rtl/top_consume_arbiter.v
 +++ b/rtl/top_consume_arbiter.v
-@@ -29,7 +29,9 @@
+@@ -29,7 +29,8 @@
      output reg  [15:0] mark_slot,
      output wire [31:0] mark_span,
  
 -    output reg  [7:0]  refused
 +    output reg  [7:0]  refused,
-+    output reg  [7:0]  doubled,
 +    output reg  [7:0]  withdraw
  );
  
      // leaf pipeline from the engine pins (cycle 3) to the decision (cycle 7)
-@@ -301,4 +303,26 @@
+@@ -301,4 +302,28 @@
          end
      end
  
 +    // one slot granted to two pipes
++    reg  [7:0]  doubled;
++
 +    // Engines whose copies of the table differ can offer unequal lists, and the
 +    // counts above can then grant a slot to two pipes. The grants are compared
 +    // by address once registered, and the higher pipe's result leaves as a miss
@@ -235,20 +234,24 @@ diff -ruN a/rtl/top_regs.v b/rtl/top_regs.v
      reg  [15:0] inserts;
      reg  [15:0] deletes;
      reg  [15:0] refused_inserts;
-@@ -76,13 +77,25 @@
+@@ -76,13 +77,31 @@
      endfunction
  
      // consume counts arrive up to eight a cycle
-+    // The withdrawn grants come from the compare at the spine centre, so the grants are
-+    // registered here once more and summed with them a cycle later.
++    // The withdraw bits are registered beside the engines, a cycle after the grants, and
++    // cross the die to this block in the next cycle. The grants wait two cycles for them.
 +    reg  [7:0]  granted_q;
++    reg  [7:0]  granted_qq;
 +    reg  [7:0]  refused_q;
++    reg  [7:0]  refused_qq;
 +    reg  [7:0]  withdrawn_q;
 +
      always @(posedge clk) begin
          if (!rst_n) begin
 +            granted_q <= 8'd0;
++            granted_qq <= 8'd0;
 +            refused_q <= 8'd0;
++            refused_qq <= 8'd0;
 +            withdrawn_q <= 8'd0;
              granted_sum <= 4'd0;
              refused_sum <= 4'd0;
@@ -256,14 +259,16 @@ diff -ruN a/rtl/top_regs.v b/rtl/top_regs.v
 -            granted_sum <= ones(granted);
 -            refused_sum <= ones(refused);
 +            granted_q <= granted;
++            granted_qq <= granted_q;
 +            refused_q <= refused;
++            refused_qq <= refused_q;
 +            withdrawn_q <= withdrawn;
-+            granted_sum <= ones(granted_q & ~withdrawn_q);
-+            refused_sum <= ones(refused_q | withdrawn_q);
++            granted_sum <= ones(granted_qq & ~withdrawn_q);
++            refused_sum <= ones(refused_qq | withdrawn_q);
          end
      end
  
-@@ -110,7 +123,7 @@
+@@ -110,7 +129,7 @@
              scratch <= 16'd0;
              enabled <= 1'b1;
              inject <= 16'd0;
@@ -272,7 +277,7 @@ diff -ruN a/rtl/top_regs.v b/rtl/top_regs.v
          end else begin
              if (write && (reg_addr == A_SCRATCH)) begin
                  scratch <= reg_wdata;
-@@ -123,8 +136,8 @@
+@@ -123,8 +142,8 @@
              end else if (inject_taken) begin
                  inject <= 16'd0;
              end
@@ -283,7 +288,7 @@ diff -ruN a/rtl/top_regs.v b/rtl/top_regs.v
          end
      end
  
-@@ -142,7 +155,7 @@
+@@ -142,7 +161,7 @@
              A_GRANTED_CONSUMES: reg_rdata = granted_consumes;
              A_ENTRIES_FS: reg_rdata = {5'd0, entries_fs};
              A_ENTRIES_WC: reg_rdata = {5'd0, entries_wc};
