@@ -31,3 +31,19 @@ machias,setup_slack_ns,0.007336
 machias,synth_cells,33368
 machias,timed_endpoints,20454
 machias,wire_length_um,779425
+machias-eco1,bench_cycles,9115
+machias-eco1,bench_latency_max_cycles,10
+machias-eco1,bench_lookups_per_kcycle,7750
+machias-eco1,cell_area_um2,6607.61
+machias-eco1,core_area_um2,227715
+machias-eco1,die_area_um2,228060
+machias-eco1,excepted_endpoints,792
+machias-eco1,exceptions,16
+machias-eco1,hold_slack_ns,0.007273
+machias-eco1,max_delays_ns,10.941
+machias-eco1,period_ns,0.941
+machias-eco1,power_mw,271.62
+machias-eco1,setup_slack_ns,0.007559
+machias-eco1,synth_cells,33497
+machias-eco1,timed_endpoints,20550
+machias-eco1,wire_length_um,816519
