@@ -348,10 +348,11 @@ found are below.
        which the interface manual did not give.
      - medium
      - The Result section now gives the order by slot and the slot that an
-       insert takes. No bench check was added, because the reference model
-       orders equal IDs by insert order, which equals slot order only while
-       no delete has freed a lower slot.
-     - not run
+       insert takes. With ECO 1 the reference model orders equal IDs by slot,
+       and the bench checks two wildcarded expectations of equal ID, one
+       consume-once and one persistent, after a delete has freed the lower
+       slot.
+     - bench run copies of ECO 1
    * - U3
      - The copies differ: engine 0's copy of one fully specified bank row
        holds an uncorrectable word, or its leaf header (which has no check
@@ -359,8 +360,80 @@ found are below.
        lists, and the count of lower pipes with the same offers gives both
        pipes the same slot.
      - medium
-     - None. The guarantee that a consume-once expectation is granted once
-       holds for equal copies. A guard that drops a grant of a slot that a
-       lower pipe takes would need copies that differ to be tested, which the
-       testbench cannot make from the ports. The case is a listed weakness.
-     - not run
+     - ECO 1: the registered grants are compared by address, and a pipe
+       whose slot a lower pipe also holds has its grant withdrawn and its
+       result turned into a miss, counted and flagged (interface manual,
+       When the copies differ). The testbench makes one copy differ through
+       the SRAM models.
+     - bench run copies of ECO 1, which fails on the release 1.0 RTL with the
+       double grant
+
+Findings on ECO 1
+-----------------
+
+ECO 1 closes U3 at the top alone, as the interface manual's When the copies
+differ and the specification's Doubled grants give it. It was reviewed on the
+requirements, the specification and the interface manual as changed, without
+the RTL. Each case below became a check in the bench run ``copies`` of ECO 1,
+or names the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Engine 0's copy of header 33 loses the valid bit of slot 0, which holds
+       a persistent expectation. Headers are merged from engine 0's read-back,
+       so the next insert into leaf 33 takes slot 0 in all eight copies: the
+       expectation is lost everywhere and ``ENTRIES_FS`` stays one too high.
+       A valid bit set over a deleted entry spreads the same way. The manual
+       said that a header upset affects one engine.
+     - high
+     - None in ECO 1, since only the top changes and the header has no check
+       bits. The manual now states both outcomes. Check bits in the header's
+       unused bits 31 to 20 need an engine release. The first check of the
+       set bit failed at signature 5, because a delete clears the slot's
+       signature with its valid bit, so the removed entry returns only when
+       its signature is 0; the manual now says so, and the check expects it
+       at signatures 0 and 5.
+     - bench run copies of ECO 1 (the stated outcome)
+   * - V2
+     - A key withdrawn by step 3 also loses its persistent match, which the
+       Result section and the table of cases still gave it.
+     - medium
+     - The manual now says that results follow the copies-differ rules, that a
+       withdrawn key misses even with a persistent match, and limits the two
+       rows of the table of cases to equal copies.
+     - bench run copies of ECO 1
+   * - V3
+     - The rank of an uncorrectable wildcarded word was not given, so the
+       grants of step 2 had two possible outcomes.
+     - medium
+     - The manual now gives it: an uncorrectable word ranks by its ID bits as
+       stored. The engine already ranked so.
+     - bench run copies of ECO 1, with the flipped bits outside and inside the
+       ID
+   * - V4
+     - The withdraw wire from the spine centre to the port strip was neither
+       placed nor budgeted, and the gate takes more than the top's 40 ps share
+       of the pipe output budget.
+     - medium
+     - The specification now gives the register's place, beside a clock leaf
+       at the spine edge of its engine, the cycle of each wire and the budget.
+       The worst pipe's results keep 89 ps of setup at SS in the flat timing
+       of the ECO's layout.
+     - ``eco1-flat-timing`` and the whole sign-off run of ``machias-eco1``
+   * - V5
+     - Copies that differ cannot be made at the ports, so the withdraw logic
+       could not be tested.
+     - low
+     - The testbench injects upsets into one engine's SRAM models, which take
+       requests from the bench by instance path, in RTL and netlist
+       simulation.
+     - bench run copies of ECO 1, in the whole sign-off run's bench and gate
+       simulation

@@ -67,6 +67,44 @@ each. The Tools description lists the make targets behind each file.
        enters as an estimate extracted from its latest database, and the
        summary's first line says which.
 
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 is release 1.0 with ECO 1, the doubled-grant check of the
+Machias-EXP interface manual (When the copies differ). Only the top's logic
+changed, by a layout change on the released routed top, so the engine's views
+are those of release 1.0 and only the top's own views were written again.
+``make`` writes them under ``build/handoff/eco1/machias`` beside the release's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.1 against release 1.0
+   * - ``machias.gds``, ``machias.v``, ``machias.spef``
+     - Changed: the change's 1,168 cells, 127 cells of the old count logic
+       removed, 33 released cells shifted by a site or a row, and the wires
+       of the touched nets. Placement, pins and clock tree are otherwise as
+       released.
+   * - ``machias.lef``
+     - Unchanged, byte for byte; ``make eco1-pins`` holds its 1,418 pins and
+       outline to the release's.
+   * - ``machias_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - Changed in their arcs to the pipe result ports, which now pass the
+       withdraw gates. At the pipe and command ports the views read within
+       1.2 ps of the top's own timing, and against flat timing up to 2.4 ps
+       pessimistic on setup at SS and 4.6 ps pessimistic and 1.1 ps
+       optimistic on hold at FF (``make eco1-view-compare``).
+   * - ``machias_func.sdc``, ``machias_shift.sdc``
+     - Written again from the changed layout; the source constraints are
+       unchanged.
+   * - ``lookup_engine/*``
+     - Unchanged.
+
+The ECO's pipe results keep at least 88 ps of setup at SS at the ports, against
+over 200 ps in release 1.0, because the withdraw register's output crosses the
+engine in the result's cycle.
+
 The top reads copies of the engine's views under ``build/machias/views/``. The
 abstract's copy has its obstructions clipped to the 151.2 um outline, because
 the abstract bloats them 23 nm past it and the bloat shorted every M5 wire into

@@ -480,14 +480,17 @@ registered marks in cycle 8, pipe against every lower pipe, by tree, leaf and
 slot, and registers a withdraw bit for each pipe whose slot a lower pipe also
 holds. In cycle 9 that bit forces the pipe's ``rsp_hit``, ``rsp_id`` and
 ``rsp_action`` to 0 between the engine's pins and the top's output buffers.
-Each pipe's withdraw register stands in its port strip beside those buffers,
-so the wire from the compare at the spine centre, up to about 450 um and over
-the engine on M7, falls in cycle 8, which has the whole period. Cycle 9 then
-carries only the register, the gates and the buffer. The gate comes out of the
-40 ps that the pipe ports' budget leaves the top (Port budgets of the lookup
-engine), and more than that: the engine drives its results straight from its
-E8 registers, so the result pins of release 1.0 had over 200 ps in hand at SS,
-and the flat timing of the ECO's layout is what holds them. The result still
+The compare stands in spine rows east of the arbiter, where the release left
+most tracks free, because the spine around the arbiter carries the buses of
+all eight engines. Each pipe's withdraw register stands at the spine edge that
+faces its engine, beside a leaf of the clock tree, since the port strips have
+no clock leaf. The compare's result reaches it in cycle 8, which has the whole
+period. In cycle 9 its output crosses the engine on M7 to the gates in the
+port strip. The gate and that wire come out of the 40 ps that the pipe ports'
+budget leaves the top (Port budgets of the lookup engine), and more: the
+engine drives its results straight from its E8 registers, so the result pins
+of release 1.0 had over 200 ps in hand at SS. In the flat timing of the ECO's
+layout the worst pipe's results (pipe 1) keep 89 ps at SS. The result still
 leaves in cycle 9, so the latency stays at 9 cycles from acceptance and 10 from
 a key valid at the pin.
 
