@@ -329,3 +329,30 @@ of the day, so all are estimates. The whole sign-off runs are recorded in
      - 0
      - 0
      - 12,582, 189,533
+   * - top
+     - ECO 1, compare logic in fill gaps beside the arbiter (`15 <machias/15_eco1.rst>`__)
+     - detailed route, stopped
+     - not extracted
+     - -
+     - -
+     - 3,617 tracks (incremental)
+     - 6,500 to 8,000
+     - -
+   * - top
+     - ECO 1, compare in free spine rows, counts in one cycle from the compare (`15 <machias/15_eco1.rst>`__)
+     - ECO route and repair
+     - -549.8
+     - -
+     - +6.0
+     - 0 (incremental)
+     - 0
+     - -
+   * - top
+     - ECO 1, counts from the withdraw registers, clock wires kept, released cells held (`15 <machias/15_eco1.rst>`__)
+     - ECO route and repair, fill, GDS, views, flat timing, whole sign-off: SIGNOFF PASS machias-eco1
+     - +1.25 (+7.6 at sign-off)
+     - 0
+     - +7.45 (+7.3 at sign-off)
+     - 0 (incremental)
+     - 0
+     - 189,499 (at sign-off)
