@@ -1,7 +1,108 @@
 Release sign-off on a clean build
 =================================
 
-This record holds the runs behind release 1.0. A fresh clone of commit
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1. A fresh clone of commit 7f201c4, with
+``build/`` linked to a new empty folder under ``/var/cache``, ran ``make
+signoff`` once with no hand step (22:53 to 00:39 UTC, 105 minutes), and it
+ended with 25 steps passed and none failed. It built both released levels to
+GDS, ran the ECO on the released routed top, ran the
+sign-off command's whole run of the engine, the top and the ECO, and then every
+project check of each. The engine's whole run waited 37 minutes on the shared
+lock behind the ECO's run with the release bars below, which the step time
+includes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result, time (s)
+   * - engine-build
+     - pass, 68
+   * - top-build
+     - pass, 340
+   * - eco1-build
+     - pass, 149
+   * - engine
+     - pass, 2,780
+   * - top
+     - pass, 1,556
+   * - engine-vt
+     - pass, 1
+   * - engine-final-vt
+     - pass, 1
+   * - engine-check
+     - pass, 4
+   * - engine-scan
+     - pass, 3
+   * - engine-layers
+     - pass, 4
+   * - top-check
+     - pass, 6
+   * - top-scan
+     - pass, 5
+   * - top-final-vt
+     - pass, 11
+   * - sim
+     - pass, 56
+   * - top-clocks
+     - pass, 69
+   * - flat-timing
+     - pass, 58
+   * - eco1
+     - pass, 1,704
+   * - eco1-final-vt
+     - pass, 11
+   * - eco1-scan
+     - pass, 5
+   * - eco1-check
+     - pass, 21
+   * - eco1-clocks
+     - pass, 65
+   * - eco1-sim
+     - pass, 62
+   * - eco1-catch
+     - pass, 5
+   * - eco1-pins
+     - pass, 1
+   * - eco1-flat-timing
+     - pass, 43
+
+The DEF of each level equals, line for line once its header comments are left
+out, the one of release 1.0's clean build (engine and top) and of the build
+in which the ECO was developed, so the three builds hold the same layouts.
+
+Verdict lines of the three whole runs:
+
+::
+
+    SIGNOFF PASS lookup_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS machias: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS machias-eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+``signoff run signoff/machias_eco1.toml --release`` ran in the development
+build on the same ECO layout and ended in ``SIGNOFF PASS machias-eco1: 31
+passed; not applicable: antenna, rebuilt, faults`` with ``release`` true in
+its report; its mutants count 29 of 30 and 17 of 20 (control), and its bench
+runs took 39.5 s together while a CI run shared the machine (27.0 s in the
+ECO's first whole run). The engine's run with the release bars was not
+repeated: its layout is unchanged from release 1.0, whose run with the release
+bars is below. ``.ci/run`` on a fresh clone of commit 1b86dcf with ``HOME``
+unset gave 10 passed, 0 failed in 1,014 s, sharing the machine with these
+runs.
+
+Survivors of the ECO's mutant runs, with no new test: mutant 90 (the window
+gate's phase compare) and 105 (the ring answer's load condition), as in
+release 1.0, and mutant 102, the update engine's ``issued`` flag held at 1 in
+reset, which release 1.0's run set aside by rule and the ECO's counts as a
+survivor.
+
+Release 1.0
+-----------
+
+This section holds the runs behind release 1.0. A fresh clone of commit
 2bd26be, with ``build/`` linked to a new empty folder under ``/var/cache``,
 ran ``make signoff`` once with no hand step. It synthesized and laid out both
 levels to GDS, wrote the hand-off views, ran the sign-off command's whole run
