@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
+import argparse
 import re
 import sys
 from collections import defaultdict
 
-CHAINS = 5
+REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL)")
 INSTANCE = re.compile(r"^\s*([A-Za-z]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*?)\)\s*;", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
 PASSING = re.compile(r"^(BUF|HB|INV)")
@@ -54,18 +55,19 @@ def reach(net, cells, loads, aliases):
 def trace(index, cells, loads, aliases):
     net = f"scan_in[{index}]"
     end = f"scan_out[{index}]"
-    length = 0
+    order = []
     inverted = 0
     while True:
         reached = reach(net, cells, loads, aliases)
         flops = [(name, parity) for _, name, parity in reached if name]
         ends = [parity for current, name, parity in reached if not name and current == end]
         if ends and not flops:
-            return length, inverted ^ ends[0]
+            return order, inverted ^ ends[0]
         if len(flops) != 1:
-            sys.exit(f"scan_chains: chain {index} has {len(flops)} next flops after {length}, at net {net}")
+            sys.exit(f"scan_chains: chain {index} has {len(flops)} next flops after {len(order)}, at net {net}")
         name, parity = flops[0]
-        length += 1
+        order.append(name)
+        length = len(order)
         inverted ^= parity ^ 1
         net = cells[name][1].get("QN")
         if net is None or length > len(cells):
@@ -73,24 +75,38 @@ def trace(index, cells, loads, aliases):
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: scan_chains.py NETLIST")
+    parser = argparse.ArgumentParser(description="trace the scan chains of a flat netlist")
+    parser.add_argument("netlist")
+    parser.add_argument("--chains", type=int, default=5)
+    parser.add_argument("--order", help="file for each chained register's chain and position")
+    arguments = parser.parse_args()
     try:
-        cells, loads, aliases = read(sys.argv[1])
+        cells, loads, aliases = read(arguments.netlist)
     except OSError as error:
         sys.exit(f"scan_chains: {error}")
-    flops = sum(1 for master, _ in cells.values() if master.startswith("SDFH"))
-    if not flops:
-        sys.exit(f"scan_chains: no scan flops in {sys.argv[1]}")
+    registers = sorted(name for name, (master, _) in cells.items() if REGISTER.match(master))
+    if not any(cells[name][0].startswith("SDFH") for name in registers):
+        sys.exit(f"scan_chains: no scan flops in {arguments.netlist}")
     words = []
-    total = 0
-    for index in range(CHAINS):
-        length, inverted = trace(index, cells, loads, aliases)
-        print(f"chain {index}: {length} flops, {'inverting' if inverted else 'not inverting'}", file=sys.stderr)
-        words += [f"+length{index}={length}", f"+inverted{index}={inverted}"]
-        total += length
-    if total != flops:
-        sys.exit(f"scan_chains: {total} of {flops} scan flops are in chains")
+    chained = {}
+    for index in range(arguments.chains):
+        order, inverted = trace(index, cells, loads, aliases)
+        print(f"chain {index}: {len(order)} flops, {'inverting' if inverted else 'not inverting'}", file=sys.stderr)
+        words += [f"+length{index}={len(order)}", f"+inverted{index}={inverted}"]
+        for position, name in enumerate(order, 1):
+            chained[name] = (index, position)
+
+    # every register of the netlist, scan or not, must stand on a chain
+    unchained = [name for name in registers if name not in chained]
+    print(f"registers: {len(registers)}, {len(chained)} on chains, {len(unchained)} on none", file=sys.stderr)
+    if unchained:
+        for name in unchained[:60]:
+            print(f"on no chain: {name} ({cells[name][0]})", file=sys.stderr)
+        sys.exit(f"scan_chains: {len(unchained)} of {len(registers)} registers are on no chain")
+    if arguments.order:
+        with open(arguments.order, "w") as text:
+            for name, (index, position) in sorted(chained.items(), key=lambda item: item[1]):
+                text.write(f"{index} {position} {name}\n")
     print(" ".join(words))
 
 
