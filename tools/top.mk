@@ -107,19 +107,24 @@ top-clocks: $(TOP_FINAL).spef
 	DEF=$(TOP_FINAL).def SPEF=$(TOP_FINAL).spef \
 	    openroad -threads $(TOP_THREADS) -exit scripts/top_clock_check.tcl
 
-# scan shift of the top's own three chains through the final netlist, at the lengths the stitching gave
+# scan shift of the top's own three chains through the final netlist
+# The chains are traced in the netlist, and every register of the top must stand on one. With
+# SCAN_BASE_NETLIST, each register that the chains gained since that netlist is also watched
+# as the pattern passes it.
 TOP_SCAN ?= $(TOP_BUILD)/scan
 SCAN_NETLIST ?= $(TOP_FINAL).v
-STITCH_LOG ?= $(TOP_LOGS)/3_2_stitch.log
+SCAN_BASE_NETLIST ?=
 SCAN_ENGINE_RTL := $(filter-out rtl/machias.v rtl/top_%.v,$(wildcard rtl/*.v)) $(wildcard sim/macros/*.v)
-top-scan: $(SCAN_NETLIST) scripts/top_scan_shift.sv scripts/top_scan_cells.tcl
+top-scan: $(SCAN_NETLIST) scripts/top_scan_shift.sv scripts/top_scan_cells.tcl scripts/scan_chains.py scripts/scan_watch.py
 	mkdir -p $(TOP_SCAN)
 	tclsh scripts/top_scan_cells.tcl $(FLOW_HOME)/platforms/asap7/verilog/stdcell $(TOP_SCAN)/cells.v
-	lengths=$$(sed -n 's/^chain \([0-2]\) ([a-z_]*): \([0-9]*\) flops$$/+length\1=\2/p' $(STITCH_LOG)); \
-	test $$(echo $$lengths | wc -w) -eq 3 || { echo "chain lengths missing from $(STITCH_LOG)"; exit 1; }; \
+	python3 scripts/scan_chains.py --chains 3 --order $(TOP_SCAN)/order.txt $(SCAN_NETLIST) > $(TOP_SCAN)/chains.args
+	$(if $(SCAN_BASE_NETLIST),python3 scripts/scan_chains.py --chains 3 --order $(TOP_SCAN)/base_order.txt $(SCAN_BASE_NETLIST) > /dev/null)
+	$(if $(SCAN_BASE_NETLIST),python3 scripts/scan_watch.py $(TOP_SCAN)/order.txt $(TOP_SCAN)/base_order.txt > $(TOP_SCAN)/scan_watch.svh)
 	timeout 600 poppy sim -nospecify $(TOP_SCAN)/cells.v $(SCAN_ENGINE_RTL) $(SCAN_NETLIST) scripts/top_scan_shift.sv \
-	    --top top_scan_shift_tb --threads $(TOP_THREADS) --build-threads $(TOP_THREADS) $$lengths > $(TOP_SCAN)/shift.log 2>&1; \
-	status=$$?; tail -n 4 $(TOP_SCAN)/shift.log; \
+	    $(if $(SCAN_BASE_NETLIST),+define+SCAN_WATCH -I $(TOP_SCAN)) \
+	    --top top_scan_shift_tb --threads $(TOP_THREADS) --build-threads $(TOP_THREADS) $$(cat $(TOP_SCAN)/chains.args) > $(TOP_SCAN)/shift.log 2>&1; \
+	status=$$?; tail -n 5 $(TOP_SCAN)/shift.log; \
 	test $$status -eq 0 && grep -qx "BENCH PASS" $(TOP_SCAN)/shift.log && ! grep -q "BENCH FAIL" $(TOP_SCAN)/shift.log
 
 # flat timing of the top with its eight engines, each corner and mode, beside the top alone against the engine's views
