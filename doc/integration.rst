@@ -105,6 +105,38 @@ The ECO's pipe results keep at least 88 ps of setup at SS at the ports, against
 over 200 ps in release 1.0, because the withdraw register's output crosses the
 engine in the result's cycle.
 
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 is release 1.1 with ECO 2, which puts ECO 1's 49 registers on the
+scan chains. It changes no RTL. The registers become scan flip-flops of the
+released kind, five sites wider, each placed in the nearest free gap, and are
+stitched into top chains 0 and 1. Five gates that drive their data inputs
+take their SLVT twins in place. ``make`` writes the views under
+``build/handoff/eco2/machias``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.2 against release 1.1
+   * - ``machias.gds``, ``machias.v``, ``machias.spef``
+     - Changed: the 49 registers replaced and moved, five gates swapped, and
+       the wires of the touched nets. No cell is added or removed.
+   * - ``machias.lef``
+     - Unchanged in its pins and outline (``make eco2-pins``).
+   * - ``machias_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - Written again from the changed layout.
+   * - ``machias_func.sdc``, ``machias_shift.sdc``
+     - Written again from the changed layout; the source constraints are
+       unchanged.
+   * - ``lookup_engine/*``
+     - Unchanged.
+
+Chains 0 and 1 grow from 1,861 and 1,862 flip-flops to 1,886 each (see `Scan
+chains`_), so a test program written for release 1.0 or 1.1 must be
+regenerated for release 1.2.
+
 The top reads copies of the engine's views under ``build/machias/views/``. The
 abstract's copy has its obstructions clipped to the 151.2 um outline, because
 the abstract bloats them 23 nm past it and the bloat shorted every M5 wire into
@@ -294,23 +326,30 @@ clocks.
 
    * - Chains
      - Clock
-     - Flip-flops each
+     - Flip-flops, releases 1.0 and 1.1
+     - Flip-flops, release 1.2
    * - 0, 1 (top)
      - ``clk``
-     - 1,613 each
+     - 1,861 and 1,862
+     - 1,886 each
    * - 2 (top)
      - ``ring_clk``
      - 75
+     - 75
    * - 3 + 5e to 6 + 5e (engine e)
      - ``clk``
-     - 796 or 797
+     - 857, 857, 857 and 858
+     - unchanged
    * - 7 + 5e (engine e)
      - ``ring_clk``
      - 56
+     - unchanged
 
-The lengths are those of the placed databases, since chains are stitched by
-placement location. A full load of the longest chain takes 1,613 shift cycles,
-about 16.1 us.
+The lengths are traced in the final netlists (``scripts/scan_chains.py``).
+In release 1.1 the 49 registers that ECO 1 added are on no chain, so that
+release does not have full scan. Release 1.2 puts them on the two top chains
+of ``clk``, 25 on chain 0 and 24 on chain 1. A full load of the longest chain
+takes 1,886 shift cycles, about 18.9 us.
 
 Port budgets
 ------------

@@ -56,6 +56,17 @@ max = 0
 figure = "cells_moved"
 max = 49
 
+# the 49 replaced registers and the five gates swapped to SLVT
+[[goal]]
+figure = "cells_resized"
+max = 54
+
+# the nets on the 49 registers' pins, the relinked scan inputs and the nets
+# under their new places
+[[goal]]
+figure = "nets_rerouted"
+max = 320
+
 [[goal]]
 figure = "die_area_um2"
 min = 228060
