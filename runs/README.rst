@@ -356,3 +356,21 @@ of the day, so all are estimates. The whole sign-off runs are recorded in
      - 0 (incremental)
      - 0
      - 189,499 (at sign-off)
+   * - top
+     - ECO 2, ECO 1's registers swapped to scan flops and stitched (`18 <machias/18_eco2.rst>`__)
+     - ECO route and extraction
+     - -5.35
+     - -11.6
+     - +6.64 (shift mode too)
+     - 0 (incremental)
+     - 0
+     - -
+   * - top
+     - ECO 2, drivers of the failing data inputs swapped to SLVT (`18 <machias/18_eco2.rst>`__)
+     - ECO route, fill, GDS, views, flat timing, whole sign-off: all but the first record pass
+     - +1.21 (+7.5 at sign-off)
+     - 0
+     - +6.64 (+6.2 at sign-off, shift mode too)
+     - 0 (incremental)
+     - 0
+     - 189,503 (at sign-off)
