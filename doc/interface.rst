@@ -400,6 +400,44 @@ counting from 3, that is not a power of two as its code position. Check bit k
 set. The last check bit is the XOR of all data and other check bits. The entry
 code has 7 + 1 check bits, the node code 6 + 1.
 
+Memory accesses
+~~~~~~~~~~~~~~~
+
+Each engine holds eight SRAMs: the node memory, the header memory, four fully
+specified banks and two wildcarded banks. A key or window operation uses each
+of them at one fixed stage of its pipeline slot (stages as in `Engine ports`_),
+and no SRAM is enabled in any other cycle. No SRAM is read during reset or the
+sweep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Stage
+     - Read by
+     - Written by
+   * - Node memory
+     - 1
+     - every key and probe, at the node that the root selects
+     - node writes and the sweep
+   * - Header memory
+     - 2
+     - every key and probe whose node is correctable, at its fully specified
+       leaf, and every addressed read, at the leaf read
+     - header writes and the sweep
+   * - Fully specified bank s
+     - 3
+     - every key and probe whose leaf header has slot s valid with the key's
+       signature, and an addressed read of slot s
+     - entry writes of slot s
+   * - Wildcarded bank j (slots 2j and 2j + 1)
+     - 3
+     - every key and probe, both banks at the wildcarded leaf, and an
+       addressed read of slot 2j or 2j + 1
+     - merge-writes of slot 2j or 2j + 1, and the sweep
+
+A configure, and a window without an operation, use no SRAM.
+
 Consume-once
 ------------
 
@@ -666,9 +704,11 @@ Engine registers (node 1 + e)
      - Bit 0 corrected entry, bit 1 uncorrectable entry, bit 2 corrected node,
        bit 3 uncorrectable node
 
-A read returns the register's value at some cycle between the request's arrival
-at the node and the response's departure. Counters of 16 bits saturate at
-0xFFFF; the 32-bit counters wrap. Unused
+A read returns the register's value in the second or third ``clk`` cycle after
+the ``ring_clk`` edge at which the node takes the packet's data word, the first
+being the cycle that begins at the first rising ``clk`` edge after that edge.
+Which of the two it is depends on when the node's synchronizer resolves.
+Counters of 16 bits saturate at 0xFFFF; the 32-bit counters wrap. Unused
 addresses read 0 and ignore writes. ``REFUSED_INSERTS``, ``REFUSED_CONSUMES``,
 ``GRANTED_CONSUMES``, ``INSERTS``, ``DELETES`` and ``SPLITS`` are 16 bits.
 

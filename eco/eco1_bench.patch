@@ -1,7 +1,7 @@
 diff -ruN a/model/machias_model_pkg.sv b/model/machias_model_pkg.sv
 --- a/model/machias_model_pkg.sv
 +++ b/model/machias_model_pkg.sv
-@@ -80,6 +80,9 @@
+@@ -130,6 +130,9 @@
      longint consumed_cycle;
      bit drained;
      bit corrupt;
@@ -11,7 +11,7 @@ diff -ruN a/model/machias_model_pkg.sv b/model/machias_model_pkg.sv
    endclass
  
    // one possible result of a key
-@@ -131,6 +134,25 @@
+@@ -181,6 +184,25 @@
  
      string last_error;
  
@@ -37,7 +37,7 @@ diff -ruN a/model/machias_model_pkg.sv b/model/machias_model_pkg.sv
      function new();
        reset();
      endfunction
-@@ -163,7 +185,15 @@
+@@ -213,7 +235,15 @@
          lookups[p] = 0;
          hits[p] = 0;
          counting[p] = 1;
@@ -54,7 +54,7 @@ diff -ruN a/model/machias_model_pkg.sv b/model/machias_model_pkg.sv
      endfunction
  
      function void clear_top_counters();
-@@ -233,13 +263,13 @@
+@@ -283,13 +313,13 @@
          for (int i = 0; i < fs_bucket[bucket].size(); i++) begin
            int index = fs_bucket[bucket][i];
            expectation e = entries[index];
@@ -70,7 +70,7 @@ diff -ruN a/model/machias_model_pkg.sv b/model/machias_model_pkg.sv
          end
        end
        return -1;
-@@ -260,6 +290,42 @@
+@@ -310,6 +340,42 @@
        return node;
      endfunction
  
@@ -113,7 +113,7 @@ diff -ruN a/model/machias_model_pkg.sv b/model/machias_model_pkg.sv
      // standing entries of a wildcarded leaf, uncorrectable ones included
      function int wc_leaf_count(int leaf);
        int count = 0;
-@@ -355,6 +421,7 @@
+@@ -405,6 +471,7 @@
            // a granted entry is found only while it waits for its consume delete
            if (found >= 0) begin
              entries[found].delete_command = index;
@@ -121,7 +121,7 @@ diff -ruN a/model/machias_model_pkg.sv b/model/machias_model_pkg.sv
              deletes_max++;
              if (!entries[found].consumed || expected == OUTCOME_ADD) deletes_min++;
            end else if (expected == OUTCOME_ADD) begin
-@@ -430,6 +497,23 @@
+@@ -480,6 +547,23 @@
        e.once = once;
        e.fully_specified = is_fully_specified(key);
        e.add_command = command_index;
@@ -145,7 +145,7 @@ diff -ruN a/model/machias_model_pkg.sv b/model/machias_model_pkg.sv
        entries.push_back(e);
        if (e.fully_specified) fs_bucket[key_hash(key)].push_back(entries.size() - 1);
        else wc_list.push_back(entries.size() - 1);
-@@ -452,7 +536,114 @@
+@@ -502,7 +586,114 @@
  
      // every consume delete has been written once enough windows have passed
      function void drain_consumes();
@@ -261,7 +261,7 @@ diff -ruN a/model/machias_model_pkg.sv b/model/machias_model_pkg.sv
      endfunction
  
      function int pending_consumes();
-@@ -482,13 +673,19 @@
+@@ -532,13 +723,19 @@
        end
      endfunction
  
@@ -282,7 +282,7 @@ diff -ruN a/model/machias_model_pkg.sv b/model/machias_model_pkg.sv
          end
        end
        foreach (wc_list[i])
-@@ -504,8 +701,7 @@
+@@ -554,8 +751,7 @@
        result.delete();
        matching(key, candidates);
  
@@ -292,7 +292,7 @@ diff -ruN a/model/machias_model_pkg.sv b/model/machias_model_pkg.sv
        foreach (candidates[i]) begin
          int p = presence(entries[candidates[i]], c);
          if (p == ABSENT) continue;
-@@ -562,6 +758,164 @@
+@@ -612,6 +808,164 @@
        end
      endfunction
  
@@ -457,7 +457,7 @@ diff -ruN a/model/machias_model_pkg.sv b/model/machias_model_pkg.sv
      // check one result in acceptance order; returns 0 on a mismatch
      function bit check_result(int pipe, logic [103:0] key, longint c, bit hit, int id, int action);
        outcome_t options[$];
-@@ -574,6 +928,23 @@
+@@ -624,6 +978,23 @@
        int granted = -1;
        int command_index;
        last_error = "";
@@ -484,70 +484,86 @@ diff -ruN a/model/machias_model_pkg.sv b/model/machias_model_pkg.sv
 diff -ruN a/sim/macros/fakeram7_256x32.v b/sim/macros/fakeram7_256x32.v
 --- a/sim/macros/fakeram7_256x32.v
 +++ b/sim/macros/fakeram7_256x32.v
-@@ -16,8 +16,15 @@
+@@ -55,12 +55,19 @@
  
      reg [31:0] mem [0:255];
  
 +    integer upset_row;
 +    reg [255:0] upset_mask;
 +
+     integer access_index;
+ 
+     initial access_index = memory_access::add_memory($sformatf("%m"));
+ 
      // a write replaces the row, and a read in the same cycle returns the old row
      always @(posedge clk) begin
 +        // upsets that the bench requests
 +        if ((memory_upsets::waiting() != 0) && memory_upsets::take($sformatf("%m"), upset_row, upset_mask)) begin
 +            mem[upset_row] <= mem[upset_row] ^ upset_mask[31:0];
 +        end
-         if (ce_in) begin
-             if (we_in) begin
-                 mem[addr_in] <= wd_in;
+         if (ce_in && we_in) begin
+             memory_access::note_write(access_index, addr_in);
+         end else if (ce_in) begin
 diff -ruN a/sim/macros/fakeram7_64x256.v b/sim/macros/fakeram7_64x256.v
 --- a/sim/macros/fakeram7_64x256.v
 +++ b/sim/macros/fakeram7_64x256.v
-@@ -16,8 +16,15 @@
+@@ -55,12 +55,19 @@
  
      reg [255:0] mem [0:63];
  
 +    integer upset_row;
 +    reg [255:0] upset_mask;
 +
+     integer access_index;
+ 
+     initial access_index = memory_access::add_memory($sformatf("%m"));
+ 
      // a write replaces the row, and a read in the same cycle returns the old row
      always @(posedge clk) begin
 +        // upsets that the bench requests
 +        if ((memory_upsets::waiting() != 0) && memory_upsets::take($sformatf("%m"), upset_row, upset_mask)) begin
 +            mem[upset_row] <= mem[upset_row] ^ upset_mask[255:0];
 +        end
-         if (ce_in) begin
-             if (we_in) begin
-                 mem[addr_in] <= wd_in;
+         if (ce_in && we_in) begin
+             memory_access::note_write(access_index, addr_in);
+         end else if (ce_in) begin
 diff -ruN a/sim/macros/fakeram_256x128.v b/sim/macros/fakeram_256x128.v
 --- a/sim/macros/fakeram_256x128.v
 +++ b/sim/macros/fakeram_256x128.v
-@@ -16,8 +16,15 @@
+@@ -55,12 +55,19 @@
  
      reg [127:0] mem [0:255];
  
 +    integer upset_row;
 +    reg [255:0] upset_mask;
 +
+     integer access_index;
+ 
+     initial access_index = memory_access::add_memory($sformatf("%m"));
+ 
      // a write replaces the row, and a read in the same cycle returns the old row
      always @(posedge clk) begin
 +        // upsets that the bench requests
 +        if ((memory_upsets::waiting() != 0) && memory_upsets::take($sformatf("%m"), upset_row, upset_mask)) begin
 +            mem[upset_row] <= mem[upset_row] ^ upset_mask[127:0];
 +        end
-         if (ce_in) begin
-             if (we_in) begin
-                 mem[addr_in] <= wd_in;
+         if (ce_in && we_in) begin
+             memory_access::note_write(access_index, addr_in);
+         end else if (ce_in) begin
 diff -ruN a/sim/macros/fakeregfile_32x46.v b/sim/macros/fakeregfile_32x46.v
 --- a/sim/macros/fakeregfile_32x46.v
 +++ b/sim/macros/fakeregfile_32x46.v
-@@ -22,8 +22,15 @@
+@@ -61,12 +61,19 @@
  
      reg [45:0] mem [0:31];
  
 +    integer upset_row;
 +    reg [255:0] upset_mask;
 +
+     integer access_index;
+ 
+     initial access_index = memory_access::add_memory($sformatf("%m"));
+ 
      // masked bits are replaced, and a read in the same cycle returns the old row
      always @(posedge wclk) begin
 +        // upsets that the bench requests
@@ -555,8 +571,8 @@ diff -ruN a/sim/macros/fakeregfile_32x46.v b/sim/macros/fakeregfile_32x46.v
 +            mem[upset_row] <= mem[upset_row] ^ upset_mask[45:0];
 +        end
          if (wen_in) begin
+             memory_access::note_write(access_index, waddr_in);
              mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
-         end
 diff -ruN a/sim/memory_upsets.sv b/sim/memory_upsets.sv
 --- a/sim/memory_upsets.sv
 +++ b/sim/memory_upsets.sv
@@ -633,7 +649,7 @@ diff -ruN a/tb/machias_tb.sv b/tb/machias_tb.sv
  
    localparam int RESULT_LATENCY = 9;
    localparam int WINDOW_PERIOD = 32;
-@@ -236,6 +237,12 @@
+@@ -246,6 +247,12 @@
    // last result seen on each pipe
    bit last_hit [8];
    int last_id [8];
@@ -646,7 +662,7 @@ diff -ruN a/tb/machias_tb.sv b/tb/machias_tb.sv
  
    bit free_hit;
    int free_id;
-@@ -352,8 +359,42 @@
+@@ -364,8 +371,42 @@
      end
    endfunction
  
@@ -689,7 +705,7 @@ diff -ruN a/tb/machias_tb.sv b/tb/machias_tb.sv
      for (int p = 0; p < 8; p++) begin
        bit expected;
        while (board_accept[p].size() > 0 && board_accept[p][0] + RESULT_LATENCY < cycle) begin
-@@ -412,6 +453,8 @@
+@@ -424,6 +465,8 @@
        fail($sformatf("pipe %0d: tag %0d, expected %0d", p, rsp_tag[p], board_tag[p][0]));
      last_hit[p] = rsp_hit[p];
      last_id[p] = rsp_id[p];
@@ -698,7 +714,7 @@ diff -ruN a/tb/machias_tb.sv b/tb/machias_tb.sv
      if (!rsp_hit[p] && (rsp_id[p] != 0 || rsp_action[p] != 0))
        fail($sformatf("pipe %0d: miss with id %0d action %0d", p, rsp_id[p], rsp_action[p]));
      if (board_flags[p][0] & FLAG_OPTIONAL) return;
-@@ -601,6 +644,7 @@
+@@ -911,6 +954,7 @@
    function automatic void insert(logic [103:0] key, int id, int action, bit once = 0,
                                   int expected = OUTCOME_AUTO, int limit = 512, longint at = 0);
      push_command(command_word(OP_INSERT, once, id, action, key), expected, limit, at);
@@ -706,7 +722,7 @@ diff -ruN a/tb/machias_tb.sv b/tb/machias_tb.sv
    endfunction
  
    // with OUTCOME_ADD the test's layout makes the delete find the entry
-@@ -2008,7 +2052,7 @@
+@@ -2349,7 +2393,7 @@
    // random ties: four keys with up to three fully specified consume-once matches each, three
    // wildcarded consume-once matches that several of them share, and persistent matches that rank
    // between them, on random pipes in back-to-back cycles. the model grants in pipe order.
@@ -715,7 +731,7 @@ diff -ruN a/tb/machias_tb.sv b/tb/machias_tb.sv
      logic [103:0] pool [4];
      logic [103:0] wild_key [4];
      logic [103:0] keys [8];
-@@ -2035,6 +2079,26 @@
+@@ -2376,6 +2420,26 @@
        end
        wait_commands();
  
@@ -742,7 +758,7 @@ diff -ruN a/tb/machias_tb.sv b/tb/machias_tb.sv
        for (int c = 0; c < 10; c++) begin
          for (int p = 0; p < 8; p++) keys[p] = random_below(6) == 0 ? miss_key() : pool[random_below(4)];
          push_vector(random_below(256), keys);
-@@ -2299,6 +2363,389 @@
+@@ -2640,6 +2704,389 @@
      review_delete_during_consume(2, 2);
    endtask
  
@@ -1132,7 +1148,7 @@ diff -ruN a/tb/machias_tb.sv b/tb/machias_tb.sv
    // watchdog
    always @(posedge clk) begin
      if (cycle > watchdog_cycles) begin
-@@ -2315,7 +2762,7 @@
+@@ -2656,7 +3103,7 @@
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      $display("NOTE test %s, clk period %0.3f ns", test_name, period_ns);
      if (!(test_name inside {"workload", "consume", "splits", "fill", "resets", "ring", "ecc", "latency", "xcheck",
@@ -1141,7 +1157,7 @@ diff -ruN a/tb/machias_tb.sv b/tb/machias_tb.sv
        fail($sformatf("unknown test %s", test_name));
        finish_run();
      end
-@@ -2425,5 +2872,13 @@
+@@ -2768,5 +3215,13 @@
        finish_run();
      end
    end

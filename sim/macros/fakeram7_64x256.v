@@ -1,3 +1,42 @@
+`ifndef MEMORY_ACCESS_PACKAGE
+`define MEMORY_ACCESS_PACKAGE
+// every memory model carries this package, because any of them can be compiled first. it holds
+// each memory's accesses of the last clock edge for the testbench, which clears them.
+package memory_access;
+
+  string path [$];
+  int touched [$];
+  bit read [$];
+  bit write [$];
+  int read_row [$];
+  int write_row [$];
+  logic [63:0] read_word [$];
+
+  function automatic int add_memory(string instance_path);
+    path.push_back(instance_path);
+    read.push_back(1'b0);
+    write.push_back(1'b0);
+    read_row.push_back(0);
+    write_row.push_back(0);
+    read_word.push_back(64'd0);
+    return path.size() - 1;
+  endfunction
+
+  function automatic void note_read(int index, int row, logic [63:0] word);
+    if (!read[index] && !write[index]) touched.push_back(index);
+    read[index] = 1'b1;
+    read_row[index] = row;
+    read_word[index] = word;
+  endfunction
+
+  function automatic void note_write(int index, int row);
+    if (!read[index] && !write[index]) touched.push_back(index);
+    write[index] = 1'b1;
+    write_row[index] = row;
+  endfunction
+
+endpackage
+`endif
 module fakeram7_64x256 (
     rd_out,
     addr_in,
@@ -16,8 +55,17 @@ module fakeram7_64x256 (
 
     reg [255:0] mem [0:63];
 
+    integer access_index;
+
+    initial access_index = memory_access::add_memory($sformatf("%m"));
+
     // a write replaces the row, and a read in the same cycle returns the old row
     always @(posedge clk) begin
+        if (ce_in && we_in) begin
+            memory_access::note_write(access_index, addr_in);
+        end else if (ce_in) begin
+            memory_access::note_read(access_index, addr_in, 64'd0);
+        end
         if (ce_in) begin
             if (we_in) begin
                 mem[addr_in] <= wd_in;
