@@ -437,3 +437,50 @@ or names the run that covers it.
        simulation.
      - bench run copies of ECO 1, in the whole sign-off run's bench and gate
        simulation
+
+Findings on release 1.1
+-----------------------
+
+Release 1.1 was reviewed against the requirements after its sign-off. ECO 2
+and the bench checks of the same release close the findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Full scan is a requirement, and the 49 registers that ECO 1 added are
+       on no chain; the miss stood outside ``signoff/pending``.
+     - high
+     - Listed as pending until ECO 2, which puts the 49 on the two top chains
+       of ``clk`` (1,886 flip-flops each).
+     - ``eco2-scan``, which watches each of the 49 shift
+   * - W2
+     - The top's scan check followed each chain from port to port and could
+       not fail on a register outside every chain.
+     - high
+     - The check counts every register of the netlist and fails on one that
+       is on no chain. It fails on release 1.1 with 49 registers.
+     - ``eco1-scan-miss``, ``top-scan``, ``eco2-scan``
+   * - W3
+     - Seven mutants survived with no new test. The bench did not check that
+       only the banks that the leaf header marks are read, and the manual
+       let a ring read sample a counter anywhere in about 20 cycles.
+     - medium
+     - Every SRAM access of the eight engines is checked against the model,
+       and the ring sample window is narrowed to two cycles. The four
+       mutants left change no specified output, each with a proof or a
+       comparison run.
+     - all bench runs, ``workload``; records of the mutant proofs and checks
+   * - W4
+     - The README called release 1.1 signed off without saying that full
+       scan was not met.
+     - medium
+     - The README says so for release 1.1 and gives release 1.2 as the
+       release with full scan.
+     - the README's targets table
