@@ -672,16 +672,23 @@ mode every clock runs at 100 MHz with ``scan_en`` and ``test_mode`` at 1.
      - ``ring_clk`` chain
      - Flip-flops
    * - ``lookup_engine``
-     - 4 of 796 or 797
+     - 4 of 857 or 858
      - 56
-     - 3,243
-   * - ``machias`` (own logic)
-     - 2 of 1,612 or 1,613
+     - 3,485
+   * - ``machias`` (own logic), releases 1.0 and 1.1
+     - 2 of 1,861 and 1,862
      - 75
-     - 3,300
+     - 3,798
+   * - ``machias`` (own logic), release 1.2
+     - 2 of 1,886
+     - 75
+     - 3,847
 
-The chain lengths are those of the routed databases. The longest chain,
-1,613 flip-flops, shifts in about 16.1 us at 100 MHz.
+The chain lengths are traced in the routed netlists. ECO 1 added 49 plain
+registers and left them off the chains, so release 1.1 lacks full scan. ECO 2
+makes them scan flip-flops of the released kind and stitches them into the two
+``clk`` chains of the top, by least added wire, with the chains' ends kept. The
+longest chain, 1,886 flip-flops, shifts in about 18.9 us at 100 MHz.
 
 Clock gates are the kit's integrated clock gate ``ICGx1_ASAP7_75t_R`` behind
 the ``clock_gate`` wrapper, with ``test_mode`` on its test enable, so shift
