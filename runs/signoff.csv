@@ -10,7 +10,7 @@ lookup_engine,exceptions,21
 lookup_engine,hold_slack_ns,0.009311
 lookup_engine,max_delays_ns,1.541
 lookup_engine,period_ns,0.941
-lookup_engine,power_mw,32.8025
+lookup_engine,power_mw,32.8035
 lookup_engine,setup_slack_ns,0.021119
 lookup_engine,synth_cells,18968
 lookup_engine,timed_endpoints,16920
@@ -26,7 +26,7 @@ machias,exceptions,16
 machias,hold_slack_ns,0.008183
 machias,max_delays_ns,10.941
 machias,period_ns,0.941
-machias,power_mw,271.429
+machias,power_mw,271.439
 machias,setup_slack_ns,0.007336
 machias,synth_cells,33368
 machias,timed_endpoints,20454
@@ -42,8 +42,24 @@ machias-eco1,exceptions,16
 machias-eco1,hold_slack_ns,0.007273
 machias-eco1,max_delays_ns,10.941
 machias-eco1,period_ns,0.941
-machias-eco1,power_mw,271.62
+machias-eco1,power_mw,271.631
 machias-eco1,setup_slack_ns,0.007559
 machias-eco1,synth_cells,33497
 machias-eco1,timed_endpoints,20550
 machias-eco1,wire_length_um,816519
+machias-eco2,bench_cycles,9115
+machias-eco2,bench_latency_max_cycles,10
+machias-eco2,bench_lookups_per_kcycle,7750
+machias-eco2,cell_area_um2,6611.18
+machias-eco2,core_area_um2,227715
+machias-eco2,die_area_um2,228060
+machias-eco2,excepted_endpoints,792
+machias-eco2,exceptions,16
+machias-eco2,hold_slack_ns,0.006174
+machias-eco2,max_delays_ns,10.941
+machias-eco2,period_ns,0.941
+machias-eco2,power_mw,271.634
+machias-eco2,setup_slack_ns,0.007535
+machias-eco2,synth_cells,33497
+machias-eco2,timed_endpoints,20648
+machias-eco2,wire_length_um,816628
