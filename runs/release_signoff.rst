@@ -1,6 +1,128 @@
 Release sign-off on a clean build
 =================================
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with ECO 2 and the bench checks of the same
+release. A fresh clone of commit 0d60c60, with ``build/`` linked to a new empty
+folder under ``/var/cache`` and ``HOME`` unset, ran ``make signoff
+SIGNOFF_FLAGS=--record`` once with no hand step (100 minutes, 6,028 s), and it
+ended with 33 steps passed and none failed. It built both released levels to
+GDS, ran ECO 1 on the released routed top and ECO 2 on ECO 1's, ran the
+sign-off command's whole run of the engine, the top and both ECOs, and then
+every project check of each. ``--record`` wrote the figures of each whole run
+into ``runs/signoff.csv`` (the release bars refuse it, so they came in a run of
+their own below); only the power moved, by under 0.01%, with the bench's new
+checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result, time (s)
+   * - engine-build
+     - pass, 64
+   * - top-build
+     - pass, 308
+   * - eco1-build
+     - pass, 137
+   * - eco2-build
+     - pass, 67
+   * - engine
+     - pass, 564
+   * - top
+     - pass, 1,484
+   * - engine-vt
+     - pass, 0
+   * - engine-final-vt
+     - pass, 1
+   * - engine-check
+     - pass, 2
+   * - engine-scan
+     - pass, 2
+   * - engine-layers
+     - pass, 3
+   * - top-check
+     - pass, 4
+   * - top-scan
+     - pass, 5
+   * - top-final-vt
+     - pass, 9
+   * - sim
+     - pass, 50
+   * - top-clocks
+     - pass, 58
+   * - flat-timing
+     - pass, 45
+   * - eco1
+     - pass, 1,858
+   * - eco1-final-vt
+     - pass, 10
+   * - eco1-scan-miss
+     - pass, 3
+   * - eco1-check
+     - pass, 21
+   * - eco1-clocks
+     - pass, 66
+   * - eco1-catch
+     - pass, 6
+   * - eco1-sim
+     - pass, 71
+   * - eco1-pins
+     - pass, 0
+   * - eco1-flat-timing
+     - pass, 52
+   * - eco2
+     - pass, 1,795
+   * - eco2-final-vt
+     - pass, 9
+   * - eco2-check
+     - pass, 19
+   * - eco2-scan
+     - pass, 49
+   * - eco2-clocks
+     - pass, 56
+   * - eco2-pins
+     - pass, 1
+   * - eco2-flat-timing
+     - pass, 43
+
+The DEF of each level equals, line for line once its header comments are left
+out, the one of the build in which ECO 2 was developed.
+
+Verdict lines of the four whole runs:
+
+::
+
+    SIGNOFF PASS lookup_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS machias: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS machias-eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS machias-eco2: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+``signoff run signoff/machias_eco2.toml --release`` then ran in the same clone
+on the same layout, and ended in ``SIGNOFF PASS machias-eco2: 31 passed; not
+applicable: antenna, rebuilt, faults`` with ``release`` true in its report and
+the record check comparing 18 figures with the file that the clean run wrote.
+Its figures: setup +7.5 ps at SS, hold +6.2 ps at FF in both modes (+24.7 ps
+at SS), 0 cells added or removed, 49 moved, 54 resized, 303 nets rerouted,
+drop 1.31% VDD and 1.41% VSS, DRC 0 on 461 windows, mutants 29 of 30 and 18 of
+20 (control), lines 99.1% and branches 96.9%. Its bench runs took 40.2 s
+together, where the command advises under 40 s, with the run's other checks
+on the machine; ECO 1's whole run of the clean build took 31.0 s for the same
+runs. The whole runs of the engine, the top and ECO 1 were not repeated with
+the release bars: their layouts are those of releases 1.0 and 1.1, whose runs
+with the bars are below.
+
+Survivors of the mutant runs: the engine's mutant 23 and the top's 18 (19 in
+the ECOs' runs), which need a node row with two or more flipped bits; the
+top's 90 (the maintenance gate's phase compare); and in the ECOs' runs 102 (the
+update engine's ``issued`` flag), which the top's own run sets aside by rule.
+None changes an output that the specification fixes (record Bench checks for
+the surviving mutants). ``.ci/run`` on a fresh clone of commit 6e3671e with
+``HOME`` unset gave 11 passed, 0 failed in 1,065 s, sharing the machine with
+the clean run.
+
 Release 1.1
 -----------
 
