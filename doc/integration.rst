@@ -126,7 +126,12 @@ take their SLVT twins in place. ``make`` writes the views under
    * - ``machias.lef``
      - Unchanged in its pins and outline (``make eco2-pins``).
    * - ``machias_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - Written again from the changed layout.
+     - Written again from the changed layout. At the pipe and command ports
+       the views read within 1.2 ps of the top's own timing, and against flat
+       timing up to 4.6 ps pessimistic and 1.1 ps optimistic on hold at FF,
+       as in release 1.1 (``make eco2-view-compare``). The views are written
+       in the functional mode and carry no scan arcs; flat timing covers the
+       scan ports in the shift mode.
    * - ``machias_func.sdc``, ``machias_shift.sdc``
      - Written again from the changed layout; the source constraints are
        unchanged.

@@ -374,3 +374,12 @@ of the day, so all are estimates. The whole sign-off runs are recorded in
      - 0 (incremental)
      - 0
      - 189,503 (at sign-off)
+   * - all
+     - clean ``make signoff`` of commit 0d60c60 (release 1.2), then ECO 2 with the release bars (`release <release_signoff.rst>`__, `19 <machias/19_mutant_checks.rst>`__)
+     - GDS, hand-off views, flat timing, whole sign-off of the engine, the top and both ECOs: SIGNOFF PASS, and with ``--release`` for ``machias-eco2``
+     - +21.1, +7.3, +7.6, +7.5 at sign-off
+     - 0
+     - +9.3, +8.2, +7.3, +6.2 at sign-off
+     - 0
+     - 0
+     - 22,861 (engine), 189,503 (ECO 2)
