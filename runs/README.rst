@@ -382,4 +382,4 @@ of the day, so all are estimates. The whole sign-off runs are recorded in
      - +9.3, +8.2, +7.3, +6.2 at sign-off
      - 0
      - 0
-     - 22,861 (engine), 189,503 (ECO 2)
+     - 12,498 (engine), 189,503 (ECO 2)
