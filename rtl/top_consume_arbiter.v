@@ -29,7 +29,8 @@ module top_consume_arbiter (
     output reg  [15:0] mark_slot,
     output wire [31:0] mark_span,
 
-    output reg  [7:0]  refused
+    output reg  [7:0]  refused,
+    output reg  [7:0]  withdraw
 );
 
     // leaf pipeline from the engine pins (cycle 3) to the decision (cycle 7)
@@ -299,6 +300,30 @@ module top_consume_arbiter (
         for (pipe = 0; pipe < 8; pipe = pipe + 1) begin
             mark_leaf[8 * pipe +: 8] <= won_fs[pipe] ? fs7[8 * pipe +: 8] : {2'd0, wc7[6 * pipe +: 6]};
         end
+    end
+
+    // one slot granted to two pipes
+    reg  [7:0]  doubled;
+
+    // Engines whose copies of the table differ can offer unequal lists, and the
+    // counts above can then grant a slot to two pipes. The grants are compared
+    // by address once registered, and the higher pipe's result leaves as a miss
+    // a cycle later, which keeps the check off the decision's path.
+    always @* begin
+        for (pipe = 0; pipe < 8; pipe = pipe + 1) begin
+            doubled[pipe] = 1'b0;
+            for (other = 0; other < pipe; other = other + 1) begin
+                if (mark_valid[pipe] && mark_valid[other] && (mark_tree[pipe] == mark_tree[other])
+                    && (mark_leaf[8 * pipe +: 8] == mark_leaf[8 * other +: 8])
+                    && (mark_slot[2 * pipe +: 2] == mark_slot[2 * other +: 2])) begin
+                    doubled[pipe] = 1'b1;
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        withdraw <= doubled;
     end
 
 endmodule

@@ -14,6 +14,7 @@ module top_regs (
     input  wire        count_split,
     input  wire [7:0]  granted,
     input  wire [7:0]  refused,
+    input  wire [7:0]  withdrawn,
     input  wire        error_opcode,
     input  wire        error_configure,
     input  wire        error_uncorrectable,
@@ -42,7 +43,7 @@ module top_regs (
 
     reg  [15:0] scratch;
     reg         enabled;
-    reg  [2:0]  errors;
+    reg  [3:0]  errors;
     reg  [15:0] inserts;
     reg  [15:0] deletes;
     reg  [15:0] refused_inserts;
@@ -76,13 +77,31 @@ module top_regs (
     endfunction
 
     // consume counts arrive up to eight a cycle
+    // The withdraw bits are registered beside the engines, a cycle after the grants, and
+    // cross the die to this block in the next cycle. The grants wait two cycles for them.
+    reg  [7:0]  granted_q;
+    reg  [7:0]  granted_qq;
+    reg  [7:0]  refused_q;
+    reg  [7:0]  refused_qq;
+    reg  [7:0]  withdrawn_q;
+
     always @(posedge clk) begin
         if (!rst_n) begin
+            granted_q <= 8'd0;
+            granted_qq <= 8'd0;
+            refused_q <= 8'd0;
+            refused_qq <= 8'd0;
+            withdrawn_q <= 8'd0;
             granted_sum <= 4'd0;
             refused_sum <= 4'd0;
         end else begin
-            granted_sum <= ones(granted);
-            refused_sum <= ones(refused);
+            granted_q <= granted;
+            granted_qq <= granted_q;
+            refused_q <= refused;
+            refused_qq <= refused_q;
+            withdrawn_q <= withdrawn;
+            granted_sum <= ones(granted_qq & ~withdrawn_q);
+            refused_sum <= ones(refused_qq | withdrawn_q);
         end
     end
 
@@ -110,7 +129,7 @@ module top_regs (
             scratch <= 16'd0;
             enabled <= 1'b1;
             inject <= 16'd0;
-            errors <= 3'd0;
+            errors <= 4'd0;
         end else begin
             if (write && (reg_addr == A_SCRATCH)) begin
                 scratch <= reg_wdata;
@@ -123,8 +142,8 @@ module top_regs (
             end else if (inject_taken) begin
                 inject <= 16'd0;
             end
-            errors <= (errors & ~((write && (reg_addr == A_ERROR_FLAGS)) ? reg_wdata[2:0] : 3'd0))
-                    | {error_uncorrectable, error_configure, error_opcode};
+            errors <= (errors & ~((write && (reg_addr == A_ERROR_FLAGS)) ? reg_wdata[3:0] : 4'd0))
+                    | {withdrawn_q != 8'd0, error_uncorrectable, error_configure, error_opcode};
         end
     end
 
@@ -142,7 +161,7 @@ module top_regs (
             A_GRANTED_CONSUMES: reg_rdata = granted_consumes;
             A_ENTRIES_FS: reg_rdata = {5'd0, entries_fs};
             A_ENTRIES_WC: reg_rdata = {5'd0, entries_wc};
-            A_ERROR_FLAGS: reg_rdata = {13'd0, reg_write ? (errors & ~reg_wdata[2:0]) : errors};
+            A_ERROR_FLAGS: reg_rdata = {12'd0, reg_write ? (errors & ~reg_wdata[3:0]) : errors};
             A_SPLITS: reg_rdata = splits;
             default: reg_rdata = 16'd0;
         endcase
