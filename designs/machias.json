@@ -74,7 +74,8 @@
       "+test=latency",
       "+test=xcheck",
       "+test=review",
-      "+test=tie"
+      "+test=tie",
+      "+test=copies"
     ]
   },
   "spec": "doc/plan.rst",

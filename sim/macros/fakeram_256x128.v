@@ -55,12 +55,19 @@ module fakeram_256x128 (
 
     reg [127:0] mem [0:255];
 
+    integer upset_row;
+    reg [255:0] upset_mask;
+
     integer access_index;
 
     initial access_index = memory_access::add_memory($sformatf("%m"));
 
     // a write replaces the row, and a read in the same cycle returns the old row
     always @(posedge clk) begin
+        // upsets that the bench requests
+        if ((memory_upsets::waiting() != 0) && memory_upsets::take($sformatf("%m"), upset_row, upset_mask)) begin
+            mem[upset_row] <= mem[upset_row] ^ upset_mask[127:0];
+        end
         if (ce_in && we_in) begin
             memory_access::note_write(access_index, addr_in);
         end else if (ce_in) begin
