@@ -6,12 +6,12 @@ SIM_THREADS ?= 2
 SIM_SEED ?= 1
 SIM_PERIOD_NS ?= 0.941
 SIM_DIR ?= build/sim
-SIM_TESTS ?= workload consume splits fill resets ring ecc latency xcheck review tie
+SIM_TESTS ?= workload consume splits fill resets ring ecc latency xcheck review tie copies
 
 # the kit's sequential cell models give the clock gate cell; they are read where they lie
 SIM_KIT_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-SIM_DESIGN_FILES = $(sort $(wildcard rtl/*.v rtl/*.sv)) $(sort $(wildcard sim/macros/*.v))
+SIM_DESIGN_FILES = $(sort $(wildcard rtl/*.v rtl/*.sv)) sim/memory_upsets.sv $(sort $(wildcard sim/macros/*.v))
 SIM_BENCH_FILES = $(shell cat tb/machias_tb.f)
 
 .PHONY: sim $(addprefix sim-,$(SIM_TESTS))
