@@ -266,10 +266,12 @@ leaves the table unchanged when:
 - the ID is 2047;
 - its wildcarded leaf already holds four expectations;
 - its fully specified leaf is full and cannot be split (the node already cuts
-  four bits, or no key bit separates the leaf's entries and the new one).
+  four bits, or no key bit separates the leaf's entries and the new one);
+- a word that decides it is uncorrectable in both engine 0 and engine 1 (see
+  `Read-back copies`_). This refusal also sets ``ERROR_FLAGS`` bit 4.
 
 A slot counts as occupied while it is consumed and not yet deleted, or while its
-stored word is uncorrectable. An insert whose key and ID equal a stored
+stored word is uncorrectable in both engines 0 and 1. An insert whose key and ID equal a stored
 expectation that has not been granted changes nothing and is not counted.
 
 An insert never depends on the order of consume deletes. When its key and ID
@@ -283,6 +285,9 @@ that is full of consumed entries is stored without a split or a refusal.
 Delete removes the expectation with equal key and equal ID; zero fields
 are compared as values here, so the delete of a narrow wildcarded expectation
 never removes a broader one. A delete that finds nothing changes nothing. A
+delete whose deciding words are uncorrectable in both engine 0 and engine 1
+is refused, counted in ``REFUSED_DELETES``, sets ``ERROR_FLAGS`` bit 4 and
+leaves the table unchanged (see `Read-back copies`_). A
 delete that finds a consume-once expectation that has been granted removes it,
 is counted in ``DELETES`` and takes the place of its consume delete, so the
 entry count drops once and no consume delete follows for that slot.
@@ -368,11 +373,23 @@ node with two flipped bits sends its keys to no fully specified leaf).
 Leaf header
 ~~~~~~~~~~~
 
-One 32-bit header per fully specified leaf. Slot s uses bits ``[5s+4:5s]``:
-bit 5s+4 is valid and ``[5s+3:5s]`` is the signature, key bits ``[27:24]`` of the
-entry. Bits 31 to 20 are 0. Only banks whose slot is valid with a matching
-signature are read. The header has no check bits (see `When the copies
-differ`_).
+One 32-bit header per fully specified leaf. Bits ``[25:0]`` are data and bits
+``[31:26]`` are its SEC-DED check bits. Slot s uses bits ``[5s+4:5s]``: bit
+5s+4 is valid and ``[5s+3:5s]`` is the signature, key bits ``[27:24]`` of the
+entry. Data bits 25 to 20 are 0. With ``LEAF_SLOTS`` = 6 the signature is key
+bits ``[26:24]`` and slot s uses bits ``[4s+3:4s]``, with valid at 4s+3. The
+all-zero word is a codeword, so the header that the sweep writes is an empty
+leaf with valid check bits.
+
+Each engine checks and corrects the header as it reads it, with no added
+cycle. Banks are read when their raw slot is valid with the key's signature,
+and every bank of the leaf is read when the header's syndrome is not zero. Only
+the corrected valid and signature bits decide which slots can match, rank and
+count, so a bank read only because of the syndrome adds nothing to a result or
+a count. A single flipped bit therefore changes no result. An uncorrectable
+header sends the key to no fully specified slot, as an uncorrectable node does.
+The engine never corrects a stored header in place; the next header write of
+that leaf replaces it in every copy (see `When the copies differ`_).
 
 Node row
 ~~~~~~~~
@@ -394,11 +411,16 @@ Node row
 SEC-DED code
 ~~~~~~~~~~~~
 
-Both codes are extended Hamming codes. Data bit i takes the (i+1)-th integer,
-counting from 3, that is not a power of two as its code position. Check bit k
-(k below the last) is the XOR of the data bits whose code position has bit k
-set. The last check bit is the XOR of all data and other check bits. The entry
-code has 7 + 1 check bits, the node code 6 + 1.
+The three codes are extended Hamming codes. Data bit i takes the (i+1)-th
+integer, counting from 3, that is not a power of two as its code position.
+Check bit k (k below the last) is the XOR of the data bits whose code position
+has bit k set. The last check bit is the XOR of all data and other check bits.
+The entry code has 7 + 1 check bits, the node code 6 + 1 and the header code
+5 + 1 (check bit k in header bit 26 + k, the last in bit 31). No check bit is
+inverted, so a zero data word has zero check bits. A word with a nonzero
+syndrome and odd overall parity has one flipped bit, which is corrected; a
+nonzero syndrome with even parity is two flipped bits, which are detected and
+not corrected.
 
 Memory accesses
 ~~~~~~~~~~~~~~~
@@ -406,8 +428,12 @@ Memory accesses
 Each engine holds eight SRAMs: the node memory, the header memory, four fully
 specified banks and two wildcarded banks. A key or window operation uses each
 of them at one fixed stage of its pipeline slot (stages as in `Engine ports`_),
-and no SRAM is enabled in any other cycle. No SRAM is read during reset or the
-sweep.
+and no SRAM is enabled in any other cycle, except for the sweep's writes. No
+SRAM is read during reset or the sweep. In the 256 cycles of the sweep, row r
+of the header memory and of every fully specified bank is written with zeros
+in cycle r, row r of the node memory (r below 32) with the default node, and
+row r of the wildcarded banks (r below 64) with two empty slots, so no row is
+read before it is written.
 
 .. list-table::
    :header-rows: 1
@@ -427,9 +453,10 @@ sweep.
      - header writes and the sweep
    * - Fully specified bank s
      - 3
-     - every key and probe whose leaf header has slot s valid with the key's
-       signature, and an addressed read of slot s
-     - entry writes of slot s
+     - every key and probe whose node is correctable and whose leaf header,
+       as read, has slot s valid with the key's signature or has a nonzero
+       syndrome, and an addressed read of slot s
+     - entry writes of slot s, and the sweep
    * - Wildcarded bank j (slots 2j and 2j + 1)
      - 3
      - every key and probe, both banks at the wildcarded leaf, and an
@@ -453,12 +480,11 @@ When the copies differ
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Every engine holds a copy of the table, and all eight are written together, so
-they differ only after an upset. A leaf header has no check bits, so an upset
-valid bit or signature hides a stored entry from one engine, or makes one
-engine read a slot that the others hold as empty. A word with two flipped bits
-is uncorrectable in the one copy that holds it. Keys on two pipes that reach
-one leaf in one cycle can then offer unequal lists, and the grants of that
-cycle are made as follows. An offer is free when its slot is neither consumed
+they differ only after an upset. A single flipped bit in an entry, header or
+node is corrected by the engine that reads it and changes no result. A word
+with two flipped bits is uncorrectable in the one copy that holds it. Keys on
+two pipes that reach one leaf in one cycle can then offer unequal lists, and
+the grants of that cycle are made as follows. An offer is free when its slot is neither consumed
 nor granted in the cycle before.
 
 1. Fully specified offers. For each pipe p, let n be the number of lower pipes
@@ -486,22 +512,86 @@ withdrawn key still counts its result in ``HITS_LO``. An uncorrectable word in
 one copy is counted in that engine's ``ECC_UNCORRECTABLE`` at every lookup that
 reads it. An uncorrectable word ranks among the slots of its leaf by its ID
 bits as stored, so an offer list of that engine can place the leaf's other
-slots at other ranks than the healthy copies do. An upset header bit is not
-detected. A valid bit that an upset sets shows that engine the word last
-written to the slot, which after a delete or consume delete is the removed
-entry. Those writes clear the slot's signature with its valid bit, so the
-removed entry matches that engine's keys again, as if it were stored, only
-when its key bits ``[27:24]`` are 0, a consumed consume-once entry included.
+slots at other ranks than the healthy copies do. An uncorrectable header or
+node hides the whole fully specified leaf from that engine.
 
-The update engine merges every header write from engine 0's read-back (see the
-specification, Table maintenance), so an upset header bit in engine 0 does not
-stay in one copy. The next insert, delete, split or consume delete that
-rewrites that leaf's header writes engine 0's bit to all eight copies. A
-cleared valid bit over a stored entry lets an insert take that slot, which
-overwrites the entry in every copy and leaves ``ENTRIES_FS`` one above the
-entries stored. A set valid bit over a removed entry whose key bits
-``[27:24]`` are 0 makes that entry match again on every pipe. Neither is detected, and only a reset of ``clk``'s domain
-clears the count.
+Read-back copies
+~~~~~~~~~~~~~~~~
+
+Commands read the table through engines 0 and 1. Every probe and addressed
+read of a command or consume delete runs in all eight engines, and engines 0
+and 1 both return their answer: the corrected words with the status of each.
+The words that decide an answer are these:
+
+- a probe of a fully specified key: the fully specified node and header that
+  the key reaches, and the slot that it hits;
+- a probe of a wildcarded key: the slot that it hits;
+- an addressed read of a fully specified slot: the leaf's header and the slot;
+- an addressed read of a wildcarded slot: the slot.
+
+A probe walks both trees and a wildcarded read also reads the fully specified
+header of the same number, but those other words do not decide. The top takes
+engine 0's answer unless one of its deciding words is uncorrectable, or unless
+a delete's probe finds nothing while a slot that it read in either tree is
+uncorrectable. It then takes engine 1's answer and sets ``ERROR_FLAGS`` bit 5.
+When engine 1's answer fails the same test, the outcome depends on the step
+of the command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step whose answer fails in engines 0 and 1
+     - Outcome
+   * - The probe of an insert or a delete, including the insert's probe
+       that follows a split or a consume delete
+     - The command is refused with no write of its own. The table and the
+       counts are unchanged, except by a consume delete that the insert ran
+       first. ``REFUSED_INSERTS`` or ``REFUSED_DELETES`` counts it and
+       ``ERROR_FLAGS`` bit 4 is set.
+   * - The insert's read of a stored equal expectation
+     - Refused as above.
+   * - The insert's read of a wildcarded slot, looking for a free one
+     - The slot counts as occupied, and the insert goes on to the next.
+   * - The reads of a full leaf that choose the split's cut
+     - A failing header refuses the insert as above. A failing slot is not a
+       candidate for the cut.
+   * - The reads of a split, before its first copy is written
+     - A failing header refuses the insert as above. The split ends without
+       a write and is not counted.
+   * - The reads of a split, after its first copy
+     - The leaf whose header fails is left as it is: none of its entries is
+       copied and its sibling's header is not written. Its entries whose key
+       bit at the new cut is 1 are then reached by no key, and
+       ``ENTRIES_FS`` still counts them. A failing slot of another leaf is
+       not copied and is lost in the same way. The split goes on.
+   * - The read of an old leaf after the node write, before its moved
+       entries are removed
+     - The header is not written. The moved entries keep their slots in the
+       old leaf, where no key reaches them.
+   * - A consume delete
+     - Never refused (see below).
+
+A consume delete is never refused, because a refused one would be chosen again
+at every window and its consumed bit is all that stops a second grant. A
+wildcarded consume delete writes the empty slot in every engine, and each
+engine merges the other slot of the row from its own read, so it needs no
+answer. When its slot fails in engines 0 and 1, ``ENTRIES_WC`` drops by one as
+for a stored entry. A fully specified consume delete clears the slot's valid
+and signature bits in the header that it took. When that header fails in
+engines 0 and 1, it writes the leaf's header as empty, with zero check bits,
+in every copy. Every entry of that leaf is then lost, ``ENTRIES_FS`` drops by
+one only, so it stays above the entries stored by the number of other entries
+that the leaf held, and the consume deletes of the leaf's other consumed slots
+find them empty and count nothing.
+
+Every header write is merged from the corrected data bits of the answer that
+the top took and carries new check bits. A flipped header bit in any copy is
+therefore removed from all eight at the next write of that leaf's header, and
+a header that is uncorrectable in engine 0 alone is rewritten from engine 1.
+Entries and nodes are replaced only when they are written again. No outcome
+lets a removed expectation or a granted consume-once slot match again through
+a write of the command, and no command is retried without end. Only a reset of
+``clk``'s domain clears the counts and restores a lost entry's slot.
 
 Consume deletes
 ~~~~~~~~~~~~~~~
@@ -594,11 +684,12 @@ Top registers (node 0)
      - RW
      - 0x0000
      - Bits ``[6:0]`` and ``[14:8]``: stored bit positions; bits 7 and 15
-       enable each. The next entry write, wildcarded merge-write or node
-       write (split copies, wildcarded deletes and consume deletes included)
-       is stored with those bits flipped, and the register then reads 0.
-       Header writes do not use it. In a node write only positions 0 to 45
-       flip a bit.
+       enable each. The next entry write, wildcarded merge-write, header
+       write or node write (split copies, sibling and cleaned headers,
+       wildcarded deletes and consume deletes included) is stored in every
+       engine with those bits flipped, and the register then reads 0. In a
+       header write only positions 0 to 31 flip a bit, in a node write only
+       0 to 45.
    * - 0x04
      - ``INSERTS``
      - RO
@@ -639,14 +730,23 @@ Top registers (node 0)
      - W1C
      - 0
      - Bit 0 reserved opcode, bit 1 configure refused, bit 2 uncorrectable
-       slot returned by an addressed read of the update engine (a probe never
-       returns one), bit 3 a grant withdrawn because a lower pipe was granted
-       the same slot in the same cycle (see `When the copies differ`_)
+       slot returned by an addressed read to engine 0 (a probe never returns
+       one), bit 3 a grant withdrawn because a lower pipe was granted the
+       same slot in the same cycle (see `When the copies differ`_), bit 4 a
+       command refused because its deciding words failed in engines 0 and 1,
+       bit 5 engine 1's read-back taken in place of engine 0's (see
+       `Read-back copies`_)
    * - 0x0C
      - ``SPLITS``
      - RO
      - 0
      - Node splits carried out
+   * - 0x0D
+     - ``REFUSED_DELETES``
+     - RO
+     - 0
+     - Delete commands refused because their deciding words failed in
+       engines 0 and 1
 
 Engine registers (node 1 + e)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -689,9 +789,10 @@ Engine registers (node 1 + e)
      - ``ECC_CORRECTED``
      - RO
      - 0
-     - Corrected single-bit errors in entries and nodes read by lookups.
-       Every error counts at every lookup that reads it, wildcarded empty
-       slots included
+     - Corrected single-bit errors in entries, headers and nodes read by
+       lookups. Every error counts at every lookup that reads it, wildcarded
+       empty slots included. A fully specified bank that a lookup read only
+       because its header's syndrome was not zero is not counted
    * - 0x09
      - ``ECC_UNCORRECTABLE``
      - RO
@@ -702,7 +803,8 @@ Engine registers (node 1 + e)
      - W1C
      - 0
      - Bit 0 corrected entry, bit 1 uncorrectable entry, bit 2 corrected node,
-       bit 3 uncorrectable node
+       bit 3 uncorrectable node, bit 4 corrected header, bit 5 uncorrectable
+       header, each set by a lookup as the counters count
 
 A read returns the register's value in the second or third ``clk`` cycle after
 the ``ring_clk`` edge at which the node takes the packet's data word, the first
@@ -710,7 +812,8 @@ being the cycle that begins at the first rising ``clk`` edge after that edge.
 Which of the two it is depends on when the node's synchronizer resolves.
 Counters of 16 bits saturate at 0xFFFF; the 32-bit counters wrap. Unused
 addresses read 0 and ignore writes. ``REFUSED_INSERTS``, ``REFUSED_CONSUMES``,
-``GRANTED_CONSUMES``, ``INSERTS``, ``DELETES`` and ``SPLITS`` are 16 bits.
+``GRANTED_CONSUMES``, ``INSERTS``, ``DELETES``, ``SPLITS`` and
+``REFUSED_DELETES`` are 16 bits.
 
 Where requests meet
 -------------------
@@ -763,12 +866,15 @@ Where requests meet
        `Pipe ports`_).
    * - Several consumed slots waiting for deletion
      - The order in which they are deleted is free.
-   * - An insert, delete or split whose fully specified node row holds two
-       flipped bits
-     - Undefined: the command may change the table wrongly. Every engine
-       counts the node error in ``ECC_UNCORRECTABLE`` and sets
-       ``ERROR_FLAGS`` bit 3 at the first lookup through that node, and the
-       table is recovered by ``rst_n``.
+   * - An insert or delete whose fully specified node row or leaf header
+       holds two flipped bits in engine 0
+     - Carried out from engine 1's read-back, as if engine 0 were healthy
+       (see `Read-back copies`_). A rewritten header is repaired in every
+       copy.
+   * - The same word uncorrectable in engines 0 and 1
+     - The command is refused, or for a consume delete carried out, as in
+       `Read-back copies`_. Every engine that holds the bad word counts it in
+       ``ECC_UNCORRECTABLE`` at each lookup that reads it.
 
 Scan chains
 -----------
@@ -892,12 +998,26 @@ E0 at which a key is accepted: stage k runs in cycle k and ends at edge Ek.
    * - ``rb_entry``, ``rb_ecc``
      - out
      - 120, 2
-     - Corrected entry; bit 0 corrected, bit 1 uncorrectable; 0 after a
-       probe that finds nothing
+     - Corrected entry and its status, bit 0 corrected, bit 1
+       uncorrectable; 0 after a probe that finds nothing
    * - ``rb_header``
      - out
      - 32
-     - Header of the fully specified leaf
+     - Header of the fully specified leaf, data bits corrected, check bits as
+       stored
+   * - ``rb_header_ecc``, ``rb_node_ecc``
+     - out
+     - 2, 2
+     - Status of the header and of the fully specified node: bit 0
+       corrected, bit 1 uncorrectable. The node status is 0 after a read,
+       and the header status is 0 when the header was not read (a probe
+       whose node is uncorrectable)
+   * - ``rb_other_bad``
+     - out
+     - 1
+     - Probe: an uncorrectable word among the slots read other than the one
+       returned. A fully specified bank read only because of the header's
+       syndrome is not counted. 0 after a read
    * - ``rb_fs_leaf``, ``rb_wc_leaf``, ``rb_node``
      - out
      - 8, 6, 30
