@@ -17,9 +17,8 @@ include $(sort $(wildcard tools/*.mk))
 
 .PHONY: all signoff ci test
 
-# hand-off views of both levels and the flat timing across them, under build/handoff, and those of
-# ECO 1 and ECO 2 under build/handoff/eco1 and build/handoff/eco2
-all: handoff flat-timing eco1-handoff eco1-pins eco1-flat-timing eco2-handoff eco2-pins eco2-flat-timing
+# hand-off views of both levels and the flat timing across them, under build/handoff
+all: handoff flat-timing
 
 # steps
 # $(call step,NAME,COMMAND,NEEDED,KEY) runs COMMAND into STEP_DIR/NAME.log and writes pass, open
@@ -66,9 +65,8 @@ endef
 
 # whole sign-off
 # Both levels are built to GDS first, the engine's whole run then goes beside the top's build,
-# and the project's checks follow the top's whole run. ECO 1 then changes the routed top, and ECO 2
-# changes ECO 1's, each with its whole run and checks after it. The command's runs take most of the machine's memory, so they
-# queue on a lock where the shared cache folder exists.
+# and the project's checks follow the top's whole run. The command's runs take most of the
+# machine's memory, so they queue on a lock where the shared cache folder exists.
 # SIGNOFF_FLAGS=--release gives the whole runs the release bars.
 ENGINE_SIGNOFF_CORES := 10
 TOP_SIGNOFF_CORES := 14
@@ -76,10 +74,7 @@ SIGNOFF_FLAGS :=
 SIGNOFF_QUEUE := $(if $(wildcard /var/cache/machias/.),flock /var/cache/machias/signoff.lock)
 PROJECT_CHECKS := engine-check engine-vt engine-final-vt engine-scan engine-layers top-check top-final-vt top-scan \
     top-clocks sim flat-timing
-ECO1_CHECKS := eco1-check eco1-final-vt eco1-scan-miss eco1-clocks eco1-sim eco1-catch eco1-flat-timing eco1-pins
-ECO2_CHECKS := eco2-check eco2-final-vt eco2-scan eco2-clocks eco2-flat-timing eco2-pins
-SIGNOFF_STEPS := engine-build engine top-build top $(PROJECT_CHECKS) eco1-build eco1 $(ECO1_CHECKS) \
-    eco2-build eco2 $(ECO2_CHECKS)
+SIGNOFF_STEPS := engine-build engine top-build top $(PROJECT_CHECKS)
 
 signoff:
 	@rm -rf build/checks && mkdir -p build/checks
@@ -106,24 +101,6 @@ signoff-top: signoff-engine signoff-top-build
 $(addprefix signoff-,$(PROJECT_CHECKS)): signoff-%: signoff-top
 	$(call step,$*,$(MAKE) --no-print-directory $*,,$*)
 
-signoff-eco1-build: signoff-top-build
-	$(call step,eco1-build,$(MAKE) --no-print-directory eco1-sources eco1-synth eco1-gds eco1-handoff,top-build)
-
-signoff-eco1: signoff-top signoff-eco1-build
-	$(call step,eco1,$(SIGNOFF_QUEUE) $(call whole_verdict,signoff/machias_eco1.toml -j $(TOP_SIGNOFF_CORES) $(SIGNOFF_FLAGS)),eco1-build)
-
-$(addprefix signoff-,$(ECO1_CHECKS)): signoff-%: signoff-eco1
-	$(call step,$*,$(MAKE) --no-print-directory $*,eco1-build,$*)
-
-signoff-eco2-build: signoff-eco1-build
-	$(call step,eco2-build,$(MAKE) --no-print-directory eco2-gds eco2-handoff,eco1-build)
-
-signoff-eco2: signoff-eco1 signoff-eco2-build
-	$(call step,eco2,$(SIGNOFF_QUEUE) $(call whole_verdict,signoff/machias_eco2.toml -j $(TOP_SIGNOFF_CORES) $(SIGNOFF_FLAGS)),eco2-build)
-
-$(addprefix signoff-,$(ECO2_CHECKS)): signoff-%: signoff-eco2
-	$(call step,$*,$(MAKE) --no-print-directory $*,eco2-build,$*)
-
 # continuous integration
 # The engine's flow runs to its placed database, the last stage before the clock tree, and the
 # proof takes that database's netlist. Both levels' function checks (bench, coverage and mutants)
@@ -131,7 +108,7 @@ $(addprefix signoff-,$(ECO2_CHECKS)): signoff-%: signoff-eco2
 # other three.
 ENGINE_PLACED := build/lookup_engine/3_3_placed
 CI_STEPS := lock engine-function top-function engine-place engine-equiv engine-early engine-check \
-    top-synth top-early eco1-function eco2-lock
+    top-synth top-early
 
 ci:
 	@rm -rf build/ci && mkdir -p build/ci
@@ -154,15 +131,6 @@ ci-engine-function: | ci-lock
 
 ci-top-function: | ci-lock
 	$(call step,top-function,$(call verdict,signoff/machias.toml --only $(CI_FUNCTION) -j 6 --out build/ci/top_function))
-
-# ECO 1's bench on its patched sources
-ci-eco1-function: | ci-lock
-	$(call step,eco1-function,$(MAKE) --no-print-directory eco1-sources && \
-	    $(call verdict,signoff/machias_eco1.toml --only lock$(comma)design$(comma)bench -j 3 --out build/ci/eco1_function))
-
-# ECO 2's configuration on the same sources, read and compared with the lock
-ci-eco2-lock: ci-eco1-function
-	$(call step,eco2-lock,$(call verdict,signoff/machias_eco2.toml --only lock$(comma)design -j 2 --out build/ci/eco2_lock),eco1-function)
 
 ci-engine-place: | ci-lock
 	$(call step,engine-place,$(MAKE) --no-print-directory engine-place)
