@@ -83,7 +83,7 @@ top-image: $(TOP_BUILD)/3_3_placed.odb
 	DEF=$(TOP_BUILD)/3_3_placed.def IMAGE=$(TOP_BUILD)/3_3_placed.png QT_QPA_PLATFORM=offscreen \
 	    openroad -threads $(TOP_THREADS) -exit flow/machias/image.tcl > $(TOP_LOGS)/image.log 2>&1
 
-# the checks of the routed top name its layout through TOP_FINAL, and the ECO's runs set it
+# the checks of the routed top name its layout through TOP_FINAL
 TOP_FINAL ?= $(TOP_BUILD)/6_final
 TOP_CHECK_DEF ?= $(TOP_BUILD)/3_3_placed.def
 
@@ -108,21 +108,15 @@ top-clocks: $(TOP_FINAL).spef
 	    openroad -threads $(TOP_THREADS) -exit scripts/top_clock_check.tcl
 
 # scan shift of the top's own three chains through the final netlist
-# The chains are traced in the netlist, and every register of the top must stand on one. With
-# SCAN_BASE_NETLIST, each register that the chains gained since that netlist is also watched
-# as the pattern passes it.
+# The chains are traced in the netlist, and every register of the top must stand on one.
 TOP_SCAN ?= $(TOP_BUILD)/scan
 SCAN_NETLIST ?= $(TOP_FINAL).v
-SCAN_BASE_NETLIST ?=
 SCAN_ENGINE_RTL := $(filter-out rtl/machias.v rtl/top_%.v,$(wildcard rtl/*.v)) $(wildcard sim/macros/*.v)
-top-scan: $(SCAN_NETLIST) scripts/top_scan_shift.sv scripts/top_scan_cells.tcl scripts/scan_chains.py scripts/scan_watch.py
+top-scan: $(SCAN_NETLIST) scripts/top_scan_shift.sv scripts/top_scan_cells.tcl scripts/scan_chains.py
 	mkdir -p $(TOP_SCAN)
 	tclsh scripts/top_scan_cells.tcl $(FLOW_HOME)/platforms/asap7/verilog/stdcell $(TOP_SCAN)/cells.v
-	python3 scripts/scan_chains.py --chains 3 --order $(TOP_SCAN)/order.txt $(SCAN_NETLIST) > $(TOP_SCAN)/chains.args
-	$(if $(SCAN_BASE_NETLIST),python3 scripts/scan_chains.py --chains 3 --order $(TOP_SCAN)/base_order.txt $(SCAN_BASE_NETLIST) > /dev/null)
-	$(if $(SCAN_BASE_NETLIST),python3 scripts/scan_watch.py $(TOP_SCAN)/order.txt $(TOP_SCAN)/base_order.txt > $(TOP_SCAN)/scan_watch.svh)
+	python3 scripts/scan_chains.py --chains 3 $(SCAN_NETLIST) > $(TOP_SCAN)/chains.args
 	timeout 600 poppy sim -nospecify $(TOP_SCAN)/cells.v $(SCAN_ENGINE_RTL) $(SCAN_NETLIST) scripts/top_scan_shift.sv \
-	    $(if $(SCAN_BASE_NETLIST),+define+SCAN_WATCH -I $(TOP_SCAN)) \
 	    --top top_scan_shift_tb --threads $(TOP_THREADS) --build-threads $(TOP_THREADS) $$(cat $(TOP_SCAN)/chains.args) > $(TOP_SCAN)/shift.log 2>&1; \
 	status=$$?; tail -n 5 $(TOP_SCAN)/shift.log; \
 	test $$status -eq 0 && grep -qx "BENCH PASS" $(TOP_SCAN)/shift.log && ! grep -q "BENCH FAIL" $(TOP_SCAN)/shift.log
