@@ -70,6 +70,7 @@ $(ENGINE_BUILD)/5_3_eco.odb: $(ENGINE_BUILD)/5_2_route.odb flow/lookup_engine/ec
 
 $(ENGINE_BUILD)/6_final.odb: $(ENGINE_BUILD)/5_3_eco.odb flow/lookup_engine/final.tcl
 	$(ENGINE_PNR2) flow/lookup_engine/final.tcl > $(ENGINE_LOGS)/6_final.log 2>&1
+$(ENGINE_BUILD)/6_final.def $(ENGINE_BUILD)/6_final.v $(ENGINE_BUILD)/6_final.spef: $(ENGINE_BUILD)/6_final.odb
 
 # GDS: the kit's cells merged into the final DEF by the flow's own KLayout script, read where it
 # lies. The technology file is written with absolute LEF paths, since the kit's copy finds its
