@@ -575,14 +575,16 @@ A consume delete is never refused, because a refused one would be chosen again
 at every window and its consumed bit is all that stops a second grant. A
 wildcarded consume delete writes the empty slot in every engine, and each
 engine merges the other slot of the row from its own read, so it needs no
-answer. When its slot fails in engines 0 and 1, ``ENTRIES_WC`` drops by one as
-for a stored entry. A fully specified consume delete clears the slot's valid
-and signature bits in the header that it took. When that header fails in
-engines 0 and 1, it writes the leaf's header as empty, with zero check bits,
-in every copy. Every entry of that leaf is then lost, ``ENTRIES_FS`` drops by
-one only, so it stays above the entries stored by the number of other entries
-that the leaf held, and the consume deletes of the leaf's other consumed slots
-find them empty and count nothing.
+answer. When its slot fails in engines 0 and 1, ``ENTRIES_WC`` is left as it
+is, so it stays one above the entries stored when the slot held an entry. A
+fully specified consume delete clears the slot's valid and signature bits in
+the header that it took. When that header fails in engines 0 and 1, it writes
+the leaf's header as empty, with zero check bits, in every copy. Every entry
+of that leaf is then lost, and ``ENTRIES_FS`` is left as it is, above the
+entries stored by the number of entries that the leaf held. The consume
+deletes of the leaf's other consumed slots find them empty and count nothing.
+A count is never left below the entries stored, because a configure is
+accepted only when both counts are 0.
 
 Every header write is merged from the corrected data bits of the answer that
 the top took and carries new check bits. A flipped header bit in any copy is
