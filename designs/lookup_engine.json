@@ -20,7 +20,9 @@
     "rtl/engine_slot.v",
     "rtl/engine_priority.v",
     "rtl/engine_regs.v",
-    "rtl/lookup_engine.v"
+    "rtl/lookup_engine.v",
+    "rtl/secded_enc_header.v",
+    "rtl/secded_dec_header.v"
   ],
   "inc": [],
   "clocks": [
@@ -65,6 +67,7 @@
       "rtl/top_consume_arbiter.v",
       "rtl/top_consumed_bits.v",
       "rtl/top_regs.v",
+      "rtl/top_readback_copy.v",
       "rtl/top_reset.v",
       "rtl/top_update_engine.v",
       "rtl/top_window.v",
@@ -85,7 +88,8 @@
       "+test=latency",
       "+test=xcheck",
       "+test=review",
-      "+test=tie"
+      "+test=tie",
+      "+test=copies"
     ]
   },
   "spec": "doc/plan.rst",

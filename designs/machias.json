@@ -14,8 +14,10 @@
     "rtl/machias.v",
     "rtl/reset_sync.v",
     "rtl/ring_node.v",
+    "rtl/secded_dec_header.v",
     "rtl/secded_dec_node.v",
     "rtl/secded_enc_entry.v",
+    "rtl/secded_enc_header.v",
     "rtl/secded_enc_node.v",
     "rtl/sram_fs_bank.v",
     "rtl/sram_header.v",
@@ -25,6 +27,7 @@
     "rtl/top_command_port.v",
     "rtl/top_consume_arbiter.v",
     "rtl/top_consumed_bits.v",
+    "rtl/top_readback_copy.v",
     "rtl/top_regs.v",
     "rtl/top_reset.v",
     "rtl/top_update_engine.v",

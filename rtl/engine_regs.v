@@ -12,7 +12,7 @@ module engine_regs (
     input  wire        hit,
     input  wire [3:0]  corrected_count,
     input  wire [3:0]  uncorrectable_count,
-    input  wire [3:0]  error_events
+    input  wire [5:0]  error_events
 );
 
     localparam [7:0] NODE_INFO = 8'h00;
@@ -34,7 +34,7 @@ module engine_regs (
     reg  [15:0] hits_high;
     reg  [15:0] corrected;
     reg  [15:0] uncorrectable;
-    reg  [3:0]  flags;
+    reg  [5:0]  flags;
 
     wire        write_access;
     wire        clear;
@@ -60,7 +60,7 @@ module engine_regs (
     // registers that change rarely, behind one clock gate
     assign corrected_sum = {1'b0, corrected} + {13'd0, corrected_count};
     assign uncorrectable_sum = {1'b0, uncorrectable} + {13'd0, uncorrectable_count};
-    assign rare_enable = !core_rst_n || reg_req || (error_events != 4'd0);
+    assign rare_enable = !core_rst_n || reg_req || (error_events != 6'd0);
 
     clock_gate u_gate (
         .clk         (clk),
@@ -77,7 +77,7 @@ module engine_regs (
             hits_high <= 16'd0;
             corrected <= 16'd0;
             uncorrectable <= 16'd0;
-            flags <= 4'd0;
+            flags <= 6'd0;
         end else begin
             if (write_access && (reg_addr == SCRATCH)) begin
                 scratch <= reg_wdata;
@@ -103,7 +103,7 @@ module engine_regs (
                 end
             end
             if (write_access && (reg_addr == ERROR_FLAGS)) begin
-                flags <= (flags & ~reg_wdata[3:0]) | error_events;
+                flags <= (flags & ~reg_wdata[5:0]) | error_events;
             end else begin
                 flags <= flags | error_events;
             end
@@ -122,7 +122,7 @@ module engine_regs (
             HITS_HI: reg_rdata = hits_high;
             ECC_CORRECTED: reg_rdata = corrected;
             ECC_UNCORRECTABLE: reg_rdata = uncorrectable;
-            ERROR_FLAGS: reg_rdata = {12'd0, reg_write ? (flags & ~reg_wdata[3:0]) : flags};
+            ERROR_FLAGS: reg_rdata = {10'd0, reg_write ? (flags & ~reg_wdata[5:0]) : flags};
             default: reg_rdata = 16'd0;
         endcase
     end

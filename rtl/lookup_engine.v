@@ -55,12 +55,19 @@ module lookup_engine #(
     output reg  [31:0]  rb_header,
     output reg  [7:0]   rb_fs_leaf,
     output reg  [5:0]   rb_wc_leaf,
-    output reg  [29:0]  rb_node
+    output reg  [29:0]  rb_node,
+    output reg  [1:0]   rb_header_ecc,
+    output reg  [1:0]   rb_node_ecc,
+    output reg          rb_other_bad
 );
 
     localparam SLOTS = LEAF_SLOTS + 4;
     localparam [2:0] WC_BASE = LEAF_SLOTS;
     localparam [1:0] WC_OFFSET = WC_BASE[1:0];
+
+    // six slots leave room in the 26 data bits for a 3-bit signature only
+    localparam SIGNATURE_BITS = (LEAF_SLOTS == 6) ? 3 : 4;
+    localparam FIELD_BITS = SIGNATURE_BITS + 1;
 
     localparam [2:0] OP_PROBE = 3'd1;
     localparam [2:0] OP_READ = 3'd2;
@@ -293,6 +300,12 @@ module lookup_engine #(
         rb_node <= node;
     end
 
+    always @(posedge clk) begin
+        if (s2_op && (is_probe || is_read)) begin
+            rb_node_ecc <= is_probe ? {node_uncorrectable, node_corrected} : 2'd0;
+        end
+    end
+
     // stage 3: header filter, bank reads and writes
     reg                   s3_valid;
     reg                   s3_op;
@@ -306,6 +319,12 @@ module lookup_engine #(
     reg                   s3_node_corrected;
     reg                   s3_node_uncorrectable;
     wire                  s3_lookup;
+    wire                  s3_header_read;
+    wire [25:0]           header_data;
+    wire                  header_suspect;
+    wire                  header_corrected;
+    wire                  header_uncorrectable;
+    wire [LEAF_SLOTS-1:0] fs_read;
     wire [LEAF_SLOTS-1:0] fs_select;
     wire [127:0]          fs_word [0:LEAF_SLOTS-1];
     wire [255:0]          wc_row [0:1];
@@ -338,22 +357,37 @@ module lookup_engine #(
     end
 
     assign s3_lookup = s3_valid || (s3_op && is_probe);
+    assign s3_header_read = s3_lookup && s3_fs_ok;
 
+    secded_dec_header u_header_check (
+        .word          (header),
+        .data          (header_data),
+        .suspect       (header_suspect),
+        .corrected     (header_corrected),
+        .uncorrectable (header_uncorrectable)
+    );
+
+    // Banks are enabled from the raw header, and all of them on a nonzero syndrome, so the
+    // correction stays off the enable path. Only the corrected select is registered for the match.
     generate
         for (slot = 0; slot < LEAF_SLOTS; slot = slot + 1) begin : g_fs_bank
             wire addressed_here;
 
-            assign fs_select[slot] = s3_lookup && s3_fs_ok && header[5 * slot + 4]
-                                  && (header[5 * slot +: 4] == s3_key[27:24]);
+            assign fs_read[slot] = s3_header_read
+                                && (header_suspect || (header[FIELD_BITS * slot + SIGNATURE_BITS]
+                                && (header[FIELD_BITS * slot +: SIGNATURE_BITS] == s3_key[24 +: SIGNATURE_BITS])));
+            assign fs_select[slot] = s3_header_read && !header_uncorrectable
+                                  && header_data[FIELD_BITS * slot + SIGNATURE_BITS]
+                                  && (header_data[FIELD_BITS * slot +: SIGNATURE_BITS] == s3_key[24 +: SIGNATURE_BITS]);
             assign addressed_here = s3_op && (slot_q == slot)
                                  && ((is_read && !tree_q) || (op_q == OP_WRITE_ENTRY));
 
             sram_fs_bank u_bank (
                 .clk        (clk),
-                .enable     (fs_select[slot] || addressed_here),
-                .write      (s3_op && (op_q == OP_WRITE_ENTRY) && (slot_q == slot)),
-                .address    ((s3_op && addressed) ? leaf_q : s3_fs_leaf),
-                .write_data (data_q),
+                .enable     (sweeping || fs_read[slot] || addressed_here),
+                .write      (sweeping || (s3_op && (op_q == OP_WRITE_ENTRY) && (slot_q == slot))),
+                .address    (sweeping ? sweep_row : ((s3_op && addressed) ? leaf_q : s3_fs_leaf)),
+                .write_data (sweeping ? 128'd0 : data_q),
                 .read_data  (fs_word[slot])
             );
         end
@@ -388,7 +422,22 @@ module lookup_engine #(
     );
 
     always @(posedge rb_header_clk) begin
-        rb_header <= header;
+        rb_header <= {header[31:26], header_data};
+        rb_header_ecc <= (is_read || s3_fs_ok) ? {header_uncorrectable, header_corrected} : 2'd0;
+    end
+
+    // header errors met by lookups
+    reg s4_header_corrected;
+    reg s4_header_uncorrectable;
+
+    always @(posedge clk) begin
+        if (!core_rst_n) begin
+            s4_header_corrected <= 1'b0;
+            s4_header_uncorrectable <= 1'b0;
+        end else begin
+            s4_header_corrected <= s3_valid && s3_fs_ok && header_corrected;
+            s4_header_uncorrectable <= s3_valid && s3_fs_ok && header_uncorrectable;
+        end
     end
 
     // stage 4: read data with syndromes, held wildcarded row, key compaction
@@ -586,7 +635,7 @@ module lookup_engine #(
 
     assign picked_tree = (picked_index >= WC_BASE);
     assign picked_offset = picked_tree ? picked_index[1:0] - WC_OFFSET : picked_index[1:0];
-    assign picked_valid = tree_q ? (picked_data[118:108] != 11'd2047) : rb_header[5 * slot_q + 4];
+    assign picked_valid = tree_q ? (picked_data[118:108] != 11'd2047) : rb_header[FIELD_BITS * slot_q + SIGNATURE_BITS];
 
     clock_gate u_rb_entry_gate (
         .clk         (clk),
@@ -598,6 +647,7 @@ module lookup_engine #(
     always @(posedge rb_entry_clk) begin
         rb_entry <= picked_data;
         rb_ecc <= {picked_uncorrectable, picked_corrected};
+        rb_other_bad <= is_probe && |(slot_uncorrectable & {{4{s5_wc_lookup}}, s5_fs_select} & ~picked);
         if (is_read) begin
             rb_hit <= picked_valid;
             rb_tree <= tree_q;
@@ -792,8 +842,8 @@ module lookup_engine #(
     integer counted;
 
     always @* begin
-        corrected_count = {3'd0, s3_node_corrected};
-        uncorrectable_count = {3'd0, s3_node_uncorrectable};
+        corrected_count = {3'd0, s3_node_corrected} + {3'd0, s4_header_corrected};
+        uncorrectable_count = {3'd0, s3_node_uncorrectable} + {3'd0, s4_header_uncorrectable};
         for (counted = 0; counted < SLOTS; counted = counted + 1) begin
             corrected_count = corrected_count + {3'd0, s6_corrected[counted]};
             uncorrectable_count = uncorrectable_count + {3'd0, s6_uncorrectable[counted]};
@@ -833,7 +883,8 @@ module lookup_engine #(
         .hit                 (pipe_rsp_hit),
         .corrected_count     (corrected_count),
         .uncorrectable_count (uncorrectable_count),
-        .error_events        ({s3_node_uncorrectable, s3_node_corrected, |s6_uncorrectable, |s6_corrected})
+        .error_events        ({s4_header_uncorrectable, s4_header_corrected, s3_node_uncorrectable, s3_node_corrected,
+                              |s6_uncorrectable, |s6_corrected})
     );
 
 endmodule

@@ -160,23 +160,48 @@ module machias (
     wire [3:0]   split_node;
     wire [3:0]   split_span;
 
-    wire         rb_valid;
-    wire         rb_hit;
-    wire         rb_tree;
-    wire [7:0]   rb_leaf;
-    wire [1:0]   rb_slot;
-    wire [119:0] rb_entry;
-    wire [1:0]   rb_ecc;
-    wire [31:0]  rb_header;
-    wire [7:0]   rb_fs_leaf;
-    wire [5:0]   rb_wc_leaf;
-    wire [29:0]  rb_node;
+    wire [1:0]   rb_valid;
+    wire [1:0]   rb_hit;
+    wire [1:0]   rb_tree;
+    wire [15:0]  rb_leaf;
+    wire [3:0]   rb_slot;
+    wire [239:0] rb_entry;
+    wire [3:0]   rb_ecc;
+    wire [63:0]  rb_header;
+    wire [15:0]  rb_fs_leaf;
+    wire [11:0]  rb_wc_leaf;
+    wire [59:0]  rb_node;
+    wire [3:0]   rb_header_ecc;
+    wire [3:0]   rb_node_ecc;
+    wire [1:0]   rb_other_bad;
+    wire [202:0] answer0;
+    wire [202:0] answer1_pins;
+    wire [202:0] answer1;
+
+    // engines 0 and 1 answer every probe and read; engine 1's is registered beside engine 1
+    assign answer0 = {rb_other_bad[0], rb_node_ecc[1:0], rb_header_ecc[1:0], rb_node[29:0], rb_wc_leaf[5:0],
+                      rb_fs_leaf[7:0], rb_header[19:0], rb_ecc[1:0], rb_entry[119:0], rb_slot[1:0], rb_leaf[7:0],
+                      rb_tree[0], rb_hit[0]};
+    assign answer1_pins = {rb_other_bad[1], rb_node_ecc[3:2], rb_header_ecc[3:2], rb_node[59:30], rb_wc_leaf[11:6],
+                           rb_fs_leaf[15:8], rb_header[51:32], rb_ecc[3:2], rb_entry[239:120], rb_slot[3:2],
+                           rb_leaf[15:8], rb_tree[1], rb_hit[1]};
+
+    top_readback_copy u_readback_copy (
+        .clk       (clk),
+        .test_mode (test_mode),
+        .valid     (rb_valid[1]),
+        .answer    (answer1_pins),
+        .copy      (answer1)
+    );
 
     wire [15:0]  inject;
     wire         inject_taken;
     wire         count_insert;
     wire         count_delete;
     wire         count_refused;
+    wire         count_refused_delete;
+    wire         error_refused;
+    wire         error_copy;
     wire         count_split;
     wire         error_opcode;
     wire         error_configure;
@@ -245,17 +270,9 @@ module machias (
         .split_active        (split_active),
         .split_node          (split_node),
         .split_span          (split_span),
-        .rb_valid            (rb_valid),
-        .rb_hit              (rb_hit),
-        .rb_tree             (rb_tree),
-        .rb_leaf             (rb_leaf),
-        .rb_slot             (rb_slot),
-        .rb_entry            (rb_entry),
-        .rb_uncorrectable    (rb_ecc[1]),
-        .rb_header           (rb_header[19:0]),
-        .rb_fs_leaf          (rb_fs_leaf),
-        .rb_wc_leaf          (rb_wc_leaf),
-        .rb_node             (rb_node),
+        .rb_valid            (rb_valid[0]),
+        .answer0             (answer0),
+        .answer1             (answer1),
         .op                  (op),
         .op_tree             (op_tree),
         .op_leaf             (op_leaf),
@@ -266,10 +283,13 @@ module machias (
         .count_insert        (count_insert),
         .count_delete        (count_delete),
         .count_refused       (count_refused),
+        .count_refused_delete (count_refused_delete),
         .count_split         (count_split),
         .error_opcode        (error_opcode),
         .error_configure     (error_configure),
         .error_uncorrectable (error_uncorrectable),
+        .error_refused       (error_refused),
+        .error_copy          (error_copy),
         .entries_fs          (entries_fs),
         .entries_wc          (entries_wc)
     );
@@ -382,6 +402,7 @@ module machias (
         .count_insert        (count_insert),
         .count_delete        (count_delete),
         .count_refused       (count_refused),
+        .count_refused_delete (count_refused_delete),
         .count_split         (count_split),
         .granted             (mark_valid),
         .refused             (refused),
@@ -389,6 +410,8 @@ module machias (
         .error_opcode        (error_opcode),
         .error_configure     (error_configure),
         .error_uncorrectable (error_uncorrectable),
+        .error_refused       (error_refused),
+        .error_copy          (error_copy),
         .entries_fs          (entries_fs),
         .entries_wc          (entries_wc),
         .inject              (inject),
@@ -479,17 +502,20 @@ module machias (
         .cons_wc_valid   (cons_wc_valid[3:0]),
         .cons_wc_slot    (cons_wc_slot[7:0]),
         .grant           (grant[7:0]),
-        .rb_valid        (rb_valid),
-        .rb_hit          (rb_hit),
-        .rb_tree         (rb_tree),
-        .rb_leaf         (rb_leaf),
-        .rb_slot         (rb_slot),
-        .rb_entry        (rb_entry),
-        .rb_ecc          (rb_ecc),
-        .rb_header       (rb_header),
-        .rb_fs_leaf      (rb_fs_leaf),
-        .rb_wc_leaf      (rb_wc_leaf),
-        .rb_node         (rb_node)
+        .rb_valid        (rb_valid[0]),
+        .rb_hit          (rb_hit[0]),
+        .rb_tree         (rb_tree[0]),
+        .rb_leaf         (rb_leaf[7:0]),
+        .rb_slot         (rb_slot[1:0]),
+        .rb_entry        (rb_entry[119:0]),
+        .rb_ecc          (rb_ecc[1:0]),
+        .rb_header       (rb_header[31:0]),
+        .rb_fs_leaf      (rb_fs_leaf[7:0]),
+        .rb_wc_leaf      (rb_wc_leaf[5:0]),
+        .rb_node         (rb_node[29:0]),
+        .rb_header_ecc   (rb_header_ecc[1:0]),
+        .rb_node_ecc     (rb_node_ecc[1:0]),
+        .rb_other_bad    (rb_other_bad[0])
     );
 
     lookup_engine u_engine1 (
@@ -531,17 +557,20 @@ module machias (
         .cons_wc_valid   (cons_wc_valid[7:4]),
         .cons_wc_slot    (cons_wc_slot[15:8]),
         .grant           (grant[15:8]),
-        .rb_valid        (),
-        .rb_hit          (),
-        .rb_tree         (),
-        .rb_leaf         (),
-        .rb_slot         (),
-        .rb_entry        (),
-        .rb_ecc          (),
-        .rb_header       (),
-        .rb_fs_leaf      (),
-        .rb_wc_leaf      (),
-        .rb_node         ()
+        .rb_valid        (rb_valid[1]),
+        .rb_hit          (rb_hit[1]),
+        .rb_tree         (rb_tree[1]),
+        .rb_leaf         (rb_leaf[15:8]),
+        .rb_slot         (rb_slot[3:2]),
+        .rb_entry        (rb_entry[239:120]),
+        .rb_ecc          (rb_ecc[3:2]),
+        .rb_header       (rb_header[63:32]),
+        .rb_fs_leaf      (rb_fs_leaf[15:8]),
+        .rb_wc_leaf      (rb_wc_leaf[11:6]),
+        .rb_node         (rb_node[59:30]),
+        .rb_header_ecc   (rb_header_ecc[3:2]),
+        .rb_node_ecc     (rb_node_ecc[3:2]),
+        .rb_other_bad    (rb_other_bad[1])
     );
 
     lookup_engine u_engine2 (
@@ -593,7 +622,10 @@ module machias (
         .rb_header       (),
         .rb_fs_leaf      (),
         .rb_wc_leaf      (),
-        .rb_node         ()
+        .rb_node         (),
+        .rb_header_ecc   (),
+        .rb_node_ecc     (),
+        .rb_other_bad    ()
     );
 
     lookup_engine u_engine3 (
@@ -645,7 +677,10 @@ module machias (
         .rb_header       (),
         .rb_fs_leaf      (),
         .rb_wc_leaf      (),
-        .rb_node         ()
+        .rb_node         (),
+        .rb_header_ecc   (),
+        .rb_node_ecc     (),
+        .rb_other_bad    ()
     );
 
     lookup_engine u_engine4 (
@@ -697,7 +732,10 @@ module machias (
         .rb_header       (),
         .rb_fs_leaf      (),
         .rb_wc_leaf      (),
-        .rb_node         ()
+        .rb_node         (),
+        .rb_header_ecc   (),
+        .rb_node_ecc     (),
+        .rb_other_bad    ()
     );
 
     lookup_engine u_engine5 (
@@ -749,7 +787,10 @@ module machias (
         .rb_header       (),
         .rb_fs_leaf      (),
         .rb_wc_leaf      (),
-        .rb_node         ()
+        .rb_node         (),
+        .rb_header_ecc   (),
+        .rb_node_ecc     (),
+        .rb_other_bad    ()
     );
 
     lookup_engine u_engine6 (
@@ -801,7 +842,10 @@ module machias (
         .rb_header       (),
         .rb_fs_leaf      (),
         .rb_wc_leaf      (),
-        .rb_node         ()
+        .rb_node         (),
+        .rb_header_ecc   (),
+        .rb_node_ecc     (),
+        .rb_other_bad    ()
     );
 
     lookup_engine u_engine7 (
@@ -853,7 +897,10 @@ module machias (
         .rb_header       (),
         .rb_fs_leaf      (),
         .rb_wc_leaf      (),
-        .rb_node         ()
+        .rb_node         (),
+        .rb_header_ecc   (),
+        .rb_node_ecc     (),
+        .rb_other_bad    ()
     );
 
 endmodule

@@ -11,6 +11,7 @@ module top_regs (
     input  wire        count_insert,
     input  wire        count_delete,
     input  wire        count_refused,
+    input  wire        count_refused_delete,
     input  wire        count_split,
     input  wire [7:0]  granted,
     input  wire [7:0]  refused,
@@ -18,6 +19,8 @@ module top_regs (
     input  wire        error_opcode,
     input  wire        error_configure,
     input  wire        error_uncorrectable,
+    input  wire        error_refused,
+    input  wire        error_copy,
     input  wire [10:0] entries_fs,
     input  wire [10:0] entries_wc,
 
@@ -38,18 +41,20 @@ module top_regs (
     localparam [7:0] A_ENTRIES_WC = 8'h0A;
     localparam [7:0] A_ERROR_FLAGS = 8'h0B;
     localparam [7:0] A_SPLITS = 8'h0C;
+    localparam [7:0] A_REFUSED_DELETES = 8'h0D;
 
     wire write = reg_req && reg_write;
 
     reg  [15:0] scratch;
     reg         enabled;
-    reg  [3:0]  errors;
+    reg  [5:0]  errors;
     reg  [15:0] inserts;
     reg  [15:0] deletes;
     reg  [15:0] refused_inserts;
     reg  [15:0] refused_consumes;
     reg  [15:0] granted_consumes;
     reg  [15:0] splits;
+    reg  [15:0] refused_deletes;
     reg  [3:0]  granted_sum;
     reg  [3:0]  refused_sum;
 
@@ -113,6 +118,7 @@ module top_regs (
             refused_consumes <= 16'd0;
             granted_consumes <= 16'd0;
             splits <= 16'd0;
+            refused_deletes <= 16'd0;
         end else if (enabled) begin
             inserts <= bump(inserts, {3'd0, count_insert});
             deletes <= bump(deletes, {3'd0, count_delete});
@@ -120,6 +126,7 @@ module top_regs (
             refused_consumes <= bump(refused_consumes, refused_sum);
             granted_consumes <= bump(granted_consumes, granted_sum);
             splits <= bump(splits, {3'd0, count_split});
+            refused_deletes <= bump(refused_deletes, {3'd0, count_refused_delete});
         end
     end
 
@@ -129,7 +136,7 @@ module top_regs (
             scratch <= 16'd0;
             enabled <= 1'b1;
             inject <= 16'd0;
-            errors <= 4'd0;
+            errors <= 6'd0;
         end else begin
             if (write && (reg_addr == A_SCRATCH)) begin
                 scratch <= reg_wdata;
@@ -142,8 +149,8 @@ module top_regs (
             end else if (inject_taken) begin
                 inject <= 16'd0;
             end
-            errors <= (errors & ~((write && (reg_addr == A_ERROR_FLAGS)) ? reg_wdata[3:0] : 4'd0))
-                    | {withdrawn_q != 8'd0, error_uncorrectable, error_configure, error_opcode};
+            errors <= (errors & ~((write && (reg_addr == A_ERROR_FLAGS)) ? reg_wdata[5:0] : 6'd0))
+                    | {error_copy, error_refused, withdrawn_q != 8'd0, error_uncorrectable, error_configure, error_opcode};
         end
     end
 
@@ -161,8 +168,9 @@ module top_regs (
             A_GRANTED_CONSUMES: reg_rdata = granted_consumes;
             A_ENTRIES_FS: reg_rdata = {5'd0, entries_fs};
             A_ENTRIES_WC: reg_rdata = {5'd0, entries_wc};
-            A_ERROR_FLAGS: reg_rdata = {12'd0, reg_write ? (errors & ~reg_wdata[3:0]) : errors};
+            A_ERROR_FLAGS: reg_rdata = {10'd0, reg_write ? (errors & ~reg_wdata[5:0]) : errors};
             A_SPLITS: reg_rdata = splits;
+            A_REFUSED_DELETES: reg_rdata = refused_deletes;
             default: reg_rdata = 16'd0;
         endcase
     end

@@ -26,16 +26,8 @@ module top_update_engine (
     output wire [3:0]   split_span,
 
     input  wire         rb_valid,
-    input  wire         rb_hit,
-    input  wire         rb_tree,
-    input  wire [7:0]   rb_leaf,
-    input  wire [1:0]   rb_slot,
-    input  wire [119:0] rb_entry,
-    input  wire         rb_uncorrectable,
-    input  wire [19:0]  rb_header,
-    input  wire [7:0]   rb_fs_leaf,
-    input  wire [5:0]   rb_wc_leaf,
-    input  wire [29:0]  rb_node,
+    input  wire [202:0] answer0,
+    input  wire [202:0] answer1,
 
     output reg  [2:0]   op,
     output reg          op_tree,
@@ -49,10 +41,13 @@ module top_update_engine (
     output reg          count_insert,
     output reg          count_delete,
     output reg          count_refused,
+    output reg          count_refused_delete,
     output reg          count_split,
     output reg          error_opcode,
     output reg          error_configure,
     output reg          error_uncorrectable,
+    output reg          error_refused,
+    output reg          error_copy,
     output reg  [10:0]  entries_fs,
     output reg  [10:0]  entries_wc
 );
@@ -97,51 +92,105 @@ module top_update_engine (
 
     localparam [6:0] NO_CUT = 7'd127;
 
+    // command fields
+    wire [1:0]   cmd_opcode = cmd_word[127:126];
+    wire         cmd_once = cmd_word[125];
+    wire [10:0]  cmd_id = cmd_word[124:114];
+    wire [9:0]   cmd_action = cmd_word[113:104];
+    wire [103:0] cmd_key = cmd_word[103:0];
+    wire         cmd_fs = (|cmd_key[103:72]) && (|cmd_key[71:40]) && (|cmd_key[39:24]);
+
+    // answer fields, as packed in the top
+    localparam A_HIT = 0;
+    localparam A_TREE = 1;
+    localparam A_LEAF = 2;
+    localparam A_SLOT = 10;
+    localparam A_ENTRY = 12;
+    localparam A_ECC = 132;
+    localparam A_HEADER = 134;
+    localparam A_FS_LEAF = 154;
+    localparam A_WC_LEAF = 162;
+    localparam A_NODE = 168;
+    localparam A_HEADER_ECC = 198;
+    localparam A_NODE_ECC = 200;
+    localparam A_OTHER_BAD = 202;
+
     // read-back capture
-    wire        rb_clk;
-    reg         rb_hit_q;
-    reg         rb_tree_q;
-    reg  [7:0]  rb_leaf_q;
-    reg  [1:0]  rb_slot_q;
+    wire         rb_clk;
+    reg          rb_taking;
+    reg          fail0_q;
+    reg          rb_hit_q;
+    reg          rb_tree_q;
+    reg  [7:0]   rb_leaf_q;
+    reg  [1:0]   rb_slot_q;
     reg  [119:0] rb_entry_q;
-    reg         rb_bad_q;
-    reg  [19:0] rb_header_q;
-    reg  [7:0]  rb_fs_leaf_q;
-    reg  [5:0]  rb_wc_leaf_q;
-    reg  [29:0] rb_node_q;
-    reg  [7:0]  consumed_q;
+    reg          rb_bad_q;
+    reg          rb_header_bad_q;
+    reg          rb_fail_q;
+    reg  [19:0]  rb_header_q;
+    reg  [7:0]   rb_fs_leaf_q;
+    reg  [5:0]   rb_wc_leaf_q;
+    reg  [29:0]  rb_node_q;
+    reg  [7:0]   consumed_q;
+    reg  [4:0]   state;
+    wire [202:0] taken;
+
+    // the words that decide an answer, by the operation and the job's step
+    function fails;
+        input [202:0] answer;
+        begin
+            fails = answer[A_ECC + 1]
+                 || ((op == OP_PROBE) ? (cmd_fs && (answer[A_NODE_ECC + 1] || answer[A_HEADER_ECC + 1]))
+                                      : (!op_tree && answer[A_HEADER_ECC + 1]))
+                 || ((state == ST_DEL_PROBE) && !answer[A_HIT] && answer[A_OTHER_BAD]);
+        end
+    endfunction
+
+    // Engine 0's answer is judged as it arrives, and engine 1's copy is registered beside engine 1
+    // in the same cycle. The select then feeds a register, a phase before the evaluation.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            rb_taking <= 1'b0;
+            fail0_q <= 1'b0;
+            error_uncorrectable <= 1'b0;
+            error_copy <= 1'b0;
+        end else begin
+            rb_taking <= rb_valid;
+            if (rb_valid) begin
+                fail0_q <= fails(answer0);
+            end
+            error_uncorrectable <= rb_valid && answer0[A_ECC + 1];
+            error_copy <= rb_taking && fail0_q;
+        end
+    end
+
+    assign taken = fail0_q ? answer1 : answer0;
 
     clock_gate u_rb_gate (
         .clk         (clk),
-        .enable      (rb_valid),
+        .enable      (rb_taking),
         .test_enable (test_mode),
         .gated_clk   (rb_clk)
     );
 
     always @(posedge rb_clk) begin
-        rb_hit_q <= rb_hit;
-        rb_tree_q <= rb_tree;
-        rb_leaf_q <= rb_leaf;
-        rb_slot_q <= rb_slot;
-        rb_entry_q <= rb_entry;
-        rb_bad_q <= rb_uncorrectable;
-        rb_header_q <= rb_header;
-        rb_fs_leaf_q <= rb_fs_leaf;
-        rb_wc_leaf_q <= rb_wc_leaf;
-        rb_node_q <= rb_node;
+        rb_hit_q <= taken[A_HIT];
+        rb_tree_q <= taken[A_TREE];
+        rb_leaf_q <= taken[A_LEAF +: 8];
+        rb_slot_q <= taken[A_SLOT +: 2];
+        rb_entry_q <= taken[A_ENTRY +: 120];
+        rb_bad_q <= taken[A_ECC + 1];
+        rb_header_bad_q <= taken[A_HEADER_ECC + 1];
+        rb_fail_q <= fail0_q && fails(answer1);
+        rb_header_q <= taken[A_HEADER +: 20];
+        rb_fs_leaf_q <= taken[A_FS_LEAF +: 8];
+        rb_wc_leaf_q <= taken[A_WC_LEAF +: 6];
+        rb_node_q <= taken[A_NODE +: 30];
     end
 
     always @(posedge clk) begin
         if (slot_result) begin
             consumed_q <= early_bits;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            error_uncorrectable <= 1'b0;
-        end else begin
-            error_uncorrectable <= rb_valid && rb_uncorrectable;
         end
     end
 
@@ -164,14 +213,6 @@ module top_update_engine (
             cfg <= cmd_word[117:0];
         end
     end
-
-    // command fields
-    wire [1:0]   cmd_opcode = cmd_word[127:126];
-    wire         cmd_once = cmd_word[125];
-    wire [10:0]  cmd_id = cmd_word[124:114];
-    wire [9:0]   cmd_action = cmd_word[113:104];
-    wire [103:0] cmd_key = cmd_word[103:0];
-    wire         cmd_fs = (|cmd_key[103:72]) && (|cmd_key[71:40]) && (|cmd_key[39:24]);
 
     // configure word check
     wire [6:0]  fs_cut0 = cmd_word[6:0];
@@ -210,7 +251,6 @@ module top_update_engine (
     end
 
     // working registers of the running job
-    reg  [4:0]  state;
     reg         job_command;
     reg         job_tree;
     reg  [1:0]  consumes_run;
@@ -233,6 +273,7 @@ module top_update_engine (
     reg  [31:0] moved;
     reg         occupied;
     reg         resume_insert;
+    reg         copied;
 
     wire        eval = slot_eval && issued;
     wire [3:0]  header_valid = {rb_header_q[19], rb_header_q[14], rb_header_q[9], rb_header_q[4]};
@@ -386,19 +427,27 @@ module top_update_engine (
         .check (node_check)
     );
 
+    // headers are merged from corrected data and always written with new check bits
+    wire [5:0]   header_check;
+
+    secded_enc_header u_header_code (
+        .data  ({6'd0, next_header}),
+        .check (header_check)
+    );
+
     reg  [127:0] write_data;
     reg  [127:0] flips;
 
     always @* begin
         case (next_source)
-            SRC_HEADER: write_data = {108'd0, next_header};
+            SRC_HEADER: write_data = {96'd0, header_check, 6'd0, next_header};
             SRC_NODE: write_data = {82'd0, 9'd0, node_check, split_word};
             SRC_COMMAND: write_data = {10'd0, cmd_word[117:115], (cmd_opcode == 2'd2) ? cmd_word[114:104] : cmd_id, cmd_key};
             default: write_data = {entry_check, entry_data};
         endcase
     end
 
-    wire inject_here = ((next_op == OP_ENTRY) || (next_op == OP_MERGE) || (next_op == OP_NODE))
+    wire inject_here = ((next_op == OP_ENTRY) || (next_op == OP_MERGE) || (next_op == OP_HEADER) || (next_op == OP_NODE))
                     && (inject[7] || inject[15]);
 
     always @* begin
@@ -462,6 +511,19 @@ module top_update_engine (
         end
     endtask
 
+    // both copies failed before the command's first write
+    task refuse;
+        begin
+            if (cmd_opcode == 2'd1) begin
+                count_refused_delete <= 1'b1;
+            end else begin
+                count_refused <= 1'b1;
+            end
+            error_refused <= 1'b1;
+            finish;
+        end
+    endtask
+
     task start_probe;
         begin
             prepare(OP_PROBE, 1'b0, 8'd0, 2'd0, SRC_COMMAND);
@@ -472,6 +534,7 @@ module top_update_engine (
     task start_split;
         begin
             split_active <= 1'b1;
+            copied <= 1'b0;
             branch <= 3'd0;
             slot <= 2'd0;
             fix_steps <= 3'd7;
@@ -516,24 +579,21 @@ module top_update_engine (
     endtask
 
     // Consume delete, at the read of its slot. A fully specified slot is taken from the leaf's
-    // consumed bits. An uncorrectable wildcarded word keeps its slot and its count, as every
-    // uncorrectable word does, so only its consumed bit is cleared.
+    // consumed bits. It is never refused, since its consumed bit is all that stops a second
+    // grant: a header that failed in engines 0 and 1 is written empty, and a wildcarded slot
+    // is merged from each engine's own row, so the slot's word is not needed. A word that failed
+    // in both leaves the entry count as it is, since a count below the entries stored would let
+    // a configure through.
     task consume_write;
         begin
             if (!job_tree && (consumed_fs != 4'd0)) begin
                 slot <= lowest4(consumed_fs);
-                occupied <= header_valid[lowest4(consumed_fs)];
-                next_header <= rb_header_q & ~header_fields(4'd1 << lowest4(consumed_fs));
+                occupied <= !rb_header_bad_q && header_valid[lowest4(consumed_fs)];
+                next_header <= rb_header_bad_q ? 20'd0 : (rb_header_q & ~header_fields(4'd1 << lowest4(consumed_fs)));
                 prepare(OP_HEADER, 1'b0, leaf, lowest4(consumed_fs), SRC_HEADER);
                 state <= ST_CON_WRITE;
-            end else if (job_tree && consumed_wc[slot] && rb_bad_q) begin
-                clear_valid <= 1'b1;
-                clear_tree <= 1'b1;
-                clear_leaf <= leaf;
-                clear_slot <= slot;
-                job_done;
             end else if (job_tree && consumed_wc[slot]) begin
-                occupied <= (rb_entry_q[118:108] != 11'd2047);
+                occupied <= !rb_bad_q && (rb_entry_q[118:108] != 11'd2047);
                 prepare(OP_MERGE, 1'b1, leaf, slot, SRC_EMPTY);
                 state <= ST_CON_WRITE;
             end else begin
@@ -572,6 +632,22 @@ module top_update_engine (
         end
     endtask
 
+    // old copies of the moved entries, leaf by leaf
+    task clean_next;
+        begin
+            if (later_leaves != 8'd0) begin
+                branch <= next_moved;
+                prepare(OP_READ, 1'b0, {split_node, 1'b0, next_moved}, 2'd0, SRC_HEADER);
+                state <= ST_CLEAN_READ;
+            end else begin
+                moved <= 32'd0;
+                split_active <= 1'b0;
+                start_probe;
+                state <= ST_INS_PROBE;
+            end
+        end
+    endtask
+
     task split_next_leaf;
         begin
             if (branch != last_branch) begin
@@ -603,9 +679,12 @@ module top_update_engine (
             count_insert <= 1'b0;
             count_delete <= 1'b0;
             count_refused <= 1'b0;
+            count_refused_delete <= 1'b0;
             count_split <= 1'b0;
             error_opcode <= 1'b0;
             error_configure <= 1'b0;
+            error_refused <= 1'b0;
+            copied <= 1'b0;
             entries_fs <= 11'd0;
             entries_wc <= 11'd0;
         end else begin
@@ -615,9 +694,11 @@ module top_update_engine (
             count_insert <= 1'b0;
             count_delete <= 1'b0;
             count_refused <= 1'b0;
+            count_refused_delete <= 1'b0;
             count_split <= 1'b0;
             error_opcode <= 1'b0;
             error_configure <= 1'b0;
+            error_refused <= 1'b0;
 
             if (fix_steps != 3'd0) begin
                 fix_steps <= fix_steps - 3'd1;
@@ -683,7 +764,9 @@ module top_update_engine (
 
                     // insert
                     ST_INS_PROBE: begin
-                        if (rb_hit_q) begin
+                        if (rb_fail_q) begin
+                            refuse;
+                        end else if (rb_hit_q) begin
                             job_tree <= rb_tree_q;
                             leaf <= rb_leaf_q;
                             slot <= rb_slot_q;
@@ -709,7 +792,9 @@ module top_update_engine (
 
                     // a stored equal expectation that waits for its consume delete is deleted first
                     ST_INS_DUPLICATE: begin
-                        if (job_tree ? consumed_wc[slot] : consumed_fs[slot]) begin
+                        if (rb_fail_q) begin
+                            refuse;
+                        end else if (job_tree ? consumed_wc[slot] : consumed_fs[slot]) begin
                             resume_insert <= 1'b1;
                             consume_write;
                         end else begin
@@ -764,6 +849,8 @@ module top_update_engine (
                         if ((slot == 2'd0) && (consumed_fs != 4'd0)) begin
                             resume_insert <= 1'b1;
                             consume_write;
+                        end else if (rb_header_bad_q) begin
+                            refuse;
                         end else if ((slot == 2'd0) && (node_cuts == 2'd3)) begin
                             count_refused <= 1'b1;
                             finish;
@@ -779,9 +866,18 @@ module top_update_engine (
                     end
 
                     // copy entries whose bit at the new cut is 1 to the sibling, same slot
+                    // a leaf whose header failed in engines 0 and 1 is left as it is
                     ST_SPLIT_READ: begin
-                        if (header_valid[slot] && !consumed_fs[slot] && !rb_bad_q && cut_source[cut_index]) begin
+                        if (rb_header_bad_q && !copied) begin
+                            split_active <= 1'b0;
+                            moved <= 32'd0;
+                            refuse;
+                        end else if (rb_header_bad_q) begin
+                            moved[4 * branch +: 4] <= 4'd0;
+                            split_next_leaf;
+                        end else if (header_valid[slot] && !consumed_fs[slot] && !rb_bad_q && cut_source[cut_index]) begin
                             moved[{branch, slot}] <= 1'b1;
+                            copied <= 1'b1;
                             prepare(OP_ENTRY, 1'b0, sibling_leaf, slot, SRC_COPY);
                             state <= ST_SPLIT_COPY;
                         end else begin
@@ -812,29 +908,26 @@ module top_update_engine (
                     end
 
                     ST_CLEAN_READ: begin
-                        next_header <= rb_header_q & ~header_fields(moved_here);
-                        prepare(OP_HEADER, 1'b0, branch_leaf, 2'd0, SRC_HEADER);
-                        state <= ST_CLEAN_WRITE;
+                        if (rb_header_bad_q) begin
+                            clean_next;
+                        end else begin
+                            next_header <= rb_header_q & ~header_fields(moved_here);
+                            prepare(OP_HEADER, 1'b0, branch_leaf, 2'd0, SRC_HEADER);
+                            state <= ST_CLEAN_WRITE;
+                        end
                     end
 
                     ST_CLEAN_WRITE: begin
-                        if (later_leaves != 8'd0) begin
-                            branch <= next_moved;
-                            prepare(OP_READ, 1'b0, {split_node, 1'b0, next_moved}, 2'd0, SRC_HEADER);
-                            state <= ST_CLEAN_READ;
-                        end else begin
-                            moved <= 32'd0;
-                            split_active <= 1'b0;
-                            start_probe;
-                            state <= ST_INS_PROBE;
-                        end
+                        clean_next;
                     end
 
                     // delete
                     ST_DEL_PROBE: begin
                         leaf <= rb_leaf_q;
                         slot <= rb_slot_q;
-                        if (!rb_hit_q) begin
+                        if (rb_fail_q) begin
+                            refuse;
+                        end else if (!rb_hit_q) begin
                             finish;
                         end else if (!rb_tree_q) begin
                             next_header <= rb_header_q & ~header_fields(4'd1 << rb_slot_q);

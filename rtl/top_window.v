@@ -47,11 +47,12 @@ module top_window (
         end
     end
 
-    // win in phase 0, op at the engines in phase 1, window in phase 2, read-back at engine 0 in phase 9
+    // win in phase 0, op at the engines in phase 1, window in phase 2, read-backs at engines 0 and 1
+    // in phase 9, the answer taken in phase 10
     assign slot_issue = swept && (phase == 5'd31);
     assign op_stage3 = running && (phase == 5'd5);
     assign slot_result = running && (phase == 5'd9);
-    assign slot_eval = running && (phase == 5'd10);
+    assign slot_eval = running && (phase == 5'd11);
     assign slot_select = swept && (phase == 5'd20);
 
     // maintenance bus, registered once at the spine centre

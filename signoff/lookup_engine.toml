@@ -114,19 +114,19 @@ output_ns = [0.0, 2.0]
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["sim/macros/fakeram_256x128.v"]
+model = ["sim/memory_upsets.sv", "sim/macros/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["sim/macros/fakeram7_64x256.v"]
+model = ["sim/memory_upsets.sv", "sim/macros/fakeram7_64x256.v"]
 
 [[macro]]
 name = "fakeregfile_32x46"
-model = ["sim/macros/fakeregfile_32x46.v"]
+model = ["sim/memory_upsets.sv", "sim/macros/fakeregfile_32x46.v"]
 
 [[macro]]
 name = "fakeram7_256x32"
-model = ["sim/macros/fakeram7_256x32.v"]
+model = ["sim/memory_upsets.sv", "sim/macros/fakeram7_256x32.v"]
 
 [[inserted]]
 hold = { scan_en = 0 }
