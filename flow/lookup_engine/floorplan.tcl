@@ -115,7 +115,8 @@ edge_pins $pipe $side 42.0 126.0
 
 set west [concat scan_en test_mode [bus scan_in 4] [bus scan_out 4] rst_n ring_rst_n ring_clk \
     [bus ring_node 3] ring_in_valid [bus ring_in_data 15] ring_out_valid [bus ring_out_data 15] \
-    rb_valid rb_hit rb_tree [bus rb_leaf 7] [bus rb_slot 1] [bus rb_ecc 1] [bus rb_fs_leaf 7] \
+    rb_valid rb_hit rb_tree [bus rb_leaf 7] [bus rb_slot 1] [bus rb_ecc 1] [bus rb_header_ecc 1] [bus rb_node_ecc 1] \
+    rb_other_bad [bus rb_fs_leaf 7] \
     [bus rb_wc_leaf 5] [bus rb_node 29] [bus rb_header 31] [bus rb_entry 119]]
 set consume [concat [bus lk_fs_leaf 7] \
     [bus cons_fs_valid 3] [bus cons_fs_slot 7] [bus grant 3] \
