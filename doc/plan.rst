@@ -80,6 +80,15 @@ whose slot is valid and whose signature matches the key, which saves most of
 the bank reads of a lookup and makes the header, not the bank, the place where
 an entry becomes visible.
 
+Because the header decides what is visible, an upset in it matters as much as
+one in an entry, and it is written from engine 0's read-back into all eight
+copies (design review V1). The header therefore carries its own SEC-DED code.
+Bits 25 to 0 are data and bits 31 to 26 six check bits, a Hamming code with
+five check bits and an overall parity bit. With ``LEAF_SLOTS`` = 6 the
+signature narrows to 3 bits (key bits 26 to 24), so that six 4-bit fields fit
+the 26 data bits. The code has no inverted check bits, so the sweep's zero
+header is a codeword.
+
 Leaf size
 ~~~~~~~~~
 
@@ -110,16 +119,21 @@ lower slot first.
 Error correction
 ~~~~~~~~~~~~~~~~
 
-Entries and nodes are corrected inline. The entry code has a 7-bit syndrome
-and its data and check bits take code positions 1 to 127, so every syndrome
-with odd overall parity names a stored bit and is corrected. The node code has
-a 6-bit syndrome but only positions 1 to 36, so odd parity with a syndrome
-above 36 (three or more flipped bits) is treated as uncorrectable. An
-uncorrectable entry never matches, in a lookup or in a probe. A key whose node
-is uncorrectable reads no header and reaches no fully specified slot. Because
-no probe finds an uncorrectable entry, no delete can remove it, and no insert
-or split reuses its slot, so it keeps its slot and its count in
-``ENTRIES_FS`` or ``ENTRIES_WC`` until the next reset.
+Entries, headers and nodes are corrected inline. The entry code has a 7-bit
+syndrome and its data and check bits take code positions 1 to 127, so every
+syndrome with odd overall parity names a stored bit and is corrected. The
+header code's positions 1 to 31 fill its 5-bit syndrome in the same way. The
+node code has a 6-bit syndrome but only positions 1 to 36, so odd parity with
+a syndrome above 36 (three or more flipped bits) is treated as uncorrectable.
+An uncorrectable entry never matches, in a lookup or in a probe. A key whose
+node or header is uncorrectable reaches no fully specified slot.
+
+Commands read the table through engines 0 and 1 (see Read-back copies), so a
+word that is uncorrectable in one of them is read from the other and is
+rewritten in every copy by the next write of that word. A word that is
+uncorrectable in both is treated as occupied: no probe finds it, no insert or
+split reuses its slot, and it keeps its count in ``ENTRIES_FS`` or
+``ENTRIES_WC`` until the next reset or until a consume delete writes it.
 
 Lookup pipeline
 ---------------
@@ -145,13 +159,15 @@ edge Ek.
        is read. The two leaf numbers are registered for the arbiter
        (``lk_*``). Header writes commit here.
    * - 3
-     - Valid slots with matching signatures enable their banks. Both
-       wildcarded banks are read at the wildcarded leaf. Entry writes and
-       wildcarded merge-writes commit here.
+     - The header is checked and corrected. Valid slots with matching
+       signatures in the raw header enable their banks, and every bank of the
+       leaf is enabled when the syndrome is not zero. Both wildcarded banks
+       are read at the wildcarded leaf. Entry writes and wildcarded
+       merge-writes commit here.
    * - 4
-     - Read data is registered with its syndromes, and both compacted keys are
-       formed. A wildcarded addressed read also loads the 256-bit hold
-       register.
+     - Read data is registered with its syndromes, beside the select that
+       the corrected header gives, and both compacted keys are formed. A
+       wildcarded addressed read also loads the 256-bit hold register.
    * - 5
      - Correction and the eight masked compares.
    * - 6
@@ -173,6 +189,33 @@ The result is at the pin in cycle 9, nine cycles after acceptance. A key that
 is valid at the pin in a window cycle is accepted in the next cycle, so the
 worst case from a key valid at the pin to its result is 10 cycles, the
 specification's limit.
+
+The header check adds no stage. Only the bank enables wait for it, and they
+need the syndrome, not the correction: the raw valid and signature bits, ORed
+with a nonzero syndrome, enable the banks. The corrected bits take the rest of
+the cycle to reach the stage 4 register, and only they decide the match, the
+ranks and the ECC counts, so a bank read only because of the syndrome adds
+nothing. The enable path at the slow corner is budgeted as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage 3 enable path, SS
+     - ps
+   * - Header memory clock to output, after the clock's insertion
+     - about 240
+   * - Five XOR levels of a syndrome bit over up to 17 stored bits
+     - about 130
+   * - OR of the five syndrome bits and the OR with the signature compare
+     - about 60
+   * - About 100 um of wire to the farthest bank, buffered
+     - about 50
+   * - Total before the bank's enable setup
+     - about 480
+
+Against 911 ps (941 less 30 of uncertainty) this leaves about 430 ps for the
+bank's enable setup and the clock skew between the two memories. The routed
+engine's worst path is elsewhere (Sign-off targets).
 
 Table maintenance
 -----------------
@@ -205,10 +248,15 @@ leave reset (phase 0), and every maintenance step falls on a fixed phase.
      - The arbiter takes the operation's leaf in place of engine 0's
        ``lk_*``.
    * - 9
-     - The read-back is at engine 0's pins, and the arbiter returns the
-       consumed bits of the operation's leaf.
+     - The read-backs are at the pins of engines 0 and 1. Engine 1's is
+       registered at the spine beside engine 1, engine 0's is judged at the
+       update engine, and the arbiter returns the consumed bits of the
+       operation's leaf.
    * - 10
-     - The update engine takes the result and prepares the job's next
+     - The update engine registers the answer that it takes, engine 0's or
+       engine 1's copy.
+   * - 11
+     - The update engine evaluates the answer and prepares the job's next
        operation.
 
 The operation reaches each memory at that memory's own stage, in a cycle in
@@ -233,9 +281,10 @@ requires the ID to match, so it finds exactly one entry. It returns the first
 match in the order fully specified slots 0 to 3, then wildcarded slots 0 to 3.
 An addressed read names a tree, a leaf and a slot, bypasses the header filter
 and returns that corrected slot. Both return, in cycle 7, the entry and its
-address, the leaf's header, and for a probe the two leaves that the key
-reaches and the corrected fully specified node. Every engine carries out the
-operation, but only engine 0's read-back port is connected.
+address, the leaf's corrected header, and for a probe the two leaves that the
+key reaches and the corrected fully specified node, each word with its status.
+Every engine carries out the operation, and the read-back ports of engines 0
+and 1 are connected.
 
 The header memory is read only for lookups and probes whose node is
 correctable, for addressed reads of either tree and for header writes. Other
@@ -252,8 +301,35 @@ Only an addressed read of the wildcarded tree loads the hold register, and
 nothing else writes that row in between, because the update engine carries out
 one job at a time. The other half is written back as it was read, so a
 correctable error in it stays in the row rather than being corrected. Headers
-are merged in the top instead, from the header that every probe and read
-returns, and written whole.
+are merged in the top instead, from the corrected header that every probe and
+read returns, and written whole with new check bits, so a flipped header bit
+in any copy is gone from all eight after the next write of its leaf.
+
+Read-back copies
+~~~~~~~~~~~~~~~~
+
+Engine 0's read-back alone would make every command depend on engine 0's
+copy: a double error there would make a delete miss an expectation that
+engines 1 to 7 still match, and a header merged from a flipped bit would spread
+it to all eight. Engine 1's read-back is therefore registered at the spine
+beside engine 1 in phase 9, while the update engine judges engine 0's answer.
+An answer fails when one of its deciding words is uncorrectable (the fully
+specified node and header for a probe of a fully specified key, the header for
+a fully specified read, and the hit or addressed slot), or when a delete's
+probe finds nothing while a slot that it read is uncorrectable. Each engine
+reports the status of these words apart from the other slots read, so that a
+bad word in the same leaf does not fail an unrelated command (design review
+X1). In phase 10 the update engine registers engine 1's copy when engine 0's
+answer failed and engine 0's otherwise, so that the select stands before a
+register: release 1.2's worst flat path started at the read-back register.
+When both answers fail, the step's outcome is the one that the interface
+manual gives (Read-back copies): a command is refused before its first write,
+and after it the failing word is left unwritten. A consume delete is never
+refused (design review X2).
+
+About 203 wires of engine 1's copy run west from engine 1's spine edge to the
+update engine, beside the 203 that engine 0's read-back already uses there.
+
 
 Insert
 ~~~~~~
@@ -391,9 +467,11 @@ Initialization sweep
 ~~~~~~~~~~~~~~~~~~~~
 
 After the reset of the ``clk`` domain ends, every engine writes in cycles 0 to
-255 every header as zero, every wildcarded row as two empty words, and all 32
-node rows as the default node (cuts at key positions 72 and 73, count field 1)
-with valid check bits. No SRAM row is therefore read before it is written. The
+255 every header as zero, every row of the four fully specified banks as zero,
+every wildcarded row as two empty words, and all 32 node rows as the default
+node (cuts at key positions 72 and 73, count field 1), each with valid check
+bits. No SRAM row is therefore read before it is written, even by a bank read
+only because a header's syndrome is not zero (design review X3). The
 roots and wildcarded nodes take their defaults from reset. ``pipe<p>_req_ready``
 rises in cycle 256 and ``cmd_ready`` in cycle 257. The kit's SRAM simulation
 models OR new data into a row, so every SRAM type has its own model. Each
