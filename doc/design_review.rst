@@ -484,3 +484,85 @@ and the bench checks of the same release close the findings below.
      - The README says so for release 1.1 and gives release 1.2 as the
        release with full scan.
      - the README's targets table
+
+Findings on the release 2.0 plan
+--------------------------------
+
+Release 2.0 closes V1 by header check bits and a second read-back copy from
+engine 1. Its plan was reviewed against the requirements, the specification
+and the interface manual before the RTL was changed, and the cases below were
+worked through it. Y1 to Y3 were found while the RTL and bench were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - ``ECC_INJECT`` makes slot 1 of wildcarded leaf W uncorrectable in all
+       eight copies. With a refusal on any uncorrectable word read, the
+       delete of C in slot 0 would be refused, and every later command that
+       walks to W too, until reset.
+     - high
+     - Each engine reports the status of the deciding words (node and header
+       of the fully specified tree, the hit or addressed slot) apart from the
+       other slots read. Engine 1 is taken only when a deciding word of
+       engine 0 fails, or when a delete misses with an uncorrectable slot
+       read. A wildcarded operation leaves the fully specified header out.
+     - bench runs ``header`` and ``readback`` (X1 case)
+   * - X2
+     - Wildcarded consume-once X is uncorrectable in engines 0 and 1. A
+       refused consume delete would be chosen again at every window, so no
+       consumed slot above it would be deleted; clearing the bit instead
+       would let X be granted again.
+     - medium
+     - A consume delete is never refused. A wildcarded one merges from each
+       engine's own row; a fully specified one whose header fails in both
+       writes the leaf's header empty. The manual lists the entries lost.
+     - bench run ``readback`` (X2 case, both trees)
+   * - X3
+     - A nonzero syndrome enables banks whose rows the sweep never wrote:
+       unknown data in simulation, and power-up contents in the counts.
+     - low
+     - The sweep writes every fully specified bank row. The match, ranks and
+       counts use the corrected select only.
+     - bench run ``header`` (X3 case) and the memory-access checks of every
+       run
+   * - Y1
+     - A wildcarded consume delete whose slot failed in engines 0 and 1 was
+       first counted as removing an entry. After a delete had already
+       emptied the slot, ``ENTRIES_WC`` fell below the entries stored and a
+       configure of a non-empty table was accepted.
+     - high
+     - A consume delete whose word failed in both leaves the count as it
+       is, so a count can only stand above the entries stored.
+     - bench run ``review`` (delete during consume, first failed on the
+       first 2.0 RTL)
+   * - Y2
+     - A leaf header that is uncorrectable in both engines 0 and 1 makes
+       every insert and delete of that leaf refused until reset, while
+       engines 2 to 7 still match its entries.
+     - low
+     - None beyond the refusal and its counter and flag: two double errors
+       in one word of two copies are needed, and only a consume delete in
+       the leaf or a reset rewrites it.
+     - bench run ``readback`` (both copies failing)
+   * - Y3
+     - Engine 0's answer failing on its slot and engine 1's on its header
+       count as both failing, though each copy holds one good word.
+     - low
+     - None. The answer is taken whole from one engine, because its words
+       belong together.
+     - not tested
+
+Lesser points adopted from the review: a split marks sibling slots from its
+first step, so a refusal does not promise unchanged consumed bits; the insert
+retried after a split whose node cannot be read again is refused;
+``ECC_INJECT`` applies to header writes; the read-back select stands before a
+register; the top's floorplan keeps ECO 1's withdraw registers and port-strip
+gates where the ECO placed them; refused deletes have their own counter and
+flag.
