@@ -1,5 +1,6 @@
 module engine_priority #(
-    parameter FS_SLOTS = 4
+    parameter FS_SLOTS = 4,
+    parameter SLOT_BITS = (FS_SLOTS > 4) ? 3 : 2
 ) (
     input  wire [FS_SLOTS+3:0]        match,
     input  wire [FS_SLOTS+3:0]        once,
@@ -7,7 +8,7 @@ module engine_priority #(
     input  wire [11*(FS_SLOTS+4)-1:0] id,
     input  wire [10*(FS_SLOTS+4)-1:0] action,
     output reg  [FS_SLOTS-1:0]        fs_offer,
-    output reg  [2*FS_SLOTS-1:0]      fs_order,
+    output reg  [SLOT_BITS*FS_SLOTS-1:0] fs_order,
     output reg  [3:0]                 wc_offer,
     output reg  [7:0]                 wc_order,
     output wire                       persist_hit,
@@ -90,14 +91,14 @@ module engine_priority #(
     // offers in rank order
     always @* begin
         fs_offer = {FS_SLOTS{1'b0}};
-        fs_order = {2*FS_SLOTS{1'b0}};
+        fs_order = {SLOT_BITS*FS_SLOTS{1'b0}};
         wc_offer = 4'd0;
         wc_order = 8'd0;
         for (position = 0; position < FS_SLOTS; position = position + 1) begin
             for (column = 0; column < FS_SLOTS; column = column + 1) begin
                 if (rank[column] == position) begin
                     fs_offer[position] = fs_offer[position] | eligible[column];
-                    fs_order[2 * position +: 2] = fs_order[2 * position +: 2] | column[1:0];
+                    fs_order[SLOT_BITS * position +: SLOT_BITS] = fs_order[SLOT_BITS * position +: SLOT_BITS] | column[SLOT_BITS-1:0];
                 end
             end
         end

@@ -1,5 +1,6 @@
 module lookup_engine #(
-    parameter LEAF_SLOTS = 4
+    parameter LEAF_SLOTS = 4,
+    parameter SLOT_BITS = (LEAF_SLOTS > 4) ? 3 : 2
 ) (
     input  wire         clk,
     input  wire         ring_clk,
@@ -32,24 +33,24 @@ module lookup_engine #(
     input  wire [2:0]   maint_op,
     input  wire         maint_tree,
     input  wire [7:0]   maint_leaf,
-    input  wire [1:0]   maint_slot,
+    input  wire [SLOT_BITS-1:0] maint_slot,
     input  wire [127:0] maint_data,
 
     output reg          lk_valid,
     output reg  [7:0]   lk_fs_leaf,
     output reg  [5:0]   lk_wc_leaf,
 
-    output reg  [LEAF_SLOTS-1:0]   cons_fs_valid,
-    output reg  [2*LEAF_SLOTS-1:0] cons_fs_slot,
-    output reg  [3:0]              cons_wc_valid,
-    output reg  [7:0]              cons_wc_slot,
-    input  wire [LEAF_SLOTS+3:0]   grant,
+    output reg  [LEAF_SLOTS-1:0]           cons_fs_valid,
+    output reg  [SLOT_BITS*LEAF_SLOTS-1:0] cons_fs_slot,
+    output reg  [3:0]                      cons_wc_valid,
+    output reg  [7:0]                      cons_wc_slot,
+    input  wire [LEAF_SLOTS+3:0]           grant,
 
     output reg          rb_valid,
     output reg          rb_hit,
     output reg          rb_tree,
     output reg  [7:0]   rb_leaf,
-    output reg  [1:0]   rb_slot,
+    output reg  [SLOT_BITS-1:0] rb_slot,
     output reg  [119:0] rb_entry,
     output reg  [1:0]   rb_ecc,
     output reg  [31:0]  rb_header,
@@ -62,7 +63,8 @@ module lookup_engine #(
 );
 
     localparam SLOTS = LEAF_SLOTS + 4;
-    localparam [2:0] WC_BASE = LEAF_SLOTS;
+    localparam INDEX_BITS = SLOT_BITS + 1;
+    localparam [INDEX_BITS-1:0] WC_BASE = LEAF_SLOTS;
     localparam [1:0] WC_OFFSET = WC_BASE[1:0];
 
     // six slots leave room in the 26 data bits for a 3-bit signature only
@@ -135,7 +137,7 @@ module lookup_engine #(
     reg  [2:0]   op_q;
     reg          tree_q;
     reg  [7:0]   leaf_q;
-    reg  [1:0]   slot_q;
+    reg  [SLOT_BITS-1:0] slot_q;
     reg  [127:0] data_q;
     wire         maint_clk;
 
@@ -593,13 +595,14 @@ module lookup_engine #(
     // read-back of a probe (first match) or an addressed read
     reg  [SLOTS-1:0] picked;
     reg              seen;
-    reg  [2:0]       target;
+    reg  [INDEX_BITS-1:0] target;
     reg  [119:0]     picked_data;
     reg              picked_corrected;
     reg              picked_uncorrectable;
-    reg  [2:0]       picked_index;
+    reg  [INDEX_BITS-1:0] picked_index;
     wire             picked_tree;
-    wire [1:0]       picked_offset;
+    wire [1:0]       wc_offset;
+    wire [SLOT_BITS-1:0] picked_offset;
     wire             picked_valid;
     wire             rb_entry_clk;
 
@@ -610,7 +613,7 @@ module lookup_engine #(
         target = tree_q ? (WC_BASE + {1'b0, slot_q}) : {1'b0, slot_q};
         for (candidate = 0; candidate < SLOTS; candidate = candidate + 1) begin
             if (is_read) begin
-                picked[candidate] = (target == candidate[2:0]);
+                picked[candidate] = (target == candidate[INDEX_BITS-1:0]);
             end else begin
                 picked[candidate] = slot_match[candidate] && !seen;
             end
@@ -622,19 +625,21 @@ module lookup_engine #(
         picked_data = 120'd0;
         picked_corrected = 1'b0;
         picked_uncorrectable = 1'b0;
-        picked_index = 3'd0;
+        picked_index = {INDEX_BITS{1'b0}};
         for (candidate = 0; candidate < SLOTS; candidate = candidate + 1) begin
             if (picked[candidate]) begin
                 picked_data = picked_data | slot_data[candidate];
                 picked_corrected = picked_corrected | slot_corrected[candidate];
                 picked_uncorrectable = picked_uncorrectable | slot_uncorrectable[candidate];
-                picked_index = picked_index | candidate[2:0];
+                picked_index = picked_index | candidate[INDEX_BITS-1:0];
             end
         end
     end
 
     assign picked_tree = (picked_index >= WC_BASE);
-    assign picked_offset = picked_tree ? picked_index[1:0] - WC_OFFSET : picked_index[1:0];
+    // the wildcarded offset wraps in two bits whatever the base
+    assign wc_offset = picked_index[1:0] - WC_OFFSET;
+    assign picked_offset = picked_tree ? wc_offset : picked_index[SLOT_BITS-1:0];
     assign picked_valid = tree_q ? (picked_data[118:108] != 11'd2047) : rb_header[FIELD_BITS * slot_q + SIGNATURE_BITS];
 
     clock_gate u_rb_entry_gate (
@@ -674,13 +679,13 @@ module lookup_engine #(
     reg  [10*SLOTS-1:0] s6_action;
     reg  [SLOTS-1:0]    s6_corrected;
     reg  [SLOTS-1:0]    s6_uncorrectable;
-    wire [LEAF_SLOTS-1:0]   fs_offer;
-    wire [2*LEAF_SLOTS-1:0] fs_order;
-    wire [3:0]              wc_offer;
-    wire [7:0]              wc_order;
-    wire                    persist_hit;
-    wire [10:0]             persist_id;
-    wire [9:0]              persist_action;
+    wire [LEAF_SLOTS-1:0]           fs_offer;
+    wire [SLOT_BITS*LEAF_SLOTS-1:0] fs_order;
+    wire [3:0]                      wc_offer;
+    wire [7:0]                      wc_order;
+    wire                            persist_hit;
+    wire [10:0]                     persist_id;
+    wire [9:0]                      persist_action;
 
     always @(posedge clk) begin
         if (!core_rst_n) begin
@@ -716,7 +721,8 @@ module lookup_engine #(
     endgenerate
 
     engine_priority #(
-        .FS_SLOTS (LEAF_SLOTS)
+        .FS_SLOTS  (LEAF_SLOTS),
+        .SLOT_BITS (SLOT_BITS)
     ) u_priority (
         .match          (s6_match),
         .once           (s6_once),
@@ -745,7 +751,7 @@ module lookup_engine #(
         if (!core_rst_n) begin
             s7_valid <= 1'b0;
             cons_fs_valid <= {LEAF_SLOTS{1'b0}};
-            cons_fs_slot <= {2*LEAF_SLOTS{1'b0}};
+            cons_fs_slot <= {SLOT_BITS*LEAF_SLOTS{1'b0}};
             cons_wc_valid <= 4'd0;
             cons_wc_slot <= 8'd0;
             rb_valid <= 1'b0;
