@@ -67,7 +67,6 @@
       "rtl/top_consume_arbiter.v",
       "rtl/top_consumed_bits.v",
       "rtl/top_regs.v",
-      "rtl/top_readback_copy.v",
       "rtl/top_reset.v",
       "rtl/top_update_engine.v",
       "rtl/top_window.v",

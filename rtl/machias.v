@@ -160,7 +160,7 @@ module machias (
     wire [3:0]   split_node;
     wire [3:0]   split_span;
 
-    wire [1:0]   rb_valid;
+    wire         rb_valid;
     wire [1:0]   rb_hit;
     wire [1:0]   rb_tree;
     wire [15:0]  rb_leaf;
@@ -175,24 +175,16 @@ module machias (
     wire [3:0]   rb_node_ecc;
     wire [1:0]   rb_other_bad;
     wire [202:0] answer0;
-    wire [202:0] answer1_pins;
     wire [202:0] answer1;
 
-    // engines 0 and 1 answer every probe and read; engine 1's is registered beside engine 1
+    // Engines 0 and 1 answer every probe and read from registers at their spine edge, which
+    // hold the answer until the next operation, so the update engine takes either directly.
     assign answer0 = {rb_other_bad[0], rb_node_ecc[1:0], rb_header_ecc[1:0], rb_node[29:0], rb_wc_leaf[5:0],
                       rb_fs_leaf[7:0], rb_header[19:0], rb_ecc[1:0], rb_entry[119:0], rb_slot[1:0], rb_leaf[7:0],
                       rb_tree[0], rb_hit[0]};
-    assign answer1_pins = {rb_other_bad[1], rb_node_ecc[3:2], rb_header_ecc[3:2], rb_node[59:30], rb_wc_leaf[11:6],
+    assign answer1 = {rb_other_bad[1], rb_node_ecc[3:2], rb_header_ecc[3:2], rb_node[59:30], rb_wc_leaf[11:6],
                            rb_fs_leaf[15:8], rb_header[51:32], rb_ecc[3:2], rb_entry[239:120], rb_slot[3:2],
                            rb_leaf[15:8], rb_tree[1], rb_hit[1]};
-
-    top_readback_copy u_readback_copy (
-        .clk       (clk),
-        .test_mode (test_mode),
-        .valid     (rb_valid[1]),
-        .answer    (answer1_pins),
-        .copy      (answer1)
-    );
 
     wire [15:0]  inject;
     wire         inject_taken;
@@ -270,7 +262,7 @@ module machias (
         .split_active        (split_active),
         .split_node          (split_node),
         .split_span          (split_span),
-        .rb_valid            (rb_valid[0]),
+        .rb_valid            (rb_valid),
         .answer0             (answer0),
         .answer1             (answer1),
         .op                  (op),
@@ -502,7 +494,7 @@ module machias (
         .cons_wc_valid   (cons_wc_valid[3:0]),
         .cons_wc_slot    (cons_wc_slot[7:0]),
         .grant           (grant[7:0]),
-        .rb_valid        (rb_valid[0]),
+        .rb_valid        (rb_valid),
         .rb_hit          (rb_hit[0]),
         .rb_tree         (rb_tree[0]),
         .rb_leaf         (rb_leaf[7:0]),
@@ -557,7 +549,7 @@ module machias (
         .cons_wc_valid   (cons_wc_valid[7:4]),
         .cons_wc_slot    (cons_wc_slot[15:8]),
         .grant           (grant[15:8]),
-        .rb_valid        (rb_valid[1]),
+        .rb_valid        (),
         .rb_hit          (rb_hit[1]),
         .rb_tree         (rb_tree[1]),
         .rb_leaf         (rb_leaf[15:8]),

@@ -146,8 +146,8 @@ module top_update_engine (
         end
     endfunction
 
-    // Engine 0's answer is judged as it arrives, and engine 1's copy is registered beside engine 1
-    // in the same cycle. The select then feeds a register, a phase before the evaluation.
+    // Engine 0's answer is judged as it arrives. Both engines hold their answers, so the select
+    // feeds a register a phase later, a phase before the evaluation.
     always @(posedge clk) begin
         if (!rst_n) begin
             rb_taking <= 1'b0;
