@@ -558,6 +558,16 @@ worked through it. Y1 to Y3 were found while the RTL and bench were written.
      - None. The answer is taken whole from one engine, because its words
        belong together.
      - not tested
+   * - Y4
+     - The plan's copy of engine 1's read-back, 201 registers under one clock
+       gate in the spine beside engine 1, deepened the top's clock tree by
+       about 80 ps and left 130 ps of skew between two arbiter registers on
+       the worst path (-192 ps at SS after routing).
+     - high
+     - The copy is dropped. Engine 1's read-back registers stand at its spine
+       edge and hold the answer until the next operation, so the update
+       engine registers the taken answer from the pins of both engines.
+     - the top's layout runs (run record of release 2.0)
 
 Lesser points adopted from the review: a split marks sibling slots from its
 first step, so a refusal does not promise unchanged consumed bits; the insert

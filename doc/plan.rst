@@ -248,10 +248,9 @@ leave reset (phase 0), and every maintenance step falls on a fixed phase.
      - The arbiter takes the operation's leaf in place of engine 0's
        ``lk_*``.
    * - 9
-     - The read-backs are at the pins of engines 0 and 1. Engine 1's is
-       registered at the spine beside engine 1, engine 0's is judged at the
-       update engine, and the arbiter returns the consumed bits of the
-       operation's leaf.
+     - The read-backs are at the pins of engines 0 and 1, where they stay
+       until the next operation. Engine 0's is judged at the update engine,
+       and the arbiter returns the consumed bits of the operation's leaf.
    * - 10
      - The update engine registers the answer that it takes, engine 0's or
        engine 1's copy.
@@ -311,8 +310,10 @@ Read-back copies
 Engine 0's read-back alone would make every command depend on engine 0's
 copy: a double error there would make a delete miss an expectation that
 engines 1 to 7 still match, and a header merged from a flipped bit would spread
-it to all eight. Engine 1's read-back is therefore registered at the spine
-beside engine 1 in phase 9, while the update engine judges engine 0's answer.
+it to all eight. Engine 1's read-back port is therefore connected as well.
+Every engine registers its read-back at its own spine edge and holds it until
+the next operation, so in phase 9 the update engine judges engine 0's answer
+while both answers stand at the pins.
 An answer fails when one of its deciding words is uncorrectable (the fully
 specified node and header for a probe of a fully specified key, the header for
 a fully specified read, and the hit or addressed slot), or when a delete's
@@ -327,8 +328,12 @@ manual gives (Read-back copies): a command is refused before its first write,
 and after it the failing word is left unwritten. A consume delete is never
 refused (design review X2).
 
-About 203 wires of engine 1's copy run west from engine 1's spine edge to the
-update engine, beside the 203 that engine 0's read-back already uses there.
+A copy of engine 1's answer registered in the spine beside engine 1, as first
+planned, was dropped: the engine's own read-back registers already stand
+there, and the copy's 201 registers under one clock gate deepened the top's
+clock tree by about 80 ps and left 130 ps of skew on the arbiter's worst path
+(design review Y4). About 203 wires run west from engine 1's spine edge to the
+update engine, beside the 203 of engine 0's read-back.
 
 
 Insert
