@@ -17,7 +17,115 @@ foreach port {scan_en test_mode} {
     }
 }
 
+# withdraw of doubled grants
+# Each pipe's withdraw register stands in the spine at its own engine's edge,
+# level with the engine's result pins, where the clock tree gives it a leaf.
+# Its output crosses the engine to the gates that turn a withdrawn result into
+# a miss, which stand in the port strip beside those pins. A region holds each
+# register. The gates are moved to their pins after global placement instead,
+# because the placers keep every other cell out of a region's box, and the
+# port strip also holds the port buffers.
+set die [$block getDieArea]
+set microns [$block getDbUnitsPerMicron]
+set withdraw_flops {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_consume_arbiter\.withdraw\\?\[(\d+)\\?\]} [$inst getName] -> pipe]
+        && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        dict set withdraw_flops $pipe $inst
+    }
+}
+if {[dict size $withdraw_flops] == 0} {
+    error "no withdraw register u_consume_arbiter.withdraw* in the netlist"
+}
+
+# the cell pin that drives a net, past buffers and inverters
+proc net_source {net} {
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { return $driver }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+# the gate behind each result port of a pipe, with the engine pin that it reads
+proc result_gates {pipe flop} {
+    set block [ord::get_db_block]
+    set engine [$block findInst u_engine$pipe]
+    set gates {}
+    foreach bterm [$block getBTerms] {
+        if {![regexp "^pipe${pipe}_rsp_(hit|id|action)" [$bterm getName]]} continue
+        set output [net_source [$bterm getNet]]
+        set engine_pin ""
+        set gated 0
+        if {$output ne ""} {
+            set gate [$output getInst]
+            foreach iterm [$gate getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set source [net_source [$iterm getNet]]
+                if {$source eq ""} continue
+                if {[[$source getInst] getName] eq [$flop getName]} { set gated 1 }
+                if {[[$source getInst] getName] eq [$engine getName]} { set engine_pin $source }
+            }
+        }
+        if {!$gated || $engine_pin eq ""} {
+            error "[$bterm getName] has no gate between u_engine$pipe and its port buffer that the withdraw register drives"
+        }
+        lappend gates $gate $engine_pin
+    }
+    if {[llength $gates] == 0} { error "pipe $pipe has no result ports" }
+    return $gates
+}
+
+set half_width [expr {round(2.7 * $microns)}]
+set depth [expr {round(5.4 * $microns)}]
+for {set pipe 0} {$pipe < 8} {incr pipe} {
+    if {![dict exists $withdraw_flops $pipe]} { error "pipe $pipe has no withdraw register" }
+    set flop [dict get $withdraw_flops $pipe]
+    set engine_box [[$block findInst u_engine$pipe] getBBox]
+    set pins_x {}
+    foreach {gate engine_pin} [result_gates $pipe $flop] {
+        lappend pins_x [[$engine_pin getBBox] xCenter]
+    }
+    set x [expr {[tcl::mathop::+ {*}$pins_x] / [llength $pins_x]}]
+    if {[$engine_box yMin] > [$die yMax] / 2} {
+        set y_low [expr {[$engine_box yMin] - $depth}]
+        set y_high [$engine_box yMin]
+    } else {
+        set y_low [$engine_box yMax]
+        set y_high [expr {[$engine_box yMax] + $depth}]
+    }
+    set region [odb::dbRegion_create $block withdraw$pipe]
+    odb::dbBox_create $region [expr {$x - $half_width}] $y_low [expr {$x + $half_width}] $y_high
+    $region addInst $flop
+    puts [format "withdraw register of pipe %d: %s in x %.2f to %.2f um, y %.2f to %.2f um" $pipe [$flop getName] \
+        [expr {($x - $half_width) / double($microns)}] [expr {($x + $half_width) / double($microns)}] \
+        [expr {$y_low / double($microns)}] [expr {$y_high / double($microns)}]]
+}
+
 global_placement -timing_driven -density 0.5
+
+# Global placement may size or buffer the gates, so they are found again.
+set moved 0
+for {set pipe 0} {$pipe < 8} {incr pipe} {
+    set engine_box [[$block findInst u_engine$pipe] getBBox]
+    if {[$engine_box yMin] > [$die yMax] / 2} {
+        set strip_y [expr {([$engine_box yMax] + [$die yMax]) / 2}]
+    } else {
+        set strip_y [expr {([$die yMin] + [$engine_box yMin]) / 2}]
+    }
+    foreach {gate engine_pin} [result_gates $pipe [dict get $withdraw_flops $pipe]] {
+        set master [$gate getMaster]
+        $gate setLocation [expr {[[$engine_pin getBBox] xCenter] - [$master getWidth] / 2}] [expr {$strip_y - [$master getHeight] / 2}]
+        incr moved
+    }
+}
+puts "result gates beside their engine pins: $moved"
 
 write_db $build/3_1_global.odb
 write_def $build/3_1_global.def

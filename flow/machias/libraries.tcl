@@ -1,5 +1,5 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
-set build build/machias
+set build [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/machias"}]
 set engine_lef [expr {[info exists ::env(ENGINE_LEF)] ? $::env(ENGINE_LEF) : "build/lookup_engine/abstract/lookup_engine.lef"}]
 set engine_lib [expr {[info exists ::env(ENGINE_LIB)] ? $::env(ENGINE_LIB) : "build/lookup_engine/views/lookup_engine_ss.lib"}]
 set engine_fast_lib [expr {[info exists ::env(ENGINE_FAST_LIB)] ? $::env(ENGINE_FAST_LIB) : "build/lookup_engine/views/lookup_engine_ff.lib"}]
