@@ -1,6 +1,8 @@
 # top level machias: synthesis with gatesyn, layout stages with laypnr, checks with openroad and poppy
 
-TOP_BUILD := build/machias
+# a trial of the flow can go to a folder of its own, which the stage scripts take from the environment
+TOP_BUILD ?= build/machias
+export TOP_BUILD
 TOP_LOGS := $(TOP_BUILD)/logs
 TOP_THREADS := 4
 ENGINE_ABSTRACT ?= build/lookup_engine/abstract/lookup_engine.lef
