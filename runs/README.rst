@@ -383,3 +383,12 @@ of the day, so all are estimates. The whole sign-off runs are recorded in
      - 0
      - 0
      - 12,498 (engine), 189,503 (ECO 2)
+   * - all
+     - ``make ci`` of commit 0d60c60 (release 1.2) on 2026-12-23, in a fresh clone with a plain build folder and ``HOME`` unset, held to 8 of the machine's 15 cores, in 993 s
+     - engine placed, top synthesized: 11 passed, 0 failed (both levels' bench, coverage and mutants, the placed engine's equivalence and floorplan check, both levels' early sign-off, ECO 1's bench and ECO 2's lock)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
