@@ -87,6 +87,43 @@ its first word no earlier than that edge. An access that starts after both
 resets are over behaves normally, including one whose first word is sampled at
 that third edge.
 
+Unknown outputs after reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At power-up every register holds an unknown value until the reset of its domain
+has acted. With ``rst_n`` low, every ``pipe<p>_req_ready`` and ``cmd_ready`` is
+0 at once, and every ``pipe<p>_rsp_valid``, ``rsp_hit``, ``rsp_id``,
+``rsp_action`` and ``rsp_tag`` is 0 from the fifth rising edge of ``clk``,
+after the reset's two synchronizer stages, its two distribution stages and the
+output register. With ``ring_rst_n`` low, ``ring_out_valid`` is 0 from the
+second rising edge of ``ring_clk``. From then on these outputs are never
+unknown. In the functional mode two outputs can still be unknown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Unknown
+     - Reason
+   * - ``ring_out_data``
+     - While ``ring_out_valid`` is 0: after power-up until the 13th rising
+       edge of ``ring_clk`` with ``ring_rst_n`` low, when ``ring_in_data``
+       is known
+     - The ring's data registers have no reset. Each node's output select is
+       cleared by its synchronized reset at the third edge, and a word then
+       takes one edge through each of the ten stages. A word with
+       ``ring_out_valid`` = 1 is known whenever the word that entered was.
+   * - ``scan_out[42:0]``
+     - At any time while ``scan_en`` is 0
+     - Each bit is the last flip-flop of its chain, a functional register,
+       often without reset. It carries meaning only in shift mode.
+
+In ``lookup_engine`` the data outputs to the spine (``lk_fs_leaf``,
+``lk_wc_leaf``, ``cons_fs_slot``, ``cons_wc_slot`` and every ``rb_`` output
+but ``rb_valid``) can likewise be unknown while their valid is 0, and the top
+takes them only with it. The four-state runs of the RTL and of the routed
+netlists check these rules (``make sim-xcheck`` and ``make xcheck-netlists``).
+
 Pipe ports
 ----------
 
@@ -333,7 +370,8 @@ Trees
 The fully specified tree has a root that cuts four key bits and selects one of
 16 second-level nodes. Node r cuts c bits (2 to 4) and owns leaves 16r to
 16r + 15; the leaf is 16r + o, where bit j of the offset o is the key bit at the
-node's cut j. Each leaf has four slots. Every node starts with two cuts, at key
+node's cut j. Each leaf has ``LEAF_SLOTS`` slots, four in the built design.
+Every node starts with two cuts, at key
 positions 72 and 73.
 
 The wildcarded tree has a root that cuts two bits (root cut j gives bit j of the
@@ -375,9 +413,11 @@ Leaf header
 
 One 32-bit header per fully specified leaf. Bits ``[25:0]`` are data and bits
 ``[31:26]`` are its SEC-DED check bits. Slot s uses bits ``[5s+4:5s]``: bit
-5s+4 is valid and ``[5s+3:5s]`` is the signature, key bits ``[27:24]`` of the
-entry. Data bits 25 to 20 are 0. With ``LEAF_SLOTS`` = 6 the signature is key
-bits ``[26:24]`` and slot s uses bits ``[4s+3:4s]``, with valid at 4s+3. The
+5s+4 is valid and ``[5s+3:5s]`` is the signature, bits ``[27:24]`` of the
+expectation's key as given in the insert command. Data bits above the last
+slot's field are 0 (25 to 20 in the built design). With ``LEAF_SLOTS`` = 6 the
+signature is key bits ``[26:24]`` and slot s uses bits ``[4s+3:4s]``, with
+valid at 4s+3. The
 all-zero word is a codeword, so the header that the sweep writes is an empty
 leaf with valid check bits.
 
@@ -905,7 +945,9 @@ Engine ports
 ``lookup_engine`` has the pipe ports without the ``pipe<p>_`` prefix replaced by
 ``pipe_``, the ring ports, ``clk``, ``ring_clk``, ``scan_en``, ``test_mode``,
 ``scan_in[4:0]`` and ``scan_out[4:0]`` (four ``clk`` chains, then the ring
-chain), and these ports to the top's spine. Cycle numbers count from the edge
+chain), and these ports to the top's spine. ``SLOT_BITS`` is 2 for
+``LEAF_SLOTS`` of 3 or 4 and 3 for 5 or 6, and the widths below are those of
+the built design unless given by a parameter. Cycle numbers count from the edge
 E0 at which a key is accepted: stage k runs in cycle k and ends at edge Ek.
 
 .. list-table::
@@ -951,9 +993,10 @@ E0 at which a key is accepted: stage k runs in cycle k and ends at edge Ek.
        slot, 5 write header, 6 write node, 7 configure
    * - ``maint_tree``, ``maint_leaf``, ``maint_slot``
      - in
-     - 1, 8, 2
+     - 1, 8, ``SLOT_BITS``
      - Address of read and write operations (tree 0 fully specified, 1
-       wildcarded; for a node write, ``maint_leaf[4:0]`` is the row)
+       wildcarded; for a node write, ``maint_leaf[4:0]`` is the row). A
+       fully specified slot number of ``LEAF_SLOTS`` or more is not used
    * - ``maint_data``
      - in
      - 128
@@ -967,10 +1010,11 @@ E0 at which a key is accepted: stage k runs in cycle k and ends at edge Ek.
        pipeline slot they are not read by the top
    * - ``cons_fs_valid``, ``cons_fs_slot``
      - out
-     - 4, 8
+     - ``LEAF_SLOTS``, ``SLOT_BITS`` x ``LEAF_SLOTS``
      - Fully specified consume-once matches that rank above the best
        persistent match, at the pin in cycle 7, in rank order: bit k of
-       ``cons_fs_valid`` and ``cons_fs_slot[2k+1:2k]`` give the slot of rank k.
+       ``cons_fs_valid`` and field k of ``cons_fs_slot`` give the slot of
+       rank k.
        The rank orders the leaf's banks that the key read by ID, then by slot,
        and those it did not read after them by slot
    * - ``cons_wc_valid``, ``cons_wc_slot``
@@ -981,10 +1025,10 @@ E0 at which a key is accepted: stage k runs in cycle k and ends at edge Ek.
        stored, uncorrected
    * - ``grant``
      - in
-     - 8
+     - ``LEAF_SLOTS`` + 4
      - Grant of a slot offered at the pin in the previous cycle, at most one
-       bit set: bit s for fully specified slot s, bit 4 + s for wildcarded
-       slot s. The top decides by slot address, with the leaves from ``lk_*``
+       bit set: bit s for fully specified slot s, bit ``LEAF_SLOTS`` + s for
+       wildcarded slot s. The top decides by slot address, with the leaves from ``lk_*``
        four cycles earlier
    * - ``rb_valid``
      - out
@@ -993,10 +1037,11 @@ E0 at which a key is accepted: stage k runs in cycle k and ends at edge Ek.
        operation
    * - ``rb_hit``, ``rb_tree``, ``rb_leaf``, ``rb_slot``
      - out
-     - 1, 1, 8, 2
+     - 1, 1, 8, ``SLOT_BITS``
      - Probe: the entry found, all 0 after a probe that finds nothing. Read:
        the address read, with ``rb_hit`` = 1 when the slot holds an entry
-       (valid header bit in tree 0, an ID other than 2047 in tree 1)
+       (valid header bit in tree 0, an ID other than 2047 in tree 1). A
+       wildcarded leaf has ``rb_leaf[7:6]`` = 0
    * - ``rb_entry``, ``rb_ecc``
      - out
      - 120, 2
