@@ -96,7 +96,10 @@ Leaf size
 entries, 768 to 1,536 for the accepted 3 to 6, beside 256 wildcarded entries.
 Every slot is its own bank read in parallel, so throughput and latency do not
 change with it. Each slot costs a 256x128 bank, a comparator and 5 header bits
-(30 of 32 bits at 6). Following the leaf size trade of the AcceCuts thesis
+(4 at six slots, whose signature narrows to 3 bits so that the fields fit the
+header's 26 data bits). Slot numbers take 2 bits up to four slots and 3 bits
+at five and six, on the maintenance bus and on the engine's read-back and
+offer ports. Following the leaf size trade of the AcceCuts thesis
 (Section 4.4.2), a larger leaf also splits less often. The engine's floorplan
 holds four banks in columns along the pipe edge and has no place for a fifth
 (see Engine macro placement), so ``LEAF_SLOTS`` is 4 in the hardened engine,
@@ -277,7 +280,8 @@ Probes and addressed reads
 The update engine finds an entry by sending a probe, a key and an ID, down the
 lookup pipeline. A probe compares zero fields as values, not as wildcards, and
 requires the ID to match, so it finds exactly one entry. It returns the first
-match in the order fully specified slots 0 to 3, then wildcarded slots 0 to 3.
+match in the order fully specified slots 0 to ``LEAF_SLOTS`` - 1, then
+wildcarded slots 0 to 3.
 An addressed read names a tree, a leaf and a slot, bypasses the header filter
 and returns that corrected slot. Both return, in cycle 7, the entry and its
 address, the leaf's corrected header, and for a probe the two leaves that the
@@ -563,17 +567,16 @@ registered marks in cycle 8, pipe against every lower pipe, by tree, leaf and
 slot, and registers a withdraw bit for each pipe whose slot a lower pipe also
 holds. In cycle 9 that bit forces the pipe's ``rsp_hit``, ``rsp_id`` and
 ``rsp_action`` to 0 between the engine's pins and the top's output buffers.
-The compare stands in spine rows east of the arbiter, where the release left
-most tracks free, because the spine around the arbiter carries the buses of
-all eight engines. Each pipe's withdraw register stands at the spine edge that
-faces its engine, beside a leaf of the clock tree, since the port strips have
-no clock leaf. The compare's result reaches it in cycle 8, which has the whole
+The compare is placed with the arbiter. Each pipe's withdraw register stands
+at the spine edge that faces its engine, level with the engine's result pins,
+where the clock tree gives it a leaf, since the port strips have no clock
+leaf. The top's global placement holds each register there and moves each
+result gate beside its engine pin in the port strip. The compare's result reaches it in cycle 8, which has the whole
 period. In cycle 9 its output crosses the engine on M7 to the gates in the
 port strip. The gate and that wire come out of the 40 ps that the pipe ports'
 budget leaves the top (Port budgets of the lookup engine), and more: the
 engine drives its results straight from its E8 registers, so the result pins
-of release 1.0 had over 200 ps in hand at SS. In the flat timing of the ECO's
-layout the worst pipe's results (pipe 1) keep 89 ps at SS. The result still
+of release 1.0 had over 200 ps in hand at SS. The result still
 leaves in cycle 9, so the latency stays at 9 cycles from acceptance and 10 from
 a key valid at the pin.
 
@@ -589,9 +592,8 @@ withdraw bits are registered there once more in the cycle after, and the marks
 and refusals wait two cycles for them before they are summed. With equal copies no two
 pipes are granted one slot, so the check never acts.
 
-This check is ECO 1 of release 1.0. The RTL of release 1.0 lacks it; the
-change stands as a patch beside the released sources, and the integration
-notes give the views it changes.
+The check was added to release 1.0 as ECO 1 and has been part of the RTL since
+release 2.0.
 
 Window slot and consume deletes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -686,8 +688,7 @@ detail open.
    * - ``GRANTED_CONSUMES``, ``REFUSED_CONSUMES``
      - Updated three cycles later than the other top counters, because the
        grants of a cycle wait two cycles beside the register block for the
-       withdraw bits and are then summed in a register. Release 1.0, without
-       ECO 1, updates them one cycle later.
+       withdraw bits and are then summed in a register.
    * - ``ENTRIES_FS``, ``ENTRIES_WC``
      - Not counters. ``CONTROL`` neither stops nor clears them.
 
@@ -768,10 +769,10 @@ mode every clock runs at 100 MHz with ``scan_en`` and ``test_mode`` at 1.
      - 3,847
 
 The chain lengths are traced in the routed netlists. ECO 1 added 49 plain
-registers and left them off the chains, so release 1.1 lacks full scan. ECO 2
-makes them scan flip-flops of the released kind and stitches them into the two
-``clk`` chains of the top, by least added wire, with the chains' ends kept. The
-longest chain, 1,886 flip-flops, shifts in about 18.9 us at 100 MHz.
+registers and left them off the chains, so release 1.1 lacks full scan, and
+ECO 2 stitched them into the two ``clk`` chains of release 1.2. From release
+2.0 the withdraw registers are in the RTL, and the top's scan insertion puts
+every register on a chain.
 
 Clock gates are the kit's integrated clock gate ``ICGx1_ASAP7_75t_R`` behind
 the ``clock_gate`` wrapper, with ``test_mode`` on its test enable, so shift
@@ -1118,8 +1119,8 @@ Channels
 
 Nothing of the top passes between two engines of a row. Each pipe's pins are
 above its own engine, the maintenance bus uses the bands, and every other
-connection is on the spine edge. ECO 1 adds one wire a pipe from the spine
-centre to the port strip, which crosses its engine on M7. A channel is therefore only the separation of
+connection is on the spine edge, except one wire a pipe from its withdraw
+register at the spine edge to the port strip, which crosses its engine on M7. A channel is therefore only the separation of
 two abstracts, 2 um of halo on each side and the remainder of the 0.432 um
 column grid between them. The channels are 5.184, 5.616 and 5.184 um from west
 to east, within the specification's 12 um. They hold no rows, since rows that
