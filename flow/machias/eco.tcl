@@ -69,8 +69,14 @@ proc eco_round {round} {
     if {$setup_failing} {
         repair_timing -setup -setup_margin [expr {$::setup_target * 1e12}] -skip_buffer_removal {*}$::setup_options
     }
+    # Hold repair may size cells on paths that also bind setup: release 2.0's first routed top
+    # lost 54 ps on the arbiter when hold buffers on the pipe keys resized buffers of its long
+    # wires. Nothing is sized down for hold, and setup is repaired again once hold is met.
     if {$hold_failing} {
-        repair_timing -hold -hold_margin 2
+        repair_timing -hold -hold_margin 2 -skip_size_down
+        if {[sta::worst_slack_cmd max] < $::setup_target} {
+            repair_timing -setup -setup_margin [expr {$::setup_target * 1e12}] -skip_buffer_removal {*}$::setup_options
+        }
     }
     detailed_placement
 
