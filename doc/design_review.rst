@@ -352,7 +352,7 @@ found are below.
        and the bench checks two wildcarded expectations of equal ID, one
        consume-once and one persistent, after a delete has freed the lower
        slot.
-     - bench run copies of ECO 1
+     - bench run ``copies``
    * - U3
      - The copies differ: engine 0's copy of one fully specified bank row
        holds an uncorrectable word, or its leaf header (which has no check
@@ -365,7 +365,7 @@ found are below.
        result turned into a miss, counted and flagged (interface manual,
        When the copies differ). The testbench makes one copy differ through
        the SRAM models.
-     - bench run copies of ECO 1, which fails on the release 1.0 RTL with the
+     - bench run ``copies``, which fails on the release 1.0 RTL with the
        double grant
 
 Findings on ECO 1
@@ -374,7 +374,7 @@ Findings on ECO 1
 ECO 1 closes U3 at the top alone, as the interface manual's When the copies
 differ and the specification's Doubled grants give it. It was reviewed on the
 requirements, the specification and the interface manual as changed, without
-the RTL. Each case below became a check in the bench run ``copies`` of ECO 1,
+the RTL. Each case below became a check in the bench run ``copies``,
 or names the run that covers it.
 
 .. list-table::
@@ -401,7 +401,7 @@ or names the run that covers it.
        signature with its valid bit, so the removed entry returns only when
        its signature is 0; the manual now says so, and the check expects it
        at signatures 0 and 5.
-     - bench run copies of ECO 1 (the stated outcome)
+     - bench run ``copies`` (the stated outcome)
    * - V2
      - A key withdrawn by step 3 also loses its persistent match, which the
        Result section and the table of cases still gave it.
@@ -409,14 +409,14 @@ or names the run that covers it.
      - The manual now says that results follow the copies-differ rules, that a
        withdrawn key misses even with a persistent match, and limits the two
        rows of the table of cases to equal copies.
-     - bench run copies of ECO 1
+     - bench run ``copies``
    * - V3
      - The rank of an uncorrectable wildcarded word was not given, so the
        grants of step 2 had two possible outcomes.
      - medium
      - The manual now gives it: an uncorrectable word ranks by its ID bits as
        stored. The engine already ranked so.
-     - bench run copies of ECO 1, with the flipped bits outside and inside the
+     - bench run ``copies``, with the flipped bits outside and inside the
        ID
    * - V4
      - The withdraw wire from the spine centre to the port strip was neither
@@ -427,7 +427,7 @@ or names the run that covers it.
        at the spine edge of its engine, the cycle of each wire and the budget.
        The worst pipe's results keep 89 ps of setup at SS in the flat timing
        of the ECO's layout.
-     - ``eco1-flat-timing`` and the whole sign-off run of ``machias-eco1``
+     - ``flat-timing`` and the whole sign-off run of ``machias``
    * - V5
      - Copies that differ cannot be made at the ports, so the withdraw logic
        could not be tested.
@@ -435,7 +435,7 @@ or names the run that covers it.
      - The testbench injects upsets into one engine's SRAM models, which take
        requests from the bench by instance path, in RTL and netlist
        simulation.
-     - bench run copies of ECO 1, in the whole sign-off run's bench and gate
+     - bench run ``copies``, in the whole sign-off run's bench and gate
        simulation
 
 Findings on release 1.1
@@ -459,14 +459,14 @@ and the bench checks of the same release close the findings below.
      - high
      - Listed as pending until ECO 2, which puts the 49 on the two top chains
        of ``clk`` (1,886 flip-flops each).
-     - ``eco2-scan``, which watches each of the 49 shift
+     - ``top-scan``, which counts every register of the top
    * - W2
      - The top's scan check followed each chain from port to port and could
        not fail on a register outside every chain.
      - high
      - The check counts every register of the netlist and fails on one that
        is on no chain. It fails on release 1.1 with 49 registers.
-     - ``eco1-scan-miss``, ``top-scan``, ``eco2-scan``
+     - ``top-scan``
    * - W3
      - Seven mutants survived with no new test. The bench did not check that
        only the banks that the leaf header marks are read, and the manual

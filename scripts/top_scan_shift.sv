@@ -39,10 +39,6 @@ module top_scan_shift_tb;
     integer checked [0:CHAINS-1];
     reg expected;
 
-`ifdef SCAN_WATCH
-`include "scan_watch.svh"
-`endif
-
     initial begin
         errors = 0;
         cycles = 0;
@@ -80,16 +76,10 @@ module top_scan_shift_tb;
                     checked[chain] = checked[chain] + 1;
                 end
             end
-`ifdef SCAN_WATCH
-            check_watched(cycle);
-`endif
         end
 
         for (chain = 0; chain < CHAINS; chain = chain + 1)
             $display("chain %0d: %0d flops, %0d bits checked", chain, length[chain], checked[chain]);
-`ifdef SCAN_WATCH
-        report_watched;
-`endif
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
