@@ -302,31 +302,6 @@ module top_consume_arbiter (
         end
     end
 
-    // marks as the doubled-grant compare reads them
-    // The withdraw registers stand at the engines' edges and pull the compare towards them.
-    // It reads its own copy of the marks, so the marks that the decision reads next cycle
-    // keep their loads beside the arbiter.
-    reg  [7:0]  compare_valid;
-    reg  [7:0]  compare_tree;
-    reg  [63:0] compare_leaf;
-    reg  [15:0] compare_slot;
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            compare_valid <= 8'd0;
-        end else begin
-            compare_valid <= won_fs | won_wc;
-        end
-    end
-
-    always @(posedge clk) begin
-        compare_tree <= ~won_fs;
-        compare_slot <= slot_next;
-        for (pipe = 0; pipe < 8; pipe = pipe + 1) begin
-            compare_leaf[8 * pipe +: 8] <= won_fs[pipe] ? fs7[8 * pipe +: 8] : {2'd0, wc7[6 * pipe +: 6]};
-        end
-    end
-
     // one slot granted to two pipes
     reg  [7:0]  doubled;
 
@@ -338,9 +313,9 @@ module top_consume_arbiter (
         for (pipe = 0; pipe < 8; pipe = pipe + 1) begin
             doubled[pipe] = 1'b0;
             for (other = 0; other < pipe; other = other + 1) begin
-                if (compare_valid[pipe] && compare_valid[other] && (compare_tree[pipe] == compare_tree[other])
-                    && (compare_leaf[8 * pipe +: 8] == compare_leaf[8 * other +: 8])
-                    && (compare_slot[2 * pipe +: 2] == compare_slot[2 * other +: 2])) begin
+                if (mark_valid[pipe] && mark_valid[other] && (mark_tree[pipe] == mark_tree[other])
+                    && (mark_leaf[8 * pipe +: 8] == mark_leaf[8 * other +: 8])
+                    && (mark_slot[2 * pipe +: 2] == mark_slot[2 * other +: 2])) begin
                     doubled[pipe] = 1'b1;
                 end
             end
