@@ -18,13 +18,13 @@ foreach port {scan_en test_mode} {
 }
 
 # withdraw of doubled grants
-# Each pipe's withdraw register stands in the spine at its own engine's edge,
-# level with the engine's result pins, where the clock tree gives it a leaf.
-# Its output crosses the engine to the gates that turn a withdrawn result into
-# a miss, which stand in the port strip beside those pins. A region holds each
-# register. The gates are moved to their pins after global placement instead,
-# because the placers keep every other cell out of a region's box, and the
-# port strip also holds the port buffers.
+# Each pipe's withdraw register drives the gates that turn a withdrawn result
+# into a miss, which stand in the port strip beside the engine's result pins.
+# The gates are moved to their pins after global placement. The registers are
+# left to the placer: held at their engines' edges, as ECO 1 placed them, they
+# pulled the doubled-grant compare and the marks along the spine, and the
+# arbiter's decision missed by 17 to 104 ps. Placed freely they stand in the
+# spine, and their results keep their margin in flat timing.
 set die [$block getDieArea]
 set microns [$block getDbUnitsPerMicron]
 set withdraw_flops {}
@@ -82,30 +82,9 @@ proc result_gates {pipe flop} {
     return $gates
 }
 
-set half_width [expr {round(2.7 * $microns)}]
-set depth [expr {round(5.4 * $microns)}]
 for {set pipe 0} {$pipe < 8} {incr pipe} {
     if {![dict exists $withdraw_flops $pipe]} { error "pipe $pipe has no withdraw register" }
-    set flop [dict get $withdraw_flops $pipe]
-    set engine_box [[$block findInst u_engine$pipe] getBBox]
-    set pins_x {}
-    foreach {gate engine_pin} [result_gates $pipe $flop] {
-        lappend pins_x [[$engine_pin getBBox] xCenter]
-    }
-    set x [expr {[tcl::mathop::+ {*}$pins_x] / [llength $pins_x]}]
-    if {[$engine_box yMin] > [$die yMax] / 2} {
-        set y_low [expr {[$engine_box yMin] - $depth}]
-        set y_high [$engine_box yMin]
-    } else {
-        set y_low [$engine_box yMax]
-        set y_high [expr {[$engine_box yMax] + $depth}]
-    }
-    set region [odb::dbRegion_create $block withdraw$pipe]
-    odb::dbBox_create $region [expr {$x - $half_width}] $y_low [expr {$x + $half_width}] $y_high
-    $region addInst $flop
-    puts [format "withdraw register of pipe %d: %s in x %.2f to %.2f um, y %.2f to %.2f um" $pipe [$flop getName] \
-        [expr {($x - $half_width) / double($microns)}] [expr {($x + $half_width) / double($microns)}] \
-        [expr {$y_low / double($microns)}] [expr {$y_high / double($microns)}]]
+    result_gates $pipe [dict get $withdraw_flops $pipe]
 }
 
 global_placement -timing_driven -density 0.5
