@@ -568,6 +568,17 @@ worked through it. Y1 to Y3 were found while the RTL and bench were written.
        edge and hold the answer until the next operation, so the update
        engine registers the taken answer from the pins of both engines.
      - the top's layout runs (run record of release 2.0)
+   * - Y5
+     - Holding each withdraw register at its engine's edge, where ECO 1 had
+       placed it, pulled the doubled-grant compare and the marks along the
+       spine: the arbiter missed by 104 ps after the clock tree, and by 17 ps
+       after routing with the compare reading its own copy of the marks.
+     - high
+     - The registers are left to the placer and the result gates are still
+       moved into the port strip. The result paths' margin is shown in flat
+       timing instead of by the place.
+     - the top's layout runs and ``flat-timing`` (run record of release
+       2.0)
 
 Lesser points adopted from the review: a split marks sibling slots from its
 first step, so a refusal does not promise unchanged consumed bits; the insert

@@ -567,11 +567,14 @@ registered marks in cycle 8, pipe against every lower pipe, by tree, leaf and
 slot, and registers a withdraw bit for each pipe whose slot a lower pipe also
 holds. In cycle 9 that bit forces the pipe's ``rsp_hit``, ``rsp_id`` and
 ``rsp_action`` to 0 between the engine's pins and the top's output buffers.
-The compare is placed with the arbiter. Each pipe's withdraw register stands
-at the spine edge that faces its engine, level with the engine's result pins,
-where the clock tree gives it a leaf, since the port strips have no clock
-leaf. The top's global placement holds each register there and moves each
-result gate beside its engine pin in the port strip. The compare's result reaches it in cycle 8, which has the whole
+The compare and the withdraw registers are placed in the spine, where the
+clock tree gives each register a leaf, since the port strips have no clock
+leaf. ECO 1 had put each register at the spine edge that faces its engine,
+level with the engine's result pins. Built from RTL, registers held there
+pulled the compare and the arbiter's marks along the spine, and the arbiter's
+decision missed by 17 to 104 ps at SS (design review Y5), so the placer
+chooses their place. The top's global placement moves each result gate beside
+its engine pin in the port strip. The compare's result reaches it in cycle 8, which has the whole
 period. In cycle 9 its output crosses the engine on M7 to the gates in the
 port strip. The gate and that wire come out of the 40 ps that the pipe ports'
 budget leaves the top (Port budgets of the lookup engine), and more: the
