@@ -73,7 +73,7 @@ TOP_SIGNOFF_CORES := 14
 SIGNOFF_FLAGS :=
 SIGNOFF_QUEUE := $(if $(wildcard /var/cache/machias/.),flock /var/cache/machias/signoff.lock)
 PROJECT_CHECKS := engine-check engine-vt engine-final-vt engine-scan engine-layers top-check top-final-vt top-scan \
-    top-clocks sim flat-timing
+    top-clocks sim flat-timing xcheck-netlists engine-slots
 SIGNOFF_STEPS := engine-build engine top-build top $(PROJECT_CHECKS)
 
 signoff:
@@ -108,7 +108,7 @@ $(addprefix signoff-,$(PROJECT_CHECKS)): signoff-%: signoff-top
 # other three.
 ENGINE_PLACED := build/lookup_engine/3_3_placed
 CI_STEPS := lock engine-function top-function engine-place engine-equiv engine-early engine-check \
-    top-synth top-early
+    top-synth top-early engine-slots
 
 ci:
 	@rm -rf build/ci && mkdir -p build/ci
@@ -143,6 +143,10 @@ ci-engine-early: ci-engine-place
 
 ci-engine-check: ci-engine-place
 	$(call step,engine-check,$(MAKE) --no-print-directory engine-check,engine-place,engine-check)
+
+# the engine's short bench at three, four, five and six slots a leaf
+ci-engine-slots: | ci-lock
+	$(call step,engine-slots,$(MAKE) --no-print-directory engine-slots)
 
 ci-top-synth: | ci-engine-early
 	$(call step,top-synth,$(MAKE) --no-print-directory ci-top-netlist)
