@@ -137,7 +137,7 @@ $(ENGINE_SCAN)/cells.v: $(wildcard $(ENGINE_KIT_MODELS)/asap7sc7p5t_*_RVT_TT_*.v
 engine-scan: $(ENGINE_SCAN)/cells.v scripts/scan_chains.py scripts/scan_shift_tb.sv
 	test -f $(ENGINE_SCAN_NETLIST)
 	python3 scripts/scan_chains.py $(ENGINE_SCAN_NETLIST) > $(ENGINE_SCAN)/chains.args
-	printf '%s\n' $(ENGINE_SCAN)/cells.v $(wildcard sim/macros/*.v) $(ENGINE_SCAN_NETLIST) scripts/scan_shift_tb.sv > $(ENGINE_SCAN)/files.f
+	printf '%s\n' $(ENGINE_SCAN)/cells.v sim/memory_upsets.sv $(wildcard sim/macros/*.v) $(ENGINE_SCAN_NETLIST) scripts/scan_shift_tb.sv > $(ENGINE_SCAN)/files.f
 	timeout 1200 poppy sim -f $(ENGINE_SCAN)/files.f --top scan_shift_tb --seed 1 -nospecify \
 	    --threads 2 --build-threads 2 $$(cat $(ENGINE_SCAN)/chains.args) > $(ENGINE_SCAN)/scan.log 2>&1; \
 	    status=$$?; grep -E '^scan chain|chain [0-9]|SCAN|Error|error' $(ENGINE_SCAN)/scan.log | head -20; \

@@ -113,7 +113,7 @@ top-clocks: $(TOP_FINAL).spef
 # The chains are traced in the netlist, and every register of the top must stand on one.
 TOP_SCAN ?= $(TOP_BUILD)/scan
 SCAN_NETLIST ?= $(TOP_FINAL).v
-SCAN_ENGINE_RTL := $(filter-out rtl/machias.v rtl/top_%.v,$(wildcard rtl/*.v)) $(wildcard sim/macros/*.v)
+SCAN_ENGINE_RTL := $(filter-out rtl/machias.v rtl/top_%.v,$(wildcard rtl/*.v)) sim/memory_upsets.sv $(wildcard sim/macros/*.v)
 top-scan: $(SCAN_NETLIST) scripts/top_scan_shift.sv scripts/top_scan_cells.tcl scripts/scan_chains.py
 	mkdir -p $(TOP_SCAN)
 	tclsh scripts/top_scan_cells.tcl $(FLOW_HOME)/platforms/asap7/verilog/stdcell $(TOP_SCAN)/cells.v
