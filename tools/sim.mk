@@ -6,7 +6,7 @@ SIM_THREADS ?= 2
 SIM_SEED ?= 1
 SIM_PERIOD_NS ?= 0.941
 SIM_DIR ?= build/sim
-SIM_TESTS ?= workload consume splits fill resets ring ecc latency xcheck review tie copies
+SIM_TESTS ?= workload consume splits fill resets ring ecc latency xcheck review tie copies header readback
 
 # the kit's sequential cell models give the clock gate cell; they are read where they lie
 SIM_KIT_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
