@@ -67,86 +67,37 @@ each. The Tools description lists the make targets behind each file.
        enters as an estimate extracted from its latest database, and the
        summary's first line says which.
 
-Release 1.1
+Release 2.0
 ~~~~~~~~~~~
 
-Release 1.1 is release 1.0 with ECO 1, the doubled-grant check of the
-Machias-EXP interface manual (When the copies differ). Only the top's logic
-changed, by a layout change on the released routed top, so the engine's views
-are those of release 1.0 and only the top's own views were written again.
-``make`` writes them under ``build/handoff/eco1/machias`` beside the release's.
+Release 2.0 is built from RTL at both levels. Against release 1.2 it adds SEC-DED
+check bits to every leaf header, which each engine checks and corrects in
+stage 3, and the top takes command answers from the read-back of engines 0 and
+1 (interface manual, Read-back copies). ECO 1's withdraw of doubled grants is
+part of the RTL, and the top's scan insertion puts every register on a chain,
+so releases 1.1 and 1.2's ECOs are no longer part of the build. Releases 1.0
+to 1.2 are rebuilt from the commits that the README names.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Release 1.1 against release 1.0
-   * - ``machias.gds``, ``machias.v``, ``machias.spef``
-     - Changed: the change's 1,168 cells, 127 cells of the old count logic
-       removed, 33 released cells shifted by a site or a row, and the wires
-       of the touched nets. Placement, pins and clock tree are otherwise as
-       released.
-   * - ``machias.lef``
-     - Unchanged, byte for byte; ``make eco1-pins`` holds its 1,418 pins and
-       outline to the release's.
-   * - ``machias_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - Changed in their arcs to the pipe result ports, which now pass the
-       withdraw gates. At the pipe and command ports the views read within
-       1.2 ps of the top's own timing, and against flat timing up to 2.4 ps
-       pessimistic on setup at SS and 4.6 ps pessimistic and 1.1 ps
-       optimistic on hold at FF (``make eco1-view-compare``).
-   * - ``machias_func.sdc``, ``machias_shift.sdc``
-     - Written again from the changed layout; the source constraints are
-       unchanged.
-   * - ``lookup_engine/*``
-     - Unchanged.
+     - Release 2.0 against release 1.2
+   * - ``lookup_engine/lookup_engine.lef``
+     - Five output pins added to the read-back group on the spine edge:
+       ``rb_header_ecc[1:0]``, ``rb_node_ecc[1:0]`` and ``rb_other_bad``. No
+       other pin changed name, layer or side; the read-back group's pins
+       moved along the spine edge by up to 0.2 um to make room.
+   * - ``lookup_engine/*.lib``, ``.v``, ``.gds``, ``.spef``
+     - Written again from the new engine layout, one corner a session.
+   * - ``machias/machias.lef``
+     - The block's pins, outline and straps as in release 1.2.
+   * - ``machias/*``
+     - Written again from the new top layout.
 
-The ECO's pipe results keep at least 88 ps of setup at SS at the ports, against
-over 200 ps in release 1.0, because the withdraw register's output crosses the
-engine in the result's cycle.
-
-Release 1.2
-~~~~~~~~~~~
-
-Release 1.2 is release 1.1 with ECO 2, which puts ECO 1's 49 registers on the
-scan chains. It changes no RTL. The registers become scan flip-flops of the
-released kind, five sites wider, each placed in the nearest free gap, and are
-stitched into top chains 0 and 1. Five gates that drive their data inputs
-take their SLVT twins in place. ``make`` writes the views under
-``build/handoff/eco2/machias``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Release 1.2 against release 1.1
-   * - ``machias.gds``, ``machias.v``, ``machias.spef``
-     - Changed: the 49 registers replaced and moved, five gates swapped, and
-       the wires of the touched nets. No cell is added or removed.
-   * - ``machias.lef``
-     - Unchanged in its pins and outline (``make eco2-pins``).
-   * - ``machias_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - Written again from the changed layout. At the pipe and command ports
-       the views read within 1.2 ps of the top's own timing, and against flat
-       timing up to 4.6 ps pessimistic and 1.1 ps optimistic on hold at FF,
-       as in release 1.1 (``make eco2-view-compare``). The views are written
-       in the functional mode and carry no scan arcs; flat timing covers the
-       scan ports in the shift mode.
-   * - ``machias_func.sdc``, ``machias_shift.sdc``
-     - Written again from the changed layout; the source constraints are
-       unchanged.
-   * - ``lookup_engine/*``
-     - Unchanged.
-
-Chains 0 and 1 grow from 1,861 and 1,862 flip-flops to 1,886 each (see `Scan
-chains`_), so a test program written for release 1.0 or 1.1 must be
-regenerated for release 1.2.
-
-The top reads copies of the engine's views under ``build/machias/views/``. The
-abstract's copy has its obstructions clipped to the 151.2 um outline, because
-the abstract bloats them 23 nm past it and the bloat shorted every M5 wire into
-the engine's pipe pins (3,096 router violations). The engine's own abstract
-still carries the bloat.
+The engine's ``rb_header`` now carries the corrected header data with the
+stored check bits, and engine 1's read-back ports, open in release 1.2, are
+connected at the top.
 
 Pins
 ----
@@ -331,12 +282,12 @@ clocks.
 
    * - Chains
      - Clock
-     - Flip-flops, releases 1.0 and 1.1
      - Flip-flops, release 1.2
+     - Flip-flops, release 2.0
    * - 0, 1 (top)
      - ``clk``
-     - 1,861 and 1,862
      - 1,886 each
+     - 1,899 each
    * - 2 (top)
      - ``ring_clk``
      - 75
@@ -344,17 +295,18 @@ clocks.
    * - 3 + 5e to 6 + 5e (engine e)
      - ``clk``
      - 857, 857, 857 and 858
-     - unchanged
+     - 859, 860, 859 and 860
    * - 7 + 5e (engine e)
      - ``ring_clk``
      - 56
-     - unchanged
+     - 56
 
-The lengths are traced in the final netlists (``scripts/scan_chains.py``).
-In release 1.1 the 49 registers that ECO 1 added are on no chain, so that
-release does not have full scan. Release 1.2 puts them on the two top chains
-of ``clk``, 25 on chain 0 and 24 on chain 1. A full load of the longest chain
-takes 1,886 shift cycles, about 18.9 us.
+The lengths are traced in the final netlists (``scripts/scan_chains.py``),
+which also count every register and fail on one outside the chains. Release
+1.1 lacked full scan, since the 49 registers of ECO 1 were on no chain; release
+1.2 stitched them in by ECO 2, and from release 2.0 the top's own scan
+insertion places every register. A full load of the longest chain takes 1,899
+shift cycles, about 19.0 us.
 
 Port budgets
 ------------
