@@ -86,8 +86,8 @@ to 1.2 are rebuilt from the commits that the README names.
    * - ``lookup_engine/lookup_engine.lef``
      - Five output pins added to the read-back group on the spine edge:
        ``rb_header_ecc[1:0]``, ``rb_node_ecc[1:0]`` and ``rb_other_bad``. No
-       other pin changed name, layer or side; the read-back group's pins
-       moved along the spine edge by up to 0.2 um to make room.
+       other pin changed name, layer or side; 250 pins of the spine edge's
+       west group moved along the edge by up to 1 um to make room.
    * - ``lookup_engine/*.lib``, ``.v``, ``.gds``, ``.spef``
      - Written again from the new engine layout, one corner a session.
    * - ``machias/machias.lef``
