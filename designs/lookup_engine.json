@@ -86,9 +86,9 @@
       "+test=ecc",
       "+test=latency",
       "+test=xcheck",
-      "+test=review",
+      "+test=review +then=readback",
       "+test=tie",
-      "+test=copies"
+      "+test=copies +then=header"
     ]
   },
   "spec": "doc/plan.rst",
