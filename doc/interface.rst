@@ -574,6 +574,10 @@ header of the same number, but those other words do not decide. The top takes
 engine 0's answer unless one of its deciding words is uncorrectable, or unless
 a delete's probe finds nothing while a slot that it read in either tree is
 uncorrectable. It then takes engine 1's answer and sets ``ERROR_FLAGS`` bit 5.
+The rule for a probe that finds nothing applies to deletes only. An insert
+whose key and ID equal an expectation whose word is uncorrectable in engine 0
+therefore stores a second copy, and a delete whose probe finds nothing in a
+leaf that holds a word uncorrectable in engines 0 and 1 is refused.
 When engine 1's answer fails the same test, the outcome depends on the step
 of the command.
 
