@@ -579,6 +579,23 @@ worked through it. Y1 to Y3 were found while the RTL and bench were written.
        timing instead of by the place.
      - the top's layout runs and ``flat-timing`` (run record of release
        2.0)
+   * - Y6
+     - An insert equal to an expectation whose word is uncorrectable in
+       engine 0 alone finds nothing there and stores a second copy, though
+       engine 1 holds the first one healthy.
+     - low
+     - None: taking engine 1 on every insert probe that misses beside a bad
+       word would refuse inserts into such a leaf once both fail, the case
+       of X1. The manual states the outcome.
+     - not tested
+   * - Y7
+     - A delete of an expectation that is not stored, whose probe reads a
+       word uncorrectable in engines 0 and 1, is refused and counted in
+       ``REFUSED_DELETES`` instead of finding nothing.
+     - low
+     - None: such a probe cannot tell a missing entry from one hidden by the
+       bad word. The manual states the outcome.
+     - bench run ``readback`` (deletes in the leaf that both fail)
 
 Lesser points adopted from the review: a split marks sibling slots from its
 first step, so a refusal does not promise unchanged consumed bits; the insert
