@@ -595,7 +595,7 @@ worked through it. Y1 to Y3 were found while the RTL and bench were written.
      - low
      - None: such a probe cannot tell a missing entry from one hidden by the
        bad word. The manual states the outcome.
-     - bench run ``readback`` (deletes in the leaf that both fail)
+     - not tested
 
 Lesser points adopted from the review: a split marks sibling slots from its
 first step, so a refusal does not promise unchanged consumed bits; the insert
