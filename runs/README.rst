@@ -392,3 +392,66 @@ of the day, so all are estimates. The whole sign-off runs are recorded in
      - -
      - -
      - -
+   * - top
+     - Release 2.0 RTL, engine 1's read-back copied beside engine 1 (run 1, `23 <machias/23_release2_layout.rst>`__)
+     - final
+     - -192.5
+     - -18,783
+     - +6.06
+     - 31,655 tracks after repair
+     - not read
+     - -
+   * - top
+     - copy dropped (run 3, `23 <machias/23_release2_layout.rst>`__)
+     - final
+     - -48.7
+     - -436.9
+     - +9.87
+     - 7,953 tracks after repair
+     - not read
+     - -
+   * - top
+     - ECO stage: hold repair sizes nothing down, setup again after hold (run 4, `23 <machias/23_release2_layout.rst>`__)
+     - final
+     - +6.14
+     - 0
+     - +9.87
+     - as run 3
+     - not read
+     - -
+   * - top
+     - withdraw registers held at their engines' edges (run 5, `23 <machias/23_release2_layout.rst>`__)
+     - clock tree, stopped
+     - -104.2
+     - -5,592
+     - +6.84
+     - -
+     - -
+     - -
+   * - top
+     - as run 5, the compare reading a copy of the marks (run 6, `23 <machias/23_release2_layout.rst>`__)
+     - final
+     - -17.7
+     - -473.5
+     - +8.29
+     - not read
+     - not read
+     - -
+   * - top
+     - as run 6, withdraw registers placed freely (run 7, `23 <machias/23_release2_layout.rst>`__)
+     - final
+     - -11.2
+     - -69.1
+     - not read
+     - not read
+     - not read
+     - -
+   * - top
+     - registers placed freely, no copy, result gates in the port strip (run 8, commit f110c6d, `23 <machias/23_release2_layout.rst>`__)
+     - final
+     - +9.30
+     - 0
+     - +8.51
+     - not read
+     - not read
+     - -
