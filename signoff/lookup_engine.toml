@@ -6,11 +6,12 @@ synth = "build/lookup_engine/synth/lookup_engine.v"
 def = "build/lookup_engine/6_final.def"
 gds = "build/lookup_engine/6_final.gds"
 
-# the engine alone, for what only its ports show: a gated register clocked in test mode
+# The engine alone, for what only its ports show: a gated register clocked in test mode, and
+# the read-back of addressed reads, whose hit bit the top reads for probes only.
 [[extra_bench]]
 top = "lookup_engine_tb"
 files = ["tb/lookup_engine_tb.sv"]
-plusargs = ["+test=gates"]
+plusargs = ["+test=gates", "+test=slots"]
 
 [[mode]]
 name = "func"
