@@ -566,7 +566,8 @@ The words that decide an answer are these:
 - a probe of a fully specified key: the fully specified node and header that
   the key reaches, and the slot that it hits;
 - a probe of a wildcarded key: the slot that it hits;
-- an addressed read of a fully specified slot: the leaf's header and the slot;
+- an addressed read of a fully specified slot: the leaf's header and the slot
+  (a fully specified consume delete reads slot 0 of its leaf for the header);
 - an addressed read of a wildcarded slot: the slot.
 
 A probe walks both trees and a wildcarded read also reads the fully specified
