@@ -1,36 +1,36 @@
 name,figure,value
-lookup_engine,bench_cycles,9115
+lookup_engine,bench_cycles,9200
 lookup_engine,bench_latency_max_cycles,10
 lookup_engine,bench_lookups_per_kcycle,7750
-lookup_engine,cell_area_um2,3314.15
+lookup_engine,cell_area_um2,3331.37
 lookup_engine,core_area_um2,22861.4
 lookup_engine,die_area_um2,22861.4
-lookup_engine,excepted_endpoints,829
+lookup_engine,excepted_endpoints,837
 lookup_engine,exceptions,21
-lookup_engine,hold_slack_ns,0.009311
+lookup_engine,hold_slack_ns,0.009545
 lookup_engine,max_delays_ns,1.541
 lookup_engine,period_ns,0.941
-lookup_engine,power_mw,32.8035
-lookup_engine,setup_slack_ns,0.021119
-lookup_engine,synth_cells,18968
-lookup_engine,timed_endpoints,16920
-lookup_engine,wire_length_um,319680
-machias,bench_cycles,9115
+lookup_engine,power_mw,32.9301
+lookup_engine,setup_slack_ns,0.025475
+lookup_engine,synth_cells,19327
+lookup_engine,timed_endpoints,16966
+lookup_engine,wire_length_um,319569
+machias,bench_cycles,9200
 machias,bench_latency_max_cycles,10
 machias,bench_lookups_per_kcycle,7750
-machias,cell_area_um2,6502.13
+machias,cell_area_um2,6232.88
 machias,core_area_um2,227715
 machias,die_area_um2,228060
-machias,excepted_endpoints,788
+machias,excepted_endpoints,864
 machias,exceptions,16
-machias,hold_slack_ns,0.008183
+machias,hold_slack_ns,0.007922
 machias,max_delays_ns,10.941
 machias,period_ns,0.941
-machias,power_mw,271.439
-machias,setup_slack_ns,0.007336
-machias,synth_cells,33368
-machias,timed_endpoints,20454
-machias,wire_length_um,779425
+machias,power_mw,272.131
+machias,setup_slack_ns,0.024339
+machias,synth_cells,34066
+machias,timed_endpoints,20752
+machias,wire_length_um,776642
 machias-eco1,bench_cycles,9115
 machias-eco1,bench_latency_max_cycles,10
 machias-eco1,bench_lookups_per_kcycle,7750
