@@ -118,7 +118,8 @@ Mutants and coverage
 --------------------
 
 The engine caught 28 of 30 mutants and 18 of 20 in control logic, the top 28
-of 30 and 18 of 20. Coverage was 100% of lines and 99.3% of branches in the
+of 30 and 18 of 20, by the design's own bench, which is what the sign-off
+counts. Coverage was 100% of lines and 99.3% of branches in the
 engine and 98.4% and 95.5% in the top. The survivors:
 
 .. list-table::
@@ -134,9 +135,18 @@ engine and 98.4% and 95.5% in the top. The survivors:
        run record 17)
    * - engine 94, 96
      - ``rtl/lookup_engine.v:643``, the hit bit of an addressed read
-     - the top reads that bit for probes only; the engine's own ``slots``
-       run now reads an unwritten slot and is run by the sign-off beside
-       ``gates``
+     - the top reads that bit for probes only, so the top's bench cannot see
+       it. The engine's own bench run ``slots`` now reads an unwritten slot,
+       and a copy of the RTL with each mutant fails it (``empty wildcarded
+       slot read as hit 1``, ``read-back hit 1 tree 0 slot 3, expected 0``).
+       The sign-off runs it beside ``gates`` but counts mutants by the
+       design's own bench, so both stay survivors in its figures
+   * - engine 14 (release run only)
+     - ``rtl/clock_gate.v:8``, the test enable of the read-back walk
+       register's gate stuck at 0
+     - seen only in test mode; the engine's bench run ``gates`` fails on a
+       copy with the mutant (``under test_mode rb_fs_leaf is 01``), which
+       the sign-off's count leaves out as above
    * - top 19
      - ``rtl/machias.v:450``, action bit 6 of pipe 5's withdrawn result
      - the ``copies`` run now withdraws a grant on every pipe from 1 to 7;
