@@ -455,3 +455,21 @@ of the day, so all are estimates. The whole sign-off runs are recorded in
      - not read
      - not read
      - -
+   * - all
+     - clean ``make signoff`` of commit 86927a9 (release 2.0), then both levels with the release bars (`24 <machias/24_release2_signoff.rst>`__, `release <release_signoff.rst>`__)
+     - GDS, hand-off views, flat timing, four-state netlist runs, whole sign-off of the engine and the top: SIGNOFF PASS at both levels
+     - +25.5 (engine), +24.3 (top) at sign-off; flat +9.3
+     - 0
+     - +9.5 (engine), +7.9 (top) at sign-off; flat +9.2
+     - 0
+     - 0
+     - 12,515 (engine cells and macros), 228,060 (top)
+   * - all
+     - ``.ci/run`` of commit 26c66e6 (release 2.0) on 2026-12-23, fresh clone, ``HOME`` unset, beside a sign-off run, in 1,010 s
+     - engine placed, top synthesized: 10 passed, 0 failed (both levels' bench, coverage and mutants, the placed engine's equivalence and floorplan check, both levels' early sign-off, the engine at three to six slots a leaf)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
