@@ -1,6 +1,89 @@
 Release sign-off on a clean build
 =================================
 
+Release 2.0
+-----------
+
+Release 2.0 is built from RTL at both levels, with the header check bits and
+the read-back of engines 0 and 1. A fresh clone of commit 86927a9, with
+``build/`` linked to a new empty folder under ``/var/cache`` and ``HOME``
+unset, ran ``make signoff SIGNOFF_FLAGS=--record`` once with no hand step (43
+minutes, 2,588 s), and it ended with 17 steps passed and none failed: both
+levels built to GDS with their views, the sign-off command's whole run of the
+engine and the top, and every project check. The ECOs of releases 1.1 and 1.2
+are no longer part of the build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result, time (s)
+   * - engine-build
+     - pass, 73
+   * - top-build
+     - pass, 391
+   * - engine
+     - pass, 777
+   * - top
+     - pass, 1,633
+   * - engine-vt, engine-final-vt, engine-check, engine-scan, engine-layers
+     - pass, 0 to 3 each
+   * - top-check, top-scan, top-final-vt
+     - pass, 4, 4 and 9
+   * - top-clocks
+     - pass, 52
+   * - sim
+     - pass, 60
+   * - xcheck-netlists
+     - pass, 8
+   * - engine-slots
+     - pass, 1
+   * - flat-timing
+     - pass, 38
+
+The release bars then ran on the same layouts, in the same clone, the engine's at
+commit 26c66e6 and the top's at 6a4f430, whose changes after 86927a9 are the
+testbench (a withdrawal on every pipe), the engine's extra bench run,
+documents and records (13 and 27 minutes):
+
+::
+
+    SIGNOFF PASS lookup_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS machias: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both reports give ``release: true``. The top's mutant run now catches 29 of 30
+(mutant 19, pipe 5's withdrawn action, fails the ``copies`` run), with
+branches at 97.3%; the engine's figures are those of the clean run.
+
+The figures, the worst paths against release 1.2's and the surviving mutants
+are in ``runs/machias/24_release2_signoff.rst``. The hand-off views that the
+clean run signed off (SHA-256 from its ``build/handoff/MANIFEST``):
+
+::
+
+    bd5a8c020c2778da70acc06ac11dbe93dbf585c5eeea659c878214e2108dbcaf  lookup_engine/lookup_engine.gds
+    35decc0cbb29c11cf9998edb29bdc2bb79eb75f92d8a2b12a8d24a6db19330f1  lookup_engine/lookup_engine.lef
+    d99bec00a514dad875662e8ecf33ed62113dbe91b3de03d265a3352badd32159  lookup_engine/lookup_engine.spef
+    5a9a20c95a7a9959538f64085cb70960d6f3df56ad7ab7021c345769ad75786e  lookup_engine/lookup_engine.v
+    aee4a8456542e1326ac680809cffa9ca87739ede65748fccd82b1b0d0c0c6a2f  lookup_engine/lookup_engine_ff.lib
+    ff7c992310cd8bbe78c3c16571094e06673686d88b01bed03922ba9316113ce5  lookup_engine/lookup_engine_func.sdc
+    dba4061644aa3fbd4f08f8a9f5d1066b1a25b3c1286b088c63d1d798b1884130  lookup_engine/lookup_engine_shift.sdc
+    fd50014e3bc3a0bb9b9cc496ed79deee27e6e4d54a9a76bd1ea6993083062926  lookup_engine/lookup_engine_ss.lib
+    4714f7b3a560e60c2bd7bed8e223378553084b4bda423d8f9cab117323add99a  lookup_engine/lookup_engine_tt.lib
+    da7355f4de4c45c2d27229a1bc5e8ea8bb1e4b228f16575247635b89ab32ca7e  lookup_engine/source/lookup_engine.sdc
+    38359a4e9ff7c5c78485e65c5c083cb746481f10ef78983f36742270d4ea8e3d  lookup_engine/source/lookup_engine_shift.sdc
+    ba3789be618c48e2a65dfbcc94d1a0cdb2d97d346daad9be84d32cdca348fbd4  machias/machias.gds
+    4db0d3bb390d80cfcd1a2289aa7a3b80ca32c1f0b9f5bbeed02d28675db8f2db  machias/machias.lef
+    1a6b0126c8ef33e194da9578181c17e5655ad68f3f2e49cce7958cebbee7e6a5  machias/machias.spef
+    e5744f77b540f4b1e499f478688b15f4c4337d12d9f4a1924441f5fe06c339ae  machias/machias.v
+    60efb857b177d1849994a6b55a1a7d0cc57d5fd5ef87676b6f633967819b91d1  machias/machias_ff.lib
+    15c19d9d59b823ee4a3a6a396bb87a51ab80829c12cc49da181de9b9fcbed2df  machias/machias_func.sdc
+    0b09016b2c03b2d0b9eca112c380ecac143785ab40eadf37e11cac41014ee1ba  machias/machias_shift.sdc
+    4a364b30b9f8514c98606e9a32b96c5185b69ca2b78c0a704f052ba9983b6d34  machias/machias_ss.lib
+    2359c3607d068086cc9999d879e672ec014d48f56160d3a31ff09f961eb2f1e8  machias/machias_tt.lib
+    538e3443ddc9230c43e25a6cf454a64d32ccc2ef94d66f63670661ccb483b174  machias/source/machias_func.sdc
+    35cf39dfe29e09d24d5ca3442b1c9764c700b2f93a19093b62e94d6a49fde916  machias/source/machias_shift.sdc
+
 Release 1.2
 -----------
 
