@@ -217,8 +217,10 @@ nothing. The enable path at the slow corner is budgeted as follows.
      - about 480
 
 Against 911 ps (941 less 30 of uncertainty) this leaves about 430 ps for the
-bank's enable setup and the clock skew between the two memories. The routed
-engine's worst path is elsewhere (Sign-off targets).
+bank's enable setup and the clock skew between the two memories. Release
+2.0's routed engine keeps 25.5 ps of setup at SS at sign-off, on the node
+memory's read to the header memory's address in stage 2, not through the
+header check.
 
 Table maintenance
 -----------------
@@ -827,6 +829,16 @@ signing runs (engine record 08, top record 12).
      - 35,000
      - 32,382
      - 47,693
+   * - ``lookup_engine``, release 2.0
+     - 26,000
+     - 19,500
+     - 19,327
+     - 22,502
+   * - ``machias`` (own logic), release 2.0
+     - 16,000
+     - 35,000
+     - 34,066
+     - 49,955
 
 The engine's 3,243 flip-flops are close to the 3,200 planned, but its logic
 takes fewer cells than estimated. The top is twice its estimate because the

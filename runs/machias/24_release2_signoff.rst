@@ -150,7 +150,8 @@ engine and 98.4% and 95.5% in the top. The survivors:
    * - top 19
      - ``rtl/machias.v:450``, action bit 6 of pipe 5's withdrawn result
      - the ``copies`` run now withdraws a grant on every pipe from 1 to 7;
-       the mutant fails it (``pipe 5 got miss id 0 action 64``)
+       the mutant fails it (``pipe 5 got miss id 0 action 64``), and the
+       top's run with the release bars caught 29 of 30
    * - top 20 (release 1.2's top 18)
      - ``rtl/engine_node.v:26``, ``u_engine2.u_node.node[4]`` stuck at 0
      - no test. Every node keeps cut 0 at position 72, whose bit 4 is clear,
