@@ -473,3 +473,12 @@ of the day, so all are estimates. The whole sign-off runs are recorded in
      - -
      - -
      - -
+   * - all
+     - ``.ci/run`` of commit 7fe705c (release 2.0 with its records) on 2026-12-23, fresh clone, ``HOME`` unset, machine otherwise idle, in 833 s
+     - engine placed, top synthesized: 10 passed, 0 failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
