@@ -1,7 +1,16 @@
 # lookup_engine, functional mode (ps, fF)
 
+# clk's period in ps, and every bound below that derives from it. The layout is closed at the
+# 1.125 GHz grade's 888 ps; each sign-off configuration names its grade's period (888 or 941)
+# in CLK_PERIOD, and the flow's stages and flat timing pass it the same way.
+if {[info exists ::env(CLK_PERIOD)] && $::env(CLK_PERIOD) ne ""} {
+    set clk_period $::env(CLK_PERIOD)
+} else {
+    set clk_period 888
+}
+
 # clocks
-create_clock -name clk -period 941 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period 4000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -69,23 +78,25 @@ set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[4]}]
 # clk and ring_clk are asynchronous. Their only paths are the ring node's toggle crossings, whose
 # data is held stable until the far side has seen the toggle, so one clk period bounds the skew
 # between the held bits and the toggle.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # The raw resets are asynchronous. rst_n gates pipe_req_ready directly and feeds the ring node's
 # synchronizer, ring_rst_n feeds only its synchronizer; both are bounded by one clk period.
-set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # In the top, rst_n's path from its port through an engine to pipeN_req_ready has one period
-# less the top's 380 ps output budget, and the top's wires to the farthest engine take about
-# 300 ps of it. The engine's share, the arc from rst_n to pipe_req_ready, is held to 180 ps:
-# 600 ps here, less the 420 ps output delay of pipe_req_ready.
-set_max_delay 600 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports pipe_req_ready]
+# less the top's 380 ps output budget. The top's wires to the farthest engine took 336 ps of it
+# at 888 ps in release 2.0's layout, and the engine's arc 143 ps. The engine's share, the arc
+# from rst_n to pipe_req_ready, is one period less 728 ps (160 ps at 888 ps, 213 ps at 941 ps),
+# which leaves the top 348 ps; it is given here with the 420 ps output delay of pipe_req_ready
+# added.
+set_max_delay [expr {$clk_period - 728 + 420}] -ignore_clock_latency -from [get_ports rst_n] -to [get_ports pipe_req_ready]
 
 # The node number is tied to a constant in the top, so its paths only need a bound.
-set_max_delay 941 -ignore_clock_latency -from [get_ports {ring_node[*]}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {ring_node[*]}]
 set_false_path -hold -from [get_ports {ring_node[*]}]
 
 # on-chip variation; the SRAM views are typical only and get twice the margin

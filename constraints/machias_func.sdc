@@ -1,7 +1,16 @@
 source /opt/signoff/sdc.tcl
 
+# clk's period in ps, and every bound below that derives from it. The layout is closed at the
+# 1.125 GHz grade's 888 ps; each sign-off configuration names its grade's period (888 or 941)
+# in CLK_PERIOD, and the flow's stages and flat timing pass it the same way.
+if {[info exists ::env(CLK_PERIOD)] && $::env(CLK_PERIOD) ne ""} {
+    set clk_period $::env(CLK_PERIOD)
+} else {
+    set clk_period 888
+}
+
 # clocks
-create_clock -name clk -period 941 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period 4000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -28,8 +37,8 @@ set_load 5 [all_outputs]
 # crossings between clk and ring_clk
 # The toggle synchronizers hold their data stable for two cycles of the
 # receiving clock, so the data only has to arrive within one clk period.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
@@ -37,7 +46,7 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # Both resets are asynchronous and enter through synchronizers, but rst_n
 # also gates every ready output in the cycle it falls. One clk period
 # bounds that gating and the synchronizers' first stages.
-set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # pipe ports
