@@ -74,7 +74,7 @@ SIGNOFF_FLAGS :=
 SIGNOFF_QUEUE := $(if $(wildcard /var/cache/machias/.),flock /var/cache/machias/signoff.lock)
 PROJECT_CHECKS := engine-check engine-vt engine-final-vt engine-scan engine-layers top-check top-final-vt top-scan \
     top-clocks sim flat-timing xcheck-netlists engine-slots
-SIGNOFF_STEPS := engine-build engine top-build top $(PROJECT_CHECKS)
+SIGNOFF_STEPS := engine-build engine engine-g1125 top-build top top-g1125 $(PROJECT_CHECKS)
 
 signoff:
 	@rm -rf build/checks && mkdir -p build/checks
@@ -89,6 +89,11 @@ signoff-engine-build:
 signoff-engine: signoff-engine-build
 	$(call step,engine,$(SIGNOFF_QUEUE) $(call whole_verdict,signoff/lookup_engine.toml -j $(ENGINE_SIGNOFF_CORES) $(SIGNOFF_FLAGS)),engine-build)
 
+# the same layout against the 1.125 GHz grade's limits; a grade that signoff/pending lists as open
+# (key engine-g1125 or top-g1125) is open, not failed
+signoff-engine-g1125: signoff-engine
+	$(call step,engine-g1125,$(SIGNOFF_QUEUE) $(call whole_verdict,signoff/lookup_engine-g1125.toml -j $(ENGINE_SIGNOFF_CORES) $(SIGNOFF_FLAGS)),engine-build,engine-g1125)
+
 signoff-top-build: signoff-engine-build
 	$(call step,top-build,$(MAKE) --no-print-directory top-final top-gds handoff,engine-build)
 
@@ -97,8 +102,11 @@ signoff-top: signoff-engine signoff-top-build
 
 .PHONY: signoff-steps $(addprefix signoff-,$(SIGNOFF_STEPS))
 
-# the checks follow both whole runs, two at a time
-$(addprefix signoff-,$(PROJECT_CHECKS)): signoff-%: signoff-top
+signoff-top-g1125: signoff-engine-g1125 signoff-top
+	$(call step,top-g1125,$(SIGNOFF_QUEUE) $(call whole_verdict,signoff/machias-g1125.toml -j $(TOP_SIGNOFF_CORES) $(SIGNOFF_FLAGS)),top-build,top-g1125)
+
+# the checks follow the whole runs, two at a time
+$(addprefix signoff-,$(PROJECT_CHECKS)): signoff-%: signoff-top signoff-top-g1125
 	$(call step,$*,$(MAKE) --no-print-directory $*,,$*)
 
 # continuous integration

@@ -1,5 +1,5 @@
 # flat timing of machias with its eight engines, one corner and mode a session
-#   CORNER=SS|FF MODE=func|shift LEVEL=flat|top TOP_NETLIST= TOP_SPEF= ENGINE_NETLIST= ENGINE_SPEF= ENGINE_LIB=
+#   CLK_PERIOD=ps CORNER=SS|FF MODE=func|shift LEVEL=flat|top TOP_NETLIST= TOP_SPEF= ENGINE_NETLIST= ENGINE_SPEF= ENGINE_LIB=
 # LEVEL=top times the same top against the engine's timing view instead of
 # its netlist, which gives the top's own figures at the same pins.
 
@@ -60,9 +60,15 @@ for {set engine 0} {$engine < 8} {incr engine} {
     if {[llength $cell] != 1 || [get_property $cell ref_name] ne "lookup_engine"} { fail "u_engine$engine is not a lookup_engine" }
 }
 
-# constraints on the built tree
+# constraints on the built tree, at the period that CLK_PERIOD gives the functional mode
+set period [setting CLK_PERIOD]
 set ::clock_tree_built 1
 read_sdc constraints/machias_$mode.sdc
+if {$mode eq "func"} {
+    set clk_period [get_property [get_clocks clk] period]
+    if {abs($clk_period - $period) > 0.01} { fail "clk is timed at $clk_period ps, not at $period" }
+    puts [format "clk period %.0f ps" $clk_period]
+}
 # The SRAM views are typical only, so their cells take the wider derate
 # that the engine's own constraints give them.
 if {$level eq "flat"} {

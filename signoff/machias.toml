@@ -1,23 +1,18 @@
-include = "signoff/machias_common.toml"
+# machias at 1.0625 GHz (941 ps)
+include = ["signoff/machias.limits.toml", "signoff/machias_common.toml"]
 design = "designs/machias.json"
 
-[files]
-synth = "build/machias/synth/machias.v"
-def = "build/machias/6_final.def"
-gds = "build/machias/6_final.gds"
+# the engine's whole run at the same grade, for the levels check and the engines' power
+[vars]
+engine_run = "build/signoff/lookup_engine/report.json"
 
-[[macro]]
-name = "fakeram_256x128"
-model = ["sim/memory_upsets.sv", "sim/macros/fakeram_256x128.v"]
+# The functional constraints take clk's period, and the bounds derived from it, from CLK_PERIOD.
+[[mode]]
+name = "func"
+sdc = ["constraints/machias_func.sdc"]
+vars = { CLK_PERIOD = "941" }
 
-[[macro]]
-name = "fakeram7_64x256"
-model = ["sim/memory_upsets.sv", "sim/macros/fakeram7_64x256.v"]
+[[mode]]
+name = "shift"
+sdc = ["constraints/machias_shift.sdc"]
 
-[[macro]]
-name = "fakeregfile_32x46"
-model = ["sim/memory_upsets.sv", "sim/macros/fakeregfile_32x46.v"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["sim/memory_upsets.sv", "sim/macros/fakeram7_256x32.v"]
