@@ -1,4 +1,5 @@
 # synthesis for both levels: gatesyn tools/synth.tcl top=NAME sdc=FILE out=DIR [files=PATTERNS] [blackbox=NAMES] [libs=FILES] [threads=N]
+#     [effort=low|medium|high|max]
 
 foreach word $argv {
     regexp {^([a-z_]+)=(.*)$} $word -> key value
@@ -54,7 +55,7 @@ if {[info exists option(blackbox)]} {
 read_rtl -top $top {*}$files
 read_sdc -read_dir /opt/signoff $option(sdc)
 
-synthesize -stages $out/stages
+synthesize -stages $out/stages -effort [expr {[info exists option(effort)] ? $option(effort) : "medium"}]
 report_results > $out/results.txt
 report_estimate -path_count 4 > $out/estimate.txt
 report_cell_usage > $out/cells.txt

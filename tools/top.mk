@@ -32,10 +32,16 @@ $(TOP_BUILD)/views/lookup_engine_%.lib: $(ENGINE_VIEWS)/lookup_engine_%.lib scri
 	tclsh scripts/engine_clock_view.tcl $< $@
 
 # the engine stands as a hard macro, read from its timing view
+# Synthesis searches harder than its default: at 888 ps the default effort left the arbiter's
+# decision 94 ps short after routing, and high effort 32 ps (runs/machias/26). A shorter period
+# for synthesis alone (820 ps) made the arbiter slower at both efforts, so it stays at the
+# layout's period.
+TOP_SYNTH_PERIOD ?= 888
+TOP_SYNTH_EFFORT ?= high
 $(TOP_BUILD)/synth/machias.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(ENGINE_LIB)
 	mkdir -p $(TOP_LOGS)
-	gatesyn tools/synth.tcl top=machias sdc=$(TOP_SDC) out=$(TOP_BUILD)/synth "files=$(TOP_RTL)" \
-	    blackbox=lookup_engine libs=$(ENGINE_LIB) threads=$(TOP_THREADS) > $(TOP_LOGS)/1_synth.log 2>&1
+	CLK_PERIOD=$(TOP_SYNTH_PERIOD) gatesyn tools/synth.tcl top=machias sdc=$(TOP_SDC) out=$(TOP_BUILD)/synth "files=$(TOP_RTL)" \
+	    blackbox=lookup_engine libs=$(ENGINE_LIB) threads=$(TOP_THREADS) effort=$(TOP_SYNTH_EFFORT) > $(TOP_LOGS)/1_synth.log 2>&1
 
 $(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/synth/machias.v flow/machias/floorplan.tcl $(TOP_FLOW) $(TOP_SDC) $(ENGINE_LEF) $(ENGINE_FAST_LIB)
 	laypnr -exit flow/machias/floorplan.tcl > $(TOP_LOGS)/2_1_floorplan.log 2>&1
@@ -148,16 +154,34 @@ $(TOP_FLAT)/engine_estimate.v $(TOP_FLAT)/engine_estimate.spef: $(ENGINE_ESTIMAT
 	DATABASE=$(ENGINE_ESTIMATE_DB) NETLIST=$(TOP_FLAT)/engine_estimate.v SPEF=$(TOP_FLAT)/engine_estimate.spef \
 	    laypnr -threads $(TOP_THREADS) -exit scripts/engine_estimate.tcl > $(TOP_FLAT)/engine_estimate.log 2>&1
 
-flat-timing: $(TOP_FINAL).v $(TOP_FINAL).spef $(FLAT_ENGINE_FILES) scripts/flat_timing.tcl
+# The top's netlist and parasitics are likewise those of its own sign-off run where it has them: the
+# flow's extraction read the top's arbiter 13 to 15 ps slower than the sign-off's in release 2.0.
+# Each case runs at both speed grades' periods, 941 and 888 ps.
+TOP_SIGNOFF ?= build/signoff/machias
+ifeq ($(wildcard $(TOP_SIGNOFF)/layout/final.v $(TOP_SIGNOFF)/parasitics/SS.spef $(TOP_SIGNOFF)/parasitics/FF.spef),$(TOP_SIGNOFF)/layout/final.v $(TOP_SIGNOFF)/parasitics/SS.spef $(TOP_SIGNOFF)/parasitics/FF.spef)
+FLAT_TOP_NETLIST := $(TOP_SIGNOFF)/layout/final.v
+FLAT_TOP_SPEF = $(TOP_SIGNOFF)/parasitics/$$corner.spef
+FLAT_TOP_FILES := $(TOP_SIGNOFF)/layout/final.v $(TOP_SIGNOFF)/parasitics/SS.spef $(TOP_SIGNOFF)/parasitics/FF.spef
+FLAT_TOP_KIND := the top's sign-off netlist and extracted parasitics
+else
+FLAT_TOP_NETLIST := $(TOP_FINAL).v
+FLAT_TOP_SPEF = $(TOP_FINAL).spef
+FLAT_TOP_FILES := $(TOP_FINAL).v $(TOP_FINAL).spef
+FLAT_TOP_KIND := the flow's final netlist and extraction
+endif
+FLAT_PERIODS := 941 888
+
+flat-timing: $(FLAT_TOP_FILES) $(FLAT_ENGINE_FILES) scripts/flat_timing.tcl constraints/machias_func.sdc constraints/machias_shift.sdc
 	mkdir -p $(TOP_FLAT)
-	echo "engine: $(FLAT_KIND)" > $(TOP_FLAT)/summary.txt
-	failed=0; for corner in SS FF; do for mode in func shift; do for level in flat top; do \
-	    CORNER=$$corner MODE=$$mode LEVEL=$$level TOP_NETLIST=$(TOP_FINAL).v TOP_SPEF=$(TOP_FINAL).spef \
+	printf 'engine: %s\ntop: %s\n' "$(FLAT_KIND)" "$(FLAT_TOP_KIND)" > $(TOP_FLAT)/summary.txt
+	failed=0; for period in $(FLAT_PERIODS); do for corner in SS FF; do for mode in func shift; do for level in flat top; do \
+	    log=$(TOP_FLAT)/$${level}_$${corner}_$${mode}_$${period}.log; \
+	    CLK_PERIOD=$$period CORNER=$$corner MODE=$$mode LEVEL=$$level TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
 	    ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) ENGINE_SPEF=$(FLAT_ENGINE_SPEF) \
 	    ENGINE_LIB=$(TOP_BUILD)/views/lookup_engine_$$(echo $$corner | tr A-Z a-z).lib \
-	    laypnr -threads $(TOP_THREADS) -exit scripts/flat_timing.tcl > $(TOP_FLAT)/$${level}_$${corner}_$${mode}.log 2>&1 || failed=1; \
-	    grep -E '^(crossing|whole|FAIL|pass)' $(TOP_FLAT)/$${level}_$${corner}_$${mode}.log | sed "s/^/$$level $$corner $$mode: /" >> $(TOP_FLAT)/summary.txt; \
-	done; done; done; cat $(TOP_FLAT)/summary.txt; test $$failed -eq 0
+	    laypnr -threads $(TOP_THREADS) -exit scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
+	    grep -E '^(clk period|crossing|whole|FAIL|pass)' $$log | sed "s/^/$$period $$level $$corner $$mode: /" >> $(TOP_FLAT)/summary.txt; \
+	done; done; done; done; cat $(TOP_FLAT)/summary.txt; test $$failed -eq 0
 
 # sign-off: setup, hold and limits between layouts, and the whole run, one at a time on the machine
 TOP_SIGNOFF_LOCK ?= build/../signoff.lock
