@@ -44,6 +44,35 @@ for {set step 0} {$step < 24} {incr step} {
 }
 detailed_placement
 
+# skew plan: the arbiter's decision registers
+# The offers from the engines end at the arbiter's decision registers (grant, mark_*, refused)
+# and at early, which the decision reads back a cycle later; the grants start there. At 888 ps
+# the offers missed by about 30 ps while the grants to the engines had 43 ps and more, and the
+# paths that start and end in this group are not moved by it. Each leaf net's decision
+# registers are clocked through one more buffer, about 20 ps at SS, which the offers gain and
+# the grants, the consumed bits and the withdraw registers give. The grants' slack less 5 ps
+# bounds it (Machias-EXP specification, Clocking).
+set decision_registers {}
+foreach pattern {grant mark_valid mark_tree mark_leaf mark_slot refused early} {
+    lappend decision_registers {*}[get_cells -quiet "u_consume_arbiter.${pattern}\[*\]*"]
+}
+if {[llength $decision_registers] != 64 + 8 + 8 + 64 + 16 + 8 + 64} {
+    error "clock tree: [llength $decision_registers] decision registers, not 232"
+}
+set leaf_pins {}
+foreach pin [get_pins -of_objects $decision_registers -filter "name==CLK"] {
+    dict lappend leaf_pins [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set step 0
+dict for {net pins} $leaf_pins {
+    insert_buffer -load_pins $pins -buffer_cell BUFx4f_ASAP7_75t_SL \
+        -buffer_name arbiter_skew$step -net_name arbiter_skew$step
+    incr step
+}
+puts "decision registers: [llength $decision_registers] on $step leaf nets, each behind a skew buffer"
+estimate_parasitics -placement
+detailed_placement
+
 # repair at both corners
 # A small hold margin covers the extraction that follows routing.
 estimate_parasitics -placement

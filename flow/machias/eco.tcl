@@ -42,6 +42,47 @@ proc signal_nets {inst} {
     return $nets
 }
 
+# hold buffers on setup paths
+# The clock tree and global route stages repair hold on estimated wires, and some of the
+# buffers that they put in front of a register are not needed once the top is routed and
+# extracted: in release 2.0, five of them (98 ps at SS) sat on a failing offer path into the
+# arbiter's mark_leaf[50], whose hold had 109 ps in hand at FF. Each hold buffer on a path that
+# misses the setup target goes, the worst path first, if every path through it keeps 25 ps of
+# hold (more than a BUFx2's 10 to 15 ps at FF) and its removal gains setup; hold repair
+# afterwards mends what the estimate missed, on the short paths alone.
+proc hold_buffers_on_setup_paths {} {
+    set names {}
+    foreach path [find_timing_paths -path_delay max -slack_max [expr {$::setup_target * 1e12}] -group_path_count 5000 \
+            -endpoint_path_count 1 -sort_by_slack] {
+        foreach point [get_property $path points] {
+            if {[catch {get_property $point pin} pin] || $pin eq ""} continue
+            set inst [get_property $pin instance]
+            if {$inst eq ""} continue
+            set name [get_full_name $inst]
+            if {[string match hold* $name] && [string match BUF* [get_property $inst ref_name]] && $name ni $names} {
+                lappend names $name
+            }
+        }
+    }
+    return $names
+}
+proc recover_hold_buffers {} {
+    set removed 0
+    foreach name [hold_buffers_on_setup_paths] {
+        set inst [get_cells -quiet $name]
+        if {$inst eq ""} continue
+        set output [get_pins $name/Y]
+        set hold [get_property $output slack_min]
+        set setup [get_property $output slack_max]
+        # pin slacks read in the constraints' unit, ps
+        if {$hold eq "" || $hold eq "INF" || $hold < 25 || $setup >= $::setup_target * 1e12} continue
+        remove_buffers [list $name]
+        incr removed
+    }
+    puts [format "hold buffers removed from setup paths: %d, setup %.2f ps, hold %.2f ps" $removed \
+        [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+
 # last violations
 # Only the checks that fail are repaired, so the routed database stays as
 # it is elsewhere. The nets on the pins of every
@@ -67,6 +108,7 @@ proc eco_round {round} {
     repair_design -slew_margin 10 -cap_margin 10
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     if {$setup_failing} {
+        recover_hold_buffers
         repair_timing -setup -setup_margin [expr {$::setup_target * 1e12}] -skip_buffer_removal {*}$::setup_options
     }
     # Hold repair may size cells on paths that also bind setup: release 2.0's first routed top
@@ -126,6 +168,53 @@ set setup_target 5e-12
 proc worst_short {} {
     return [expr {min([sta::worst_slack_cmd max] - $::setup_target, [sta::worst_slack_cmd min])}]
 }
+proc output_slack {inst} {
+    set worst 1e9
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        if {[get_property $pin direction] ne "output"} continue
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack ne "INF" && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+proc set_flavour {inst flavour} {
+    set name [regsub {_ASAP7_75t_S?L$} [[$inst getMaster] getName] "_ASAP7_75t_$flavour"]
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} { return 0 }
+    $inst swapMaster $master
+    return 1
+}
+# SLVT on the failing cones
+# Repair sizes and buffers, and leaves LVT cells that the earlier stages placed on paths that
+# miss: in run 1 at 888 ps an arbiter path into early held five of them, about 70 ps at SS. Each
+# LVT cell outside the clock tree on a path that misses the setup target takes its SLVT twin,
+# which has the same footprint and pins, so no wire changes; the rounds stop when a round swaps
+# nothing or setup is met.
+proc slvt_on_failing_paths {} {
+    for {set round 1} {$round <= 6 && [sta::worst_slack_cmd max] < $::setup_target} {incr round} {
+        set swapped 0
+        foreach path [find_timing_paths -path_delay max -slack_max [expr {$::setup_target * 1e12}] \
+                -group_path_count 5000 -endpoint_path_count 3 -sort_by_slack] {
+            foreach point [get_property $path points] {
+                if {[catch {get_property $point pin} pin] || $pin eq ""} continue
+                set inst [get_property $pin instance]
+                if {$inst eq "" || ![string match *_ASAP7_75t_L [get_property $inst ref_name]]} continue
+                set db_inst [[ord::get_db_block] findInst [get_full_name $inst]]
+                if {$db_inst eq "NULL" || [[$db_inst getMaster] isBlock]} continue
+                set clock 0
+                foreach iterm [$db_inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clock 1 }
+                }
+                if {!$clock && [set_flavour $db_inst SL]} { incr swapped }
+            }
+        }
+        puts [format "slvt round %d: %d cells to SLVT, setup %.2f ps" $round $swapped [expr {[sta::worst_slack_cmd max] * 1e12}]]
+        if {$swapped == 0} break
+    }
+}
+slvt_on_failing_paths
+
 set rounds 0
 set worst [worst_short]
 while {($worst < 0 || [limits_failing]) && $rounds < 5} {
@@ -148,22 +237,6 @@ if {$rounds == 0} {
 # 100 ps in hand goes back to LVT. That footprint has the same pins, so no
 # wire changes. A swapped cell whose output then has less than 5 ps in hand
 # goes back to SLVT, round by round, until setup is as good as before.
-proc output_slack {inst} {
-    set worst 1e9
-    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
-        if {[get_property $pin direction] ne "output"} continue
-        set slack [get_property $pin slack_max]
-        if {$slack ne "" && $slack ne "INF" && $slack < $worst} { set worst $slack }
-    }
-    return $worst
-}
-proc set_flavour {inst flavour} {
-    set name [regsub {_ASAP7_75t_S?L$} [[$inst getMaster] getName] "_ASAP7_75t_$flavour"]
-    set master [[ord::get_db] findMaster $name]
-    if {$master eq "NULL"} { return 0 }
-    $inst swapMaster $master
-    return 1
-}
 set setup_before [sta::worst_slack_cmd max]
 set swapped {}
 foreach inst [$block getInsts] {
