@@ -234,7 +234,8 @@ if {$rounds == 0} {
 # leakage
 # Repair picks SLVT wherever it gains, which took the top's own share past the
 # specification's 32%. An SLVT cell outside the clock tree whose outputs have
-# 100 ps in hand goes back to LVT. That footprint has the same pins, so no
+# 60 ps in hand goes back to LVT: at 888 ps, 100 ps left the top's own share at
+# 32.1% after the high-effort synthesis. That footprint has the same pins, so no
 # wire changes. A swapped cell whose output then has less than 5 ps in hand
 # goes back to SLVT, round by round, until setup is as good as before.
 set setup_before [sta::worst_slack_cmd max]
@@ -246,7 +247,7 @@ foreach inst [$block getInsts] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clock 1 }
     }
-    if {!$clock && [output_slack $inst] >= 100 && [set_flavour $inst L]} { lappend swapped $inst }
+    if {!$clock && [output_slack $inst] >= 60 && [set_flavour $inst L]} { lappend swapped $inst }
 }
 puts "vt: [llength $swapped] cells to LVT"
 for {set round 1} {$round <= 6 && [sta::worst_slack_cmd max] < min($setup_before, $setup_target)} {incr round} {
