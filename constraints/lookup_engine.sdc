@@ -88,12 +88,12 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # In the top, rst_n's path from its port through an engine to pipeN_req_ready has one period
-# less the top's 380 ps output budget. The top's wires to the farthest engine took 336 ps of it
-# at 888 ps in release 2.0's layout, and the engine's arc 143 ps. The engine's share, the arc
-# from rst_n to pipe_req_ready, is one period less 728 ps (160 ps at 888 ps, 213 ps at 941 ps),
-# which leaves the top 348 ps; it is given here with the 420 ps output delay of pipe_req_ready
-# added.
-set_max_delay [expr {$clk_period - 728 + 420}] -ignore_clock_latency -from [get_ports rst_n] -to [get_ports pipe_req_ready]
+# less the top's 380 ps output budget. In release 2.0's layout at 888 ps the engine's arc took
+# 143 ps and the top's wires to the farthest engine 336 ps; in the layouts closed at 888 ps the
+# arc took up to 161 ps and the whole path kept 55 ps. The engine's share, the arc from rst_n to
+# pipe_req_ready, is one period less 708 ps (180 ps at 888 ps, 233 ps at 941 ps), which leaves
+# the top 328 ps; it is given here with the 420 ps output delay of pipe_req_ready added.
+set_max_delay [expr {$clk_period - 708 + 420}] -ignore_clock_latency -from [get_ports rst_n] -to [get_ports pipe_req_ready]
 
 # The node number is tied to a constant in the top, so its paths only need a bound.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports {ring_node[*]}]

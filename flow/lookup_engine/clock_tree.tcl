@@ -33,13 +33,13 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL \
 # SRAM clock pins on the register tree
 # Each SRAM gets a buffer of its own, fed from the net that feeds the nearest leaf buffer of
 # the ungated clk tree, so that it is clocked at the registers' level and not ahead of them.
-# Skew plan: the node memory is clocked one level earlier, from the net that feeds that leaf
-# buffer's driver, through a strong buffer. Its read starts stage 2 (node read data through the
-# node code's correction to the header memory's address), whose two SRAM arcs the typical-only
-# views fix; the paths into the node memory (stage 1's read address, the window's writes) had
-# 125 ps and more at 888 ps in release 2.0's layout, and the paths from it 28 ps too few.
-set early_srams {u_node_memory.u_macro}
-set strong_buffer BUFx12f_ASAP7_75t_SL
+# Skew plan for stage 2 (node read data through the node code's correction to the header
+# memory's address), whose two SRAM arcs the typical-only views fix: the node memory's buffer is
+# a BUFx12f, which drives its two clock pins (50 fF) sooner than the leaf's own cell, and the
+# header memory's a BUFx4f, which clocks it later. Both stay at their registers' depth in the
+# tree: clocked one level earlier, the node memory read in the same zero-delay step as the
+# registers that it feeds, and the gate-level runs of the bench then failed.
+set sram_buffers {u_node_memory.u_macro BUFx12f_ASAP7_75t_SL u_header_memory.u_macro BUFx4f_ASAP7_75t_SL}
 proc on_free_tree {inst} {
     set block [ord::get_db_block]
     set clock_port [$block findBTerm clk]
@@ -85,16 +85,7 @@ dict for {name iterms} $pins_of {
     }
     set feed [[$best findITerm A] getNet]
     set cell [[$best getMaster] getName]
-    if {$name in $early_srams} {
-        set driver ""
-        foreach iterm [$feed getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-            error "clock tree: $name has no tree buffer one level above [$best getName]"
-        }
-        set feed [[$driver findITerm A] getNet]
-        set cell $strong_buffer
-        puts "$name is clocked one level early, from the input of [$driver getName]"
-    }
+    if {[dict exists $sram_buffers $name]} { set cell [dict get $sram_buffers $name] }
     set loads {}
     foreach iterm $iterms {
         $iterm connect $feed

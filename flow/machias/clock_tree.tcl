@@ -48,10 +48,12 @@ detailed_placement
 # The offers from the engines end at the arbiter's decision registers (grant, mark_*, refused)
 # and at early, which the decision reads back a cycle later; the grants start there. At 888 ps
 # the offers missed by about 30 ps while the grants to the engines had 43 ps and more, and the
-# paths that start and end in this group are not moved by it. Each leaf net's decision
-# registers are clocked through one more buffer, about 20 ps at SS, which the offers gain and
-# the grants, the consumed bits and the withdraw registers give. The grants' slack less 5 ps
-# bounds it (Machias-EXP specification, Clocking).
+# paths that start and end in this group are not moved by it. On each leaf net the decision
+# registers are taken off the leaf buffer and given a weaker LVT buffer of their own beside it,
+# fed from the leaf buffer's input, so that they stay at their neighbours' depth in the tree and
+# are clocked later by the slower drive. A buffer added in front of them instead, one level
+# deeper, made the gate-level runs of the bench read a memory at power-up. The grants' slack
+# less 5 ps bounds the skew (Machias-EXP specification, Clocking).
 set decision_registers {}
 foreach pattern {grant mark_valid mark_tree mark_leaf mark_slot refused early} {
     lappend decision_registers {*}[get_cells -quiet "u_consume_arbiter.${pattern}\[*\]*"]
@@ -59,17 +61,35 @@ foreach pattern {grant mark_valid mark_tree mark_leaf mark_slot refused early} {
 if {[llength $decision_registers] != 64 + 8 + 8 + 64 + 16 + 8 + 64} {
     error "clock tree: [llength $decision_registers] decision registers, not 232"
 }
+set db_block [ord::get_db_block]
 set leaf_pins {}
 foreach pin [get_pins -of_objects $decision_registers -filter "name==CLK"] {
-    dict lappend leaf_pins [get_full_name [get_nets -of_objects $pin]] $pin
+    dict lappend leaf_pins [get_full_name [get_nets -of_objects $pin]] [get_full_name [get_cells -of_objects $pin]]
 }
 set step 0
-dict for {net pins} $leaf_pins {
-    insert_buffer -load_pins $pins -buffer_cell BUFx4f_ASAP7_75t_SL \
+dict for {net_name insts} $leaf_pins {
+    set net [$db_block findNet $net_name]
+    set leaf ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set leaf [$iterm getInst] } }
+    if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
+        error "clock tree: $net_name is not driven by a tree buffer"
+    }
+    set feed [[$leaf findITerm A] getNet]
+    set loads {}
+    foreach name $insts {
+        set iterm [[$db_block findInst $name] findITerm CLK]
+        $iterm disconnect
+        $iterm connect $feed
+        lappend loads [get_pins $name/CLK]
+    }
+    lassign [$leaf getLocation] x y
+    set dbu [$db_block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $loads \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name arbiter_skew$step -net_name arbiter_skew$step
     incr step
 }
-puts "decision registers: [llength $decision_registers] on $step leaf nets, each behind a skew buffer"
+puts "decision registers: [llength $decision_registers] on $step leaf nets, each group on a buffer of its own"
 estimate_parasitics -placement
 detailed_placement
 
