@@ -601,6 +601,96 @@ Lesser points adopted from the review: a split marks sibling slots from its
 first step, so a refusal does not promise unchanged consumed bits; the insert
 retried after a split whose node cannot be read again is refused;
 ``ECC_INJECT`` applies to header writes; the read-back select stands before a
-register; the top's floorplan keeps ECO 1's withdraw registers and port-strip
-gates where the ECO placed them; refused deletes have their own counter and
-flag.
+register; the top's floorplan keeps ECO 1's port-strip gates where the ECO
+placed them; refused deletes have their own counter and flag. The review's
+point that the floorplan also keep ECO 1's withdraw registers at the engines'
+edges was reversed in the built design by Y5: the placer places them.
+
+
+Findings on the release 2.1 plan
+--------------------------------
+
+Release 2.1 is a speed grade: the same function at 1.125 GHz (888 ps), one
+layout of each level closed at 888 ps and signed off at both periods. The
+findings below are those of the review of its plan, which recomputed the
+budgets at 888 ps from release 2.0's runs; each was checked against the built
+files. No RTL changed for the grade, so no change went through a review of its
+own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Z1
+     - The period was set in the design JSONs (passed to the bench and
+       matched against the workload's power), in ``create_clock`` and in the
+       one-period bounds of both functional constraint files. A 941 ps file
+       fails the grade's limits, an 888 ps one with the shared JSON fails
+       power, and the 941 ps limits' clock entry, included through the common
+       file, binds first.
+     - high
+     - Each grade has its own design JSON; the constraints take the period
+       and its derived bounds from ``CLK_PERIOD``, which each configuration
+       passes; flat timing takes the period; the grade's configurations
+       include their own limits and a common file, and ``machias-g1125``
+       reads ``lookup_engine-g1125``'s run.
+     - timing-only runs of the four configurations on one layout (run record
+       26: 0.941 and 0.888 ns periods), and the four whole sign-offs
+   * - Z2
+     - The decision registers capture the offers and launch the grants, so a
+       later clock there moves slack from one to the other and no skew alone
+       closes both.
+     - high
+     - Offers and grants are one chain of two cycles. The decision registers
+       have a weaker clock buffer of their own beside each leaf buffer, at the
+       same depth, and are clocked 12 to 30 ps after the arbiter's leaf
+       pipeline, below the grants' slack less 5 ps; the rest of the offers'
+       gain is real delay (synthesis at high effort, SLVT on the failing
+       cones).
+     - run record 25 (before: offers -20.2 ps, grants +31.9 ps in flat timing
+       at 888 ps), record 26 (the skew) and the sign-off record of release
+       2.1 (after)
+   * - Z3
+     - M7 is vertical, and release 2.0 already held its long nets to M6 and
+       M7, so a wire lever on the east-west buses gives only what a planned
+       repeater pitch and size save.
+     - medium
+     - No repeater plan was laid: the offers closed by the skew plan and the
+       arbiter's synthesis, and the buses keep the flow's buffering. The
+       offers' wire stage from engine 6's pin to the arbiter took 63 ps of
+       hold buffers and 37 ps of wire in release 2.0 at 888 ps; in run TB
+       (record 26) the wire from engine 1 took three repeaters and 78 ps.
+     - run records 25 and 26 (the offers' stage delays before and after)
+   * - Z4
+     - The engine's stage 2, node memory read data to header memory address,
+       missed by about 28 ps at 888 ps with about 290 ps of fixed SRAM arcs,
+       and no logic can move out of it.
+     - high
+     - A skew plan in the engine at equal tree depth: a BUFx12f for the node
+       memory's clock and a BUFx4f for the header memory's, 33 ps together;
+       the header's read into stage 3 keeps 70 ps. Clocking the node memory a
+       level early (52 ps) was tried first and changed the power-up state of
+       the bench's gate-level runs (record 26).
+     - stage 2 at both grades in the engine's sign-off runs (sign-off record
+       of release 2.1)
+   * - Z5
+     - Levels closed to 0 ps at 888 ps would leave flat timing failing,
+       because flat timing read the worst path inside a level about 15 ps
+       worse than that level's sign-off.
+     - high
+     - The 15 ps was the top's flow extraction, which flat timing read in
+       place of the sign-off's (record 25). Flat timing now reads both levels'
+       sign-off extractions, and each level was closed against the flow's own
+       extraction, 13 to 15 ps pessimistic at the top.
+     - ``flat-timing`` at 888 ps: the flat worst path lies in the engine
+       (stage 2), 1.3 ps under the engine's own sign-off figure
+
+Lesser points adopted: the top's own worst path and the ``rst_n`` bound to
+``pipe7_req_ready`` joined the 888 ps table (record 25); the engine's budgets
+at 888 ps were derived from the measured stage delays (specification, Speed
+grades).

@@ -67,6 +67,25 @@ each. The Tools description lists the make targets behind each file.
        enters as an estimate extracted from its latest database, and the
        summary's first line says which.
 
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 is a speed grade of the same function: one layout of each level,
+closed at 888 ps (1.125 GHz), serves both the 1.0625 GHz part and the
+1.125 GHz grade. The pins, their layers and sides, the outlines, the straps and
+the bump map are those of release 2.0. The views are written again from the new
+layouts, one corner a session.
+
+The functional constraints take the period of ``clk`` from ``CLK_PERIOD`` (ps);
+unset, it is 888 ps, the period at which the layouts were closed, and the
+hand-off copies in ``source/`` carry that default. Chip integration sets
+``CLK_PERIOD=941`` to time the 1.0625 GHz part. The bounds that derive from the
+period move with it: the crossings between ``clk`` and ``ring_clk`` and the raw
+resets at one period, and each engine's arc from ``rst_n`` to
+``pipe_req_ready`` at one period less 708 ps. ``flat/summary.txt`` holds flat
+timing at both periods, and reads both levels' sign-off extractions where the
+whole runs have written them.
+
 Release 2.0
 ~~~~~~~~~~~
 
@@ -164,7 +183,7 @@ Clocks and resets
      - Functional mode
      - Shift mode
    * - ``clk``
-     - 941 ps (1.0625 GHz)
+     - 941 ps (1.0625 GHz), or 888 ps (1.125 GHz) at the speed grade
      - 10 ns
    * - ``ring_clk``
      - 4 ns (250 MHz), asynchronous to ``clk``
@@ -195,11 +214,11 @@ synchronized inside the block before any register uses it. ``rst_n`` also
 reaches every ``pipe<p>_req_ready`` and ``cmd_ready`` through a gate with no
 register, so that no transfer is accepted in a cycle in which ``rst_n`` is
 low. Inside the block every path from a reset pin is bounded at one ``clk``
-period (941 ps), and each engine's arc from ``rst_n`` to its ``pipe_req_ready``
-at 180 ps. The chip must time the path from its own ``rst_n`` source through
-the block to the pipes' and the ALG's ready inputs. With the 380 ps pipe
-budget outside, the block keeps 561 ps from ``rst_n`` to
-``pipe<p>_req_ready``.
+period, and each engine's arc from ``rst_n`` to its ``pipe_req_ready`` at one
+period less 708 ps (233 ps at 941 ps, 180 ps at 888 ps). The chip must time the
+path from its own ``rst_n`` source through the block to the pipes' and the
+ALG's ready inputs. With the 380 ps pipe budget outside, the block keeps 561 ps
+(508 ps at 888 ps) from ``rst_n`` to ``pipe<p>_req_ready``.
 
 A reset of the ``clk`` domain alone resets the table, the counters, the
 pipelines and the command interface, and the ring keeps passing words. Keys in

@@ -5,7 +5,8 @@ Machias-EXP is the related-flow expectation matcher of the firewall and NAT
 ASIC. The chip's eight packet pipes send it the five-tuple of every packet that
 missed the flow table, and it answers whether an application-level gateway has
 opened an expectation for that flow. The block is built in ASAP7 for a
-1.0625 GHz clock (941 ps). The top level ``machias`` holds the command
+1.0625 GHz clock (941 ps), and from release 2.1 one layout also serves a
+1.125 GHz speed grade (888 ps; Speed grades). The top level ``machias`` holds the command
 interface, the update engine, the consume arbiter and the top's ring node, and
 eight instances ``u_engine0`` to ``u_engine7`` of one hardened partition,
 ``lookup_engine``. Engine p serves pipe p and holds its own full copy of the
@@ -794,7 +795,7 @@ Performance
 
 Every pipe offers one key per cycle, and ready is low only in one window cycle
 in 32. The eight pipes together accept 8 x 1.0625 GHz x 31/32 = 8.23 G lookups
-per second. The testbench measures this as lookups accepted per 1,000 cycles
+per second, and 8.72 G at the 1.125 GHz grade. The testbench measures this as lookups accepted per 1,000 cycles
 over whole 32-cycle window periods after the sweep, at least 8,000 x 31/32 =
 7,750. Latency is 9 cycles from acceptance to result and at most 10 from a key
 valid at the pin, as derived under Lookup pipeline.
@@ -1579,8 +1580,12 @@ clock's other ports, which keeps the chain ends close to their pins.
 ``pipe_req_ready`` directly, so its path to that output is bounded by a
 maximum delay of one ``clk`` period with a written reason in the constraints.
 In the top that path also crosses about 500 um of the top's wire to the far
-engines, so the engine's own arc from ``rst_n`` to ``pipe_req_ready`` is held
-to 180 ps (a maximum delay of 600 ps less the 420 ps output delay). The
+engines, so the engine's own arc from ``rst_n`` to ``pipe_req_ready`` has a
+share of its own: one period less 708 ps, 180 ps at 888 ps and 233 ps at
+941 ps. Until release 2.0 it was one period less 761 ps (180 ps at 941 ps);
+at 888 ps that share was 15.5 ps short of the engine's 142.5 ps arc while the
+top's part had 37.9 ps in hand, and the arc of the layouts closed at 888 ps
+took up to 161 ps, so the split was moved (Speed grades). The
 engine's pins for the two lie at opposite edges, and without that bound the
 arc took 273 ps.
 ``ring_node`` is tied in the top and is static.
@@ -1631,6 +1636,116 @@ sign-off. At the pipe inputs the views read hold 0.6 ps better than the flat
 run; hold there is judged flat (Clocking). These figures rest on the
 typical-only SRAM views and are estimates.
 
+Speed grades
+~~~~~~~~~~~~
+
+From release 2.1 one RTL and one layout of each level serve two grades, which
+differ only in the period of ``clk``. Everything else is common: ``ring_clk``
+at 4 ns and scan shift at 10 ns, the port delays of the requirements (380 ps
+pipe, 500 ps command, 2 ns ring), latency and throughput, the outlines,
+utilization, channels, pin sides, layers and the M6 band, the drop, the SLVT
+cap, the cell ceilings and the memories.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk``
+     - Limits
+     - Configurations
+     - Design
+   * - 1.0625 GHz
+     - 941 ps
+     - ``lookup_engine.limits.toml``, ``machias.limits.toml``
+     - ``lookup_engine``, ``machias``
+     - ``designs/lookup_engine.json``, ``designs/machias.json``
+   * - 1.125 GHz
+     - 888 ps
+     - ``lookup_engine-g1125.limits.toml``, ``machias-g1125.limits.toml``
+     - ``lookup_engine-g1125``, ``machias-g1125``
+     - ``designs/lookup_engine-g1125.json``, ``designs/machias-g1125.json``
+
+The grade's limits are the specification's: they equal the 941 ps limits but
+for the period. Both levels are closed at 888 ps and signed off against both
+sets of limits. The functional constraints of both levels take the period from
+one variable, ``CLK_PERIOD`` (888 ps when it is unset, which is what the flow
+closes), and derive from it every bound that rests on it: the crossings
+between ``clk`` and ``ring_clk`` and the raw resets at one period, and the
+engine's arc from ``rst_n`` to ``pipe_req_ready`` at one period less 708 ps.
+Each configuration passes its period to its modes, and each grade has its own
+design JSON, since the sign-off passes that file's period to the bench and
+matches it against the workload's power. The grade's configurations include
+their own limits and a common file, not the 941 ps limits, because the first
+clock entry that matches binds; ``machias-g1125`` reads the run of
+``lookup_engine-g1125`` for its levels check and the engines' power. Flat
+timing runs at both periods.
+
+Release 2.0's layouts, timed at 888 ps before any change (run record 25),
+missed in three groups: the engine's stage 2 (node memory read data through
+the node code's correction to the header memory's address) by 27.9 ps, the
+offers from the engines to the arbiter's decision registers by 20.2 ps, and
+the arbiter's own decision loop by 30.6 ps; the engine's share of the
+``rst_n`` bound missed by 15.5 ps. The grants (+31.9 ps), the maintenance bus
+(+29.2 ps), the pipe ports (+37.9 ps and more), the command port, the leaves
+and the read-back met. The 53 ps came from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 2.0 at 888 ps
+     - Where the margin comes from
+   * - Engine stage 2
+     - -27.9 ps
+     - skew at equal tree depth: the node memory's own clock buffer is a
+       BUFx12f, which drives its two clock pins (50 fF) sooner, and the header
+       memory's a BUFx4f, which clocks it later; 33 ps together (167.2 and
+       154.8 ps at SS against 187.7 and 139.7 ps). The flow's repair at
+       888 ps gave the rest. No logic can move out of the stage, whose two
+       SRAM arcs the typical-only views fix.
+   * - Offers
+     - -20.2 ps
+     - skew at equal tree depth: on each leaf net the arbiter's decision
+       registers, and ``early``, have an LVT BUFx2 of their own beside the
+       leaf buffer, fed from its input, and are clocked 12 to 30 ps after the
+       leaf pipeline; real delay: the top's synthesis at high effort, and SLVT
+       on the failing cones in the ECO.
+   * - Arbiter decision loop
+     - -30.6 ps
+     - real delay only, since the loop starts and ends in the same registers:
+       synthesis at high effort (after routing 32 ps short at the default
+       effort's 94 ps), and SLVT on the failing cones.
+   * - Engine ``rst_n`` arc
+     - -15.5 ps
+     - the split of the one-period bound moved 53 ps to the engine (see
+       Port budgets of the lookup engine).
+
+Every clock stays at its registers' depth in the tree. Clocked one level
+early, the node memory, and one level late behind an added buffer, the
+decision registers, each changed the power-up state that the bench's
+gate-level runs draw, and a node memory was then read before the engines'
+reset had acted (run record 26).
+
+The skew plan stays within what the neighbouring stages give. The node
+memory's earlier clock takes from its read-address and write paths, which had
+125 ps and 266 ps at 888 ps, and the header memory's later one from its read
+into stage 3 (70 ps) and gives to its writes. The decision registers' later
+clock takes from the grants to the engines, from the consumed bits and from
+the withdraw registers, and gives to the offers and to the leaf pipeline's
+paths into the decision. The offers and the grants share the decision
+registers, so they are one chain of two cycles, and the decision registers'
+skew against the leaf pipeline, at most 30 ps, is held below the grants'
+slack less 5 ps (run record 26 and flat timing give both).
+
+The engine's port budgets were derived again at 888 ps from release 2.0's
+measured stage delays. Release 2.0's engine met every budget at 888 ps (engine
+alone: pipe inputs +98.9 ps, results +17.5 ps, maintenance +43.2 ps, grants
++55.6 ps, offers +27.4 ps, leaves +95.4 ps, read-back +69.6 ps), and the top's
+side of each crossing met in flat timing except the offers, whose shortfall
+lay in the arbiter. The budgets of the table above therefore stand at both
+grades, and the engine keeps 53 ps less of each at 888 ps; only the ``rst_n``
+share moved.
+
 Sign-off targets
 ----------------
 
@@ -1645,8 +1760,8 @@ targets that the command does not measure.
    * - Target
      - Limit
    * - ``clk``
-     - 941 ps at SS, 0.63 V, 100 C, hold also at FF, uncertainty 30 ps setup
-       and 8 ps hold, 5% derate
+     - 941 ps at SS, 0.63 V, 100 C, and 888 ps at the 1.125 GHz grade; hold
+       also at FF, uncertainty 30 ps setup and 8 ps hold, 5% derate
    * - ``ring_clk``, scan shift
      - 4 ns, 10 ns
    * - Top port budgets

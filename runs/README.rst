@@ -482,3 +482,66 @@ of the day, so all are estimates. The whole sign-off runs are recorded in
      - -
      - -
      - -
+   * - all
+     - release 2.0's layouts timed at 888 ps with only the period changed (`25 <machias/25_grade_888_reading.rst>`__)
+     - final (release 2.0)
+     - -27.9 (engine), -30.6 (top), flat -30.6, on the sign-off extractions
+     - not read
+     - flat +23.9
+     - -
+     - -
+     - -
+   * - engine
+     - 888 ps, node memory clocked a tree level early (run E1, `26 <machias/26_grade_888_layout.rst>`__)
+     - final
+     - +8.4 (flow), +7.0 at sign-off
+     - 0
+     - +8.4
+     - not read
+     - not read
+     - -
+   * - engine
+     - 888 ps, both memories at their registers' depth, BUFx12f and BUFx4f, ``rst_n`` share one period less 708 ps (run E4, `26 <machias/26_grade_888_layout.rst>`__)
+     - final
+     - +12.4
+     - 0
+     - +9.9
+     - not read
+     - not read
+     - -
+   * - top
+     - 888 ps, synthesis at its default effort (run T1, `26 <machias/26_grade_888_layout.rst>`__)
+     - final
+     - -93.8
+     - not read
+     - +9.0
+     - not read
+     - not read
+     - -
+   * - top
+     - synthesis at high effort (run TB, `26 <machias/26_grade_888_layout.rst>`__)
+     - final
+     - -32.2
+     - not read
+     - not read
+     - not read
+     - not read
+     - -
+   * - top
+     - TB with a skew buffer before the decision registers (run TD, `26 <machias/26_grade_888_layout.rst>`__)
+     - final
+     - +9.2 (flow), +22.6 at sign-off
+     - 0
+     - +8.0
+     - not read
+     - not read
+     - -
+   * - top
+     - decision registers on a weaker buffer at the leaf's depth (run TS, commit 846d37d, `26 <machias/26_grade_888_layout.rst>`__)
+     - final
+     - -0.5 (flow), +4.2 at sign-off
+     - not read
+     - +8.5 at sign-off
+     - not read
+     - not read
+     - -
