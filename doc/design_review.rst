@@ -686,9 +686,10 @@ own.
      - The 15 ps was the top's flow extraction, which flat timing read in
        place of the sign-off's (record 25). Flat timing now reads both levels'
        sign-off extractions, and each level was closed against the flow's own
-       extraction, 13 to 15 ps pessimistic at the top.
-     - ``flat-timing`` at 888 ps: the flat worst path lies in the engine
-       (stage 2), 1.3 ps under the engine's own sign-off figure
+       extraction, 5 to 15 ps pessimistic at the top.
+     - ``flat-timing`` at 888 ps in the clean sign-off of release 2.1: +5.8 ps,
+       the flat worst path in the top (``grant[61]``), against +4.2 ps in the
+       top's own sign-off (record 27)
 
 Lesser points adopted: the top's own worst path and the ``rst_n`` bound to
 ``pipe7_req_ready`` joined the 888 ps table (record 25); the engine's budgets

@@ -545,3 +545,12 @@ of the day, so all are estimates. The whole sign-off runs are recorded in
      - not read
      - not read
      - -
+   * - all
+     - clean ``make signoff SIGNOFF_FLAGS=--record`` of commit 846d37d (release 2.1), four configurations (`27 <machias/27_release21_signoff.rst>`__)
+     - GDS, views, flat timing at both periods, every project check: engine SIGNOFF PASS at 941 and 888 ps; top SIGNOFF FAIL at both (clock slew at TT, gate-level start 3)
+     - engine +68.5 (941), +15.5 (888); top +57.2 (941), +4.2 (888); flat +5.8 at 888
+     - 0
+     - engine +10.0, top +8.5
+     - 0
+     - 0
+     - 228,060 (top)

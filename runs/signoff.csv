@@ -2,35 +2,51 @@ name,figure,value
 lookup_engine,bench_cycles,9200
 lookup_engine,bench_latency_max_cycles,10
 lookup_engine,bench_lookups_per_kcycle,7750
-lookup_engine,cell_area_um2,3331.37
+lookup_engine,cell_area_um2,3334.55
 lookup_engine,core_area_um2,22861.4
 lookup_engine,die_area_um2,22861.4
 lookup_engine,excepted_endpoints,837
 lookup_engine,exceptions,21
-lookup_engine,hold_slack_ns,0.009545
-lookup_engine,max_delays_ns,1.541
+lookup_engine,hold_slack_ns,0.009993
+lookup_engine,max_delays_ns,1.594
 lookup_engine,period_ns,0.941
-lookup_engine,power_mw,32.9301
-lookup_engine,setup_slack_ns,0.025475
+lookup_engine,power_mw,32.8407
+lookup_engine,setup_slack_ns,0.068467
 lookup_engine,synth_cells,19327
 lookup_engine,timed_endpoints,16966
-lookup_engine,wire_length_um,319569
+lookup_engine,wire_length_um,334658
+lookup_engine-g1125,bench_cycles,9367
+lookup_engine-g1125,bench_latency_max_cycles,10
+lookup_engine-g1125,bench_lookups_per_kcycle,7750
+lookup_engine-g1125,cell_area_um2,3334.55
+lookup_engine-g1125,core_area_um2,22861.4
+lookup_engine-g1125,die_area_um2,22861.4
+lookup_engine-g1125,excepted_endpoints,837
+lookup_engine-g1125,exceptions,21
+lookup_engine-g1125,hold_slack_ns,0.009993
+lookup_engine-g1125,max_delays_ns,2.429
+lookup_engine-g1125,period_ns,0.888
+lookup_engine-g1125,power_mw,34.7536
+lookup_engine-g1125,setup_slack_ns,0.015467
+lookup_engine-g1125,synth_cells,19327
+lookup_engine-g1125,timed_endpoints,16966
+lookup_engine-g1125,wire_length_um,334658
 machias,bench_cycles,9200
 machias,bench_latency_max_cycles,10
 machias,bench_lookups_per_kcycle,7750
-machias,cell_area_um2,6232.88
+machias,cell_area_um2,6256.74
 machias,core_area_um2,227715
 machias,die_area_um2,228060
 machias,excepted_endpoints,864
 machias,exceptions,16
-machias,hold_slack_ns,0.007922
+machias,hold_slack_ns,0.00846
 machias,max_delays_ns,10.941
 machias,period_ns,0.941
-machias,power_mw,272.131
-machias,setup_slack_ns,0.024339
-machias,synth_cells,34066
+machias,power_mw,271.469
+machias,setup_slack_ns,0.057172
+machias,synth_cells,32841
 machias,timed_endpoints,20752
-machias,wire_length_um,776642
+machias,wire_length_um,759033
 machias-eco1,bench_cycles,9115
 machias-eco1,bench_latency_max_cycles,10
 machias-eco1,bench_lookups_per_kcycle,7750
@@ -63,3 +79,19 @@ machias-eco2,setup_slack_ns,0.007535
 machias-eco2,synth_cells,33497
 machias-eco2,timed_endpoints,20648
 machias-eco2,wire_length_um,816628
+machias-g1125,bench_cycles,9367
+machias-g1125,bench_latency_max_cycles,10
+machias-g1125,bench_lookups_per_kcycle,7750
+machias-g1125,cell_area_um2,6256.74
+machias-g1125,core_area_um2,227715
+machias-g1125,die_area_um2,228060
+machias-g1125,excepted_endpoints,864
+machias-g1125,exceptions,16
+machias-g1125,hold_slack_ns,0.00846
+machias-g1125,max_delays_ns,10.888
+machias-g1125,period_ns,0.888
+machias-g1125,power_mw,287.249
+machias-g1125,setup_slack_ns,0.004172
+machias-g1125,synth_cells,32841
+machias-g1125,timed_endpoints,20752
+machias-g1125,wire_length_um,759033
