@@ -41,10 +41,15 @@ set_input_delay {*}$clk_edge -min 0 $pipe_inputs
 set_output_delay {*}$clk_edge -max 420 $pipe_outputs
 set_output_delay {*}$clk_edge -min 0 $pipe_outputs
 
-# spine: window, maintenance bus and synchronous resets
-set spine_inputs [get_ports {win maint_* core_rst_n xing_rst_n}]
+# spine: window, maintenance bus and the crossing's synchronous reset
+set spine_inputs [get_ports {win maint_* xing_rst_n}]
 set_input_delay {*}$clk_edge -max 450 $spine_inputs
 set_input_delay {*}$clk_edge -min 0 $spine_inputs
+
+# core_rst_n comes from a register of the top's reset tree beside the engine, not along the spine.
+# It also gates pipe_req_ready, whose arc from it gets what the 420 ps output delay leaves.
+set_input_delay {*}$clk_edge -max 250 [get_ports core_rst_n]
+set_input_delay {*}$clk_edge -min 0 [get_ports core_rst_n]
 
 # spine: consume offers and grants
 set_input_delay {*}$clk_edge -max 350 [get_ports {grant[*]}]
@@ -83,17 +88,11 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to 
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
-# The raw resets are asynchronous. rst_n gates pipe_req_ready directly and feeds the ring node's
-# synchronizer, ring_rst_n feeds only its synchronizer; both are bounded by one clk period.
+# The raw resets are asynchronous and reach only the ring node's synchronizers and, for ring_rst_n,
+# the clear of its output valid, which stops words at the first ring_clk edge of a ring reset.
+# One clk period bounds them, so that every copy sees an assertion within a cycle of the others.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
-# In the top, rst_n's path from its port through an engine to pipeN_req_ready has one period
-# less the top's 380 ps output budget. In release 2.0's layout at 888 ps the engine's arc took
-# 143 ps and the top's wires to the farthest engine 336 ps; in the layouts closed at 888 ps the
-# arc took up to 161 ps and the whole path kept 55 ps. The engine's share, the arc from rst_n to
-# pipe_req_ready, is one period less 708 ps (180 ps at 888 ps, 233 ps at 941 ps), which leaves
-# the top 328 ps; it is given here with the 420 ps output delay of pipe_req_ready added.
-set_max_delay [expr {$clk_period - 708 + 420}] -ignore_clock_latency -from [get_ports rst_n] -to [get_ports pipe_req_ready]
 
 # The node number is tied to a constant in the top, so its paths only need a bound.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports {ring_node[*]}]

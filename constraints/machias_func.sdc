@@ -43,9 +43,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # raw resets
-# Both resets are asynchronous and enter through synchronizers, but rst_n
-# also gates every ready output in the cycle it falls. One clk period
-# bounds that gating and the synchronizers' first stages.
+# Both resets are asynchronous and reach only synchronizers' first stages
+# and, for ring_rst_n, the clear of each ring node's output valid, which
+# stops words at the first ring_clk edge of a ring reset. One clk period
+# bounds them, so that every copy sees an assertion within a cycle of the
+# others.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

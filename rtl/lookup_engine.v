@@ -130,8 +130,10 @@ module lookup_engine #(
         end
     end
 
-    assign pipe_req_ready = ready_q && rst_n;
-    assign accept = pipe_req_valid && ready_q;
+    // core_rst_n comes from a clk register in the top, so ready falls on an edge in the cycle in
+    // which the engine's reset is asserted and no key is taken into a pipeline that is resetting
+    assign pipe_req_ready = ready_q && core_rst_n;
+    assign accept = pipe_req_valid && pipe_req_ready;
 
     // maintenance operation, held until the next window
     reg  [2:0]   op_q;
@@ -661,7 +663,7 @@ module lookup_engine #(
         end else begin
             rb_hit <= |slot_match;
             rb_tree <= picked_tree;
-            rb_leaf <= picked_tree ? {2'd0, s5_wc_leaf} : s5_fs_leaf;
+            rb_leaf <= !(|slot_match) ? 8'd0 : picked_tree ? {2'd0, s5_wc_leaf} : s5_fs_leaf;
             rb_slot <= picked_offset;
         end
     end

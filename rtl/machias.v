@@ -228,7 +228,6 @@ module machias (
     top_command_port u_command_port (
         .clk       (clk),
         .rst_n     (core_rst_n),
-        .raw_rst_n (rst_n),
         .test_mode (test_mode),
         .swept     (swept),
         .cmd_valid (cmd_valid),

@@ -23,7 +23,7 @@ module ring_node (
 
     wire ring_rst_sync_n;
     wire core_rst_ring_n;
-    wire ring_xing_rst_n;
+    wire ring_reset;
 
     reg  second_word;
     reg  taking_data;
@@ -32,6 +32,11 @@ module ring_node (
     wire request_for_node;
     wire take_header;
     wire start_access;
+
+    reg  ring_need;
+    reg  ring_ack;
+    wire hold_sync;
+    wire ring_frozen;
 
     reg  busy;
     reg  request_toggle;
@@ -42,9 +47,16 @@ module ring_node (
     reg  sending_data;
     wire send_header;
 
+    wire clk_event;
+    reg  clk_hold;
+    reg  clk_pending;
+    reg  clk_cleared;
+    wire ack_sync;
+    wire need_sync;
+    wire clk_frozen;
+
     wire request_sync;
     reg  request_seen;
-    reg  answer_toggle;
     reg  [15:0] answer_data;
 
     // ring side resets
@@ -62,14 +74,34 @@ module ring_node (
         .rst_n_sync  (core_rst_ring_n)
     );
 
-    assign ring_xing_rst_n = ring_rst_sync_n && core_rst_ring_n;
+    assign ring_reset = !(ring_rst_sync_n && core_rst_ring_n);
+
+    // Crossing reset handshake. Either end's reset freezes it at once. The clk end then raises
+    // clk_hold and keeps it until the ring end has answered with ring_ack and both ends have
+    // cleared their toggles; the ring end asks for a round with ring_need. Toggles are cleared only
+    // while the other end is frozen, and clk_hold rises again only after ring_ack has fallen, so a
+    // reset of either side, of any length and phase, can neither replay an access nor answer one
+    // that was never asked.
+    sync_bit u_hold_sync (
+        .clk   (ring_clk),
+        .rst_n (1'b1),
+        .d     (clk_hold),
+        .q     (hold_sync)
+    );
+
+    always @(posedge ring_clk) begin
+        ring_need <= ring_reset || (ring_need && !ring_ack);
+        ring_ack <= !ring_reset && hold_sync;
+    end
+
+    assign ring_frozen = ring_reset || ring_need || hold_sync || ring_ack;
 
     // packet framing
     assign header_word = in_valid && !second_word;
     assign request_for_node = ((in_data[15:14] == OP_READ) || (in_data[15:14] == OP_WRITE))
                            && (in_data[13:10] == node);
     assign take_header = header_word && request_for_node;
-    assign start_access = accepted && ring_xing_rst_n;
+    assign start_access = accepted && !ring_frozen;
 
     always @(posedge ring_clk) begin
         if (!ring_rst_sync_n) begin
@@ -79,13 +111,13 @@ module ring_node (
         end else begin
             second_word <= header_word;
             taking_data <= take_header;
-            accepted <= take_header && !busy;
+            accepted <= take_header && !busy && !ring_frozen;
         end
     end
 
     // held request, stable while busy
     always @(posedge ring_clk) begin
-        if (take_header && !busy) begin
+        if (take_header && !busy && !ring_frozen) begin
             reg_write <= (in_data[15:14] == OP_WRITE);
             reg_addr <= in_data[7:0];
         end
@@ -97,37 +129,47 @@ module ring_node (
     // access handshake, ring end
     sync_bit u_answer_sync (
         .clk   (ring_clk),
-        .rst_n (ring_xing_rst_n),
-        .d     (answer_toggle),
+        .rst_n (1'b1),
+        .d     (request_seen),
         .q     (answer_sync)
     );
 
-    assign answer_arrived = answer_sync ^ answer_seen;
+    assign answer_arrived = (answer_sync ^ answer_seen) && !ring_frozen;
     assign send_header = answer_ready && !in_valid && !second_word;
 
     always @(posedge ring_clk) begin
-        if (!ring_xing_rst_n) begin
+        if (ring_ack) begin
             busy <= 1'b0;
             request_toggle <= 1'b0;
             answer_seen <= 1'b0;
             answer_ready <= 1'b0;
-            sending_data <= 1'b0;
         end else begin
-            answer_seen <= answer_sync;
             if (start_access) begin
                 busy <= 1'b1;
                 request_toggle <= !request_toggle;
             end
             if (answer_arrived) begin
+                answer_seen <= answer_sync;
                 answer_ready <= 1'b1;
             end
             if (send_header) begin
                 answer_ready <= 1'b0;
             end
-            sending_data <= send_header;
             if (sending_data) begin
                 busy <= 1'b0;
             end
+        end
+        if (!ring_rst_sync_n) begin
+            answer_ready <= 1'b0;
+        end
+    end
+
+    // a response that has sent its header always sends its data word
+    always @(posedge ring_clk) begin
+        if (!ring_rst_sync_n) begin
+            sending_data <= 1'b0;
+        end else begin
+            sending_data <= send_header;
         end
     end
 
@@ -151,25 +193,50 @@ module ring_node (
         end
     end
 
-    // access handshake, clk end
+    // reset handshake, clk end
+    sync_bit u_ack_sync (
+        .clk   (clk),
+        .rst_n (1'b1),
+        .d     (ring_ack),
+        .q     (ack_sync)
+    );
+
+    sync_bit u_need_sync (
+        .clk   (clk),
+        .rst_n (1'b1),
+        .d     (ring_need),
+        .q     (need_sync)
+    );
+
+    assign clk_event = !xing_rst_n || need_sync;
+
+    always @(posedge clk) begin
+        if (ack_sync) begin
+            clk_hold <= clk_hold && !(clk_cleared && !clk_event);
+        end else begin
+            clk_hold <= clk_hold || clk_event || clk_pending;
+        end
+        clk_pending <= !clk_hold && ack_sync && (clk_pending || clk_event);
+        clk_cleared <= clk_hold && ack_sync;
+    end
+
+    assign clk_frozen = clk_event || clk_hold || clk_pending || ack_sync;
+
+    // access handshake, clk end; request_seen is also the answer toggle
     sync_bit u_request_sync (
         .clk   (clk),
-        .rst_n (xing_rst_n),
+        .rst_n (1'b1),
         .d     (request_toggle),
         .q     (request_sync)
     );
 
-    assign reg_req = request_sync ^ request_seen;
+    assign reg_req = (request_sync ^ request_seen) && !clk_frozen;
 
     always @(posedge clk) begin
-        if (!xing_rst_n) begin
+        if (ack_sync) begin
             request_seen <= 1'b0;
-            answer_toggle <= 1'b0;
-        end else begin
+        end else if (reg_req) begin
             request_seen <= request_sync;
-            if (reg_req) begin
-                answer_toggle <= !answer_toggle;
-            end
         end
     end
 

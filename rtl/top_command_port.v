@@ -1,7 +1,6 @@
 module top_command_port (
     input  wire         clk,
     input  wire         rst_n,
-    input  wire         raw_rst_n,
     input  wire         test_mode,
     input  wire         swept,
 
@@ -15,10 +14,12 @@ module top_command_port (
 );
 
     reg  ready;
-    wire accept = cmd_valid && ready;
+    wire accept;
     wire word_clk;
 
-    assign cmd_ready = ready && raw_rst_n;
+    // rst_n is the synchronized reset, so cmd_ready falls on an edge in the cycle in which it is asserted
+    assign cmd_ready = ready && rst_n;
+    assign accept = cmd_valid && cmd_ready;
 
     always @(posedge clk) begin
         if (!rst_n) begin

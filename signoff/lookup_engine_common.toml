@@ -50,7 +50,7 @@ input_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = "core_rst_n"
-input_ns = [0.0, 0.45]
+input_ns = [0.0, 0.25]
 
 [[timing.port]]
 name = "xing_rst_n"
@@ -148,8 +148,8 @@ reason = "the raw resets are synchronized in the ring node before any register u
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.answer_toggle", "u_ring_node.request_toggle"]
-reason = "the toggles of the ring node's handshake, each into a two-stage synchronizer of the far clock"
+from = ["u_ring_node.request_seen", "u_ring_node.request_toggle", "u_ring_node.clk_hold", "u_ring_node.ring_ack", "u_ring_node.ring_need"]
+reason = "the toggles of the ring node's access handshake and the levels of its reset handshake, each into a two-stage synchronizer of the far clock"
 
 [[crossing]]
 scheme = "qualified"
