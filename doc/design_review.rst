@@ -87,10 +87,15 @@ Findings on the plan
      - With only a synchronized reset, ready stays high for two edges after
        ``rst_n`` falls and transfers in those edges are lost.
      - medium
-     - Every ready output is gated by its domain's raw reset under a bounded
-       maximum delay. The rest of the logic resets synchronously, because the
-       kit's scan flip-flops have no asynchronous reset.
-     - bench run resets
+     - Every ready output is the AND of its registered ready and the
+       synchronized reset, which comes from a register and is asserted at the
+       logic in cycle E + 3. Keys and commands accepted up to then end as the
+       interface manual's Pipe ports section gives. This replaced a gate on the
+       raw ``rst_n``, which let a ready fall between ``clk`` edges and, after a
+       pulse of fewer than five edges, rise again before the sweep. The logic
+       resets synchronously, because the kit's scan flip-flops have no
+       asynchronous reset.
+     - bench run resets, engine bench, sign-off of release 2.2
    * - R10
      - A key that meets a two-cycle window takes 11 cycles from pin to pin.
      - high

@@ -210,27 +210,26 @@ input slew (rising edge, views of the clean ``make signoff`` of commit
 2bd26be), which is the latency that the chip's tree balances against.
 
 Both resets may be asserted and released at any time, because each is
-synchronized inside the block before any register uses it. ``rst_n`` also
-reaches every ``pipe<p>_req_ready`` and ``cmd_ready`` through a gate with no
-register, so that no transfer is accepted in a cycle in which ``rst_n`` is
-low. Inside the block every path from a reset pin is bounded at one ``clk``
-period, and each engine's arc from ``rst_n`` to its ``pipe_req_ready`` at one
-period less 708 ps (233 ps at 941 ps, 180 ps at 888 ps). The chip must time the
-path from its own ``rst_n`` source through the block to the pipes' and the
-ALG's ready inputs. With the 380 ps pipe budget outside, the block keeps 561 ps
-(508 ps at 888 ps) from ``rst_n`` to ``pipe<p>_req_ready``.
+synchronized inside the block before any register uses it. No output changes
+between rising edges of ``clk`` because of ``rst_n``: every
+``pipe<p>_req_ready`` and ``cmd_ready`` is gated by a register of the block's
+own reset tree. Inside the block every path from a raw reset pin is bounded at
+one ``clk`` period, so that every synchronizer sees an assertion within a
+cycle of the others.
 
-A reset of the ``clk`` domain alone resets the table, the counters, the
-pipelines and the command interface, and the ring keeps passing words. Keys in
-flight end as the interface manual gives (Pipe ports): a key accepted in
-cycle E - 6 or earlier, where cycle E begins at the first edge that samples
-``rst_n`` low, still gives its result, and a later one gives none. After
-``rst_n`` is released, the block takes four ``clk`` cycles to synchronize and
-distribute its reset and then 256 cycles to sweep its memories, so
-``pipe<p>_req_ready`` rises about 260 cycles after the release and
+A reset of the ``clk`` domain alone resets the table, the configuration, the
+registers, the counters, the pipelines and the command interface, and the ring
+keeps passing words. With cycle E beginning at the first edge that samples
+``rst_n`` low, every ready is 0 from cycle E + 3, a key accepted in cycle E - 6
+or earlier still gives its result, and a later one gives none (interface
+manual, Pipe ports). After ``rst_n`` is released, the block takes four ``clk``
+cycles to synchronize and distribute its reset and then 256 cycles to sweep its
+memories, so ``pipe<p>_req_ready`` rises about 260 cycles after the release and
 ``cmd_ready`` one cycle later. A reset of the ``ring_clk`` domain alone leaves
-lookups and commands undisturbed and drops ring accesses until each node's
-synchronized reset is over (interface manual, Reset of one domain alone).
+lookups and commands undisturbed. After either reset, each ring node serves an
+access whose first word is sampled at the twelfth rising edge of ``ring_clk``
+after the release or later, and drops earlier ones (interface manual, Reset of
+one domain alone).
 
 Power
 -----
@@ -395,11 +394,8 @@ figure that involves an SRAM is an estimate, at both levels.
    * - Parasitics at SS, TT and FF
      - One extraction, because the kit has one set of extraction rules.
 
-Consume-once grants rest on the eight copies of the table being equal. If one
-engine's copy differs, by an upset in its leaf header (which has no check
-bits) or an uncorrectable word in one copy of a bank, two pipes can be granted
-the same fully specified expectation in one cycle (design review, U3). The
-engines count such words in ``ECC_UNCORRECTABLE``.
+Consume-once grants when the eight copies of the table differ are given in the
+interface manual (When the copies differ).
 
 Other checks are limited as follows.
 
@@ -414,7 +410,5 @@ Other checks are limited as follows.
   vias to the cells' pins without extracting devices.
 - The top's drop rests on the bump map under Power. A chip with another
   bump map must check the drop again.
-- An insert, delete or split whose fully specified node row holds two
-  flipped bits is undefined (interface manual, Where requests meet).
 - The top's own SLVT share is close to the specification's 32%, because
   timing repair on the spine used SLVT cells.

@@ -32,7 +32,8 @@ Clocks and resets
      - Reset of the ``ring_clk`` domain, active low, asynchronous assertion.
    * - ``scan_en``
      - in
-     - Scan shift enable. Held at 0 in functional mode.
+     - Scan shift enable. Held at 0 in functional mode. ``scan_in`` is
+       ignored while ``scan_en`` is 0.
    * - ``test_mode``
      - in
      - Test mode. Holds the synchronized resets inactive and bypasses
@@ -55,13 +56,15 @@ Reset of one domain alone
      - ``clk`` domain
      - ``ring_clk`` domain
    * - ``rst_n`` low, ``ring_rst_n`` high
-     - Table, configuration, counters, pipelines and the command interface
-       reset. Every ``pipe<p>_req_ready`` and ``cmd_ready`` is low from the
-       cycle in which ``rst_n`` is low. After release the initialization sweep
-       runs (256 cycles plus the reset pipeline) before any ``ready`` rises.
+     - Table, configuration, registers (to their reset values), counters,
+       pipelines and the command interface reset. Every ``pipe<p>_req_ready``
+       and ``cmd_ready`` is low from cycle E + 3, where cycle E begins at the
+       first rising edge of ``clk`` that samples ``rst_n`` low. After release
+       the initialization sweep runs (256 cycles plus the reset pipeline)
+       before any ``ready`` rises.
      - The ring keeps passing words. An access addressed to any node is
-       dropped while that node's crossing is held in reset, and no response
-       leaves for it.
+       dropped while that node's crossing is in reset, and no response leaves
+       for it.
    * - ``ring_rst_n`` low, ``rst_n`` high
      - Lookups and commands go on undisturbed. Register values in the ``clk``
        domain keep their values; only the crossing ends are held in reset.
@@ -77,25 +80,33 @@ Reset of one domain alone
      - As for ``rst_n``.
      - As for ``ring_rst_n``.
 
-Both ends of every toggle crossing are held in reset while either reset is
-asserted. A ring access caught by either reset is dropped: it gets no response,
-and a write caught after the ``clk`` side took it may or may not have taken
-effect. The ring reset ends for every node at the third rising edge of ``ring_clk``
-after ``ring_rst_n`` rises, because each node synchronizes it through two
-flip-flops. A word sampled at an earlier edge is dropped, so the master sends
-its first word no earlier than that edge. An access that starts after both
-resets are over behaves normally, including one whose first word is sampled at
-that third edge.
+Each ring node synchronizes ``ring_rst_n`` and ``rst_n`` to ``ring_clk``
+through two flip-flops, and its ``clk`` end takes ``xing_rst_n`` from the top.
+A reset seen by either end freezes both ends of the node's crossing, and the
+two ends clear their handshake together before either serves again, whatever
+the length and phase of the reset. No access is carried out twice and no
+response leaves without its request. A ring access caught by either reset is
+dropped: it gets no response, and a write caught after the ``clk`` side took
+it may or may not have taken effect. A response whose header has left always
+sends its data word, unless ``ring_rst_n`` stops every word on the ring.
+
+Passing words flow again from the third rising edge of ``ring_clk`` after
+``ring_rst_n`` rises. After the release of either reset, a node serves an
+access whose first word is sampled at the twelfth rising edge of ``ring_clk``
+or later. An access addressed to it whose first word is sampled earlier is
+dropped, so the master waits until that edge. A pulse of ``rst_n`` that no
+rising edge of ``clk`` samples does not reset the ``clk`` domain: it can drop a
+ring access in flight, and nothing else changes.
 
 Unknown outputs after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 At power-up every register holds an unknown value until the reset of its domain
 has acted. With ``rst_n`` low, every ``pipe<p>_req_ready`` and ``cmd_ready`` is
-0 at once, and every ``pipe<p>_rsp_valid``, ``rsp_hit``, ``rsp_id``,
-``rsp_action`` and ``rsp_tag`` is 0 from the fifth rising edge of ``clk``,
-after the reset's two synchronizer stages, its two distribution stages and the
-output register. With ``ring_rst_n`` low, ``ring_out_valid`` is 0 from the
+0 from the fourth rising edge of ``clk``, after the reset's two synchronizer
+stages and its two distribution stages, and every ``pipe<p>_rsp_valid``,
+``rsp_hit``, ``rsp_id``, ``rsp_action`` and ``rsp_tag`` is 0 from the fifth,
+after the output register too. With ``ring_rst_n`` low, ``ring_out_valid`` is 0 from the
 second rising edge of ``ring_clk``. From then on these outputs are never
 unknown. In the functional mode two outputs can still be unknown.
 
@@ -174,8 +185,10 @@ edge and 4 to 7 on the south edge, in pipe order from west to east.
      - 8
      - The tag of the key.
 
-``ready`` does not depend on ``valid``. It is 0 while ``rst_n`` is low, during
-the initialization sweep, and in the maintenance window, which is one cycle in
+``ready`` does not depend on ``valid``, and changes only at rising edges of
+``clk``. While ``ready`` is 0, ``valid`` may fall and the key and tag may
+change; those of the cycle of acceptance are taken. It is 0 during a reset of ``clk``'s domain (below), during the
+initialization sweep, and in the maintenance window, which is one cycle in
 every 32, the same cycle on all eight pipes. Otherwise it is 1. A key accepted in
 cycle C gives its result with ``rsp_valid`` = 1 in cycle C + 9, exactly, and
 results leave in acceptance order. A key that waits for the window is accepted
@@ -184,10 +197,11 @@ cycle V + 10. ``rsp_valid`` is 0 in every other cycle, and ``rsp_hit``, ``id``,
 ``action`` and ``tag`` are 0 when ``rsp_valid`` is 0.
 
 A reset of ``clk``'s domain ends the keys in flight. Let cycle E begin at the
-first rising edge of ``clk`` at which ``rst_n`` is low. A key accepted in cycle
-E - 6 or earlier gives its result as usual, and a key accepted later gives no
-result. ``rsp_valid`` is 0 from cycle E + 4 until the result of the first key
-accepted after the reset.
+first rising edge of ``clk`` at which ``rst_n`` is low. ``ready`` is 0 from
+cycle E + 3 until the sweep after release has ended. A key accepted in cycle
+E - 6 or earlier gives its result as usual, and a key accepted in cycles E - 5
+to E + 2 gives no result. ``rsp_valid`` is 0 from cycle E + 4 until the result
+of the first key accepted after the reset.
 
 Key
 ~~~
@@ -271,9 +285,12 @@ Command port
      - 128
      - The command word.
 
-Commands are carried out one at a time, in order. ``cmd_ready`` is 0 while
-``rst_n`` is low, during the sweep, and from the cycle after an acceptance until
-the command has finished. There is no completion output: the effect is seen by
+Commands are carried out one at a time, in order. ``cmd_ready`` changes only
+at rising edges of ``clk``. While it is 0, ``cmd_valid`` may fall and the
+command word may change; those of the cycle of acceptance are taken. It is 0 from cycle E + 3 of a reset of ``clk``'s
+domain (see `Pipe ports`_) until the sweep after release has ended, and from
+the cycle after an acceptance until the command has finished. A reset ends a
+command in progress. There is no completion output: the effect is seen by
 lookups and in the ring counters. A command has finished no later than the
 cycle in which ``cmd_ready`` rises again, and from that cycle on every lookup
 accepted sees it.
@@ -322,6 +339,7 @@ that is full of consumed entries is stored without a split or a refusal.
 Delete removes the expectation with equal key and equal ID; zero fields
 are compared as values here, so the delete of a narrow wildcarded expectation
 never removes a broader one. A delete that finds nothing changes nothing. A
+delete with ID 2047 finds nothing. A
 delete whose deciding words are uncorrectable in both engine 0 and engine 1
 is refused, counted in ``REFUSED_DELETES``, sets ``ERROR_FLAGS`` bit 4 and
 leaves the table unchanged (see `Read-back copies`_). A
@@ -675,7 +693,7 @@ The ring carries 16-bit words on ``ring_clk`` with a valid bit.
 A word passes the top's ring node, engines 0, 1, 2, 3, 7, 6, 5, 4 and an output
 register in the top, so a word that no node takes leaves 10 ``ring_clk`` cycles
 after it entered. An access is a packet of two words in consecutive cycles: a
-header and a data word.
+header and a data word. A packet of type 0 passes every node unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -736,7 +754,7 @@ Top registers (node 0)
        wildcarded deletes and consume deletes included) is stored in every
        engine with those bits flipped, and the register then reads 0. In a
        header write only positions 0 to 31 flip a bit, in a node write only
-       0 to 45.
+       0 to 45. Two equal enabled positions flip nothing.
    * - 0x04
      - ``INSERTS``
      - RO
@@ -851,7 +869,8 @@ Engine registers (node 1 + e)
      - 0
      - Bit 0 corrected entry, bit 1 uncorrectable entry, bit 2 corrected node,
        bit 3 uncorrectable node, bit 4 corrected header, bit 5 uncorrectable
-       header, each set by a lookup as the counters count
+       header, each set by a lookup, whether or not ``CONTROL`` enables the
+       counters
 
 A read returns the register's value in the second or third ``clk`` cycle after
 the ``ring_clk`` edge at which the node takes the packet's data word, the first
@@ -905,8 +924,9 @@ Where requests meet
        (see `Command word`_).
    * - A ring access against either reset
      - Dropped, as in `Reset of one domain alone`_.
-   * - Keys on a pipe during reset
-     - Not accepted; ``ready`` is 0.
+   * - Keys on a pipe during a reset of ``clk``'s domain
+     - Accepted up to cycle E + 2, and not again until the sweep has ended.
+       Those accepted from cycle E - 5 on give no result (see `Pipe ports`_).
    * - Keys in flight when ``rst_n`` falls
      - Results due up to cycle E + 3 leave and later ones are dropped, where
        cycle E begins at the first edge that samples ``rst_n`` low (see
@@ -965,8 +985,7 @@ E0 at which a key is accepted: stage k runs in cycle k and ends at edge Ek.
    * - ``rst_n``
      - in
      - 1
-     - Raw ``clk`` reset: gates ``pipe_req_ready`` and feeds the ring
-       node's synchronizer
+     - Raw ``clk`` reset, to the ring node's synchronizer
    * - ``ring_rst_n``
      - in
      - 1
@@ -974,9 +993,11 @@ E0 at which a key is accepted: stage k runs in cycle k and ends at edge Ek.
    * - ``core_rst_n``
      - in
      - 1
-     - Synchronous reset of the ``clk`` logic, from the top. It must fall
-       within 8 ``clk`` cycles of ``rst_n``, because keys taken in those
-       cycles are flushed by it
+     - Synchronous reset of the ``clk`` logic, from a register of the top's
+       reset tree. ``pipe_req_ready`` is 0 in every cycle in which it is low.
+       The first edge that samples it low clears every stage and output
+       register; what was registered before that edge stays at the pins for
+       its cycle
    * - ``xing_rst_n``
      - in
      - 1
@@ -989,13 +1010,16 @@ E0 at which a key is accepted: stage k runs in cycle k and ends at edge Ek.
    * - ``win``
      - in
      - 1
-     - 1 in cycle t makes cycle t + 2 a window: ``pipe_req_ready`` is 0 then
+     - 1 in cycle t makes cycle t + 2 a window: ``pipe_req_ready`` is 0 then.
+       Windows are 32 cycles apart, as the top makes them; closer windows are
+       not supported
    * - ``maint_op``
      - in
      - 3
      - Operation that occupies the window's pipeline slot, given in cycle
        t + 1: 0 none, 1 probe, 2 read, 3 write entry, 4 merge-write wildcarded
-       slot, 5 write header, 6 write node, 7 configure
+       slot, 5 write header, 6 write node, 7 configure. The maintenance inputs
+       are ignored in every other cycle
    * - ``maint_tree``, ``maint_leaf``, ``maint_slot``
      - in
      - 1, 8, ``SLOT_BITS``
@@ -1046,7 +1070,9 @@ E0 at which a key is accepted: stage k runs in cycle k and ends at edge Ek.
      - Probe: the entry found, all 0 after a probe that finds nothing. Read:
        the address read, with ``rb_hit`` = 1 when the slot holds an entry
        (valid header bit in tree 0, an ID other than 2047 in tree 1). A
-       wildcarded leaf has ``rb_leaf[7:6]`` = 0
+       wildcarded leaf has ``rb_leaf[7:6]`` = 0. ``rb_hit`` is free after a
+       read whose deciding word or header is uncorrectable (``rb_ecc`` or
+       ``rb_header_ecc`` bit 1)
    * - ``rb_entry``, ``rb_ecc``
      - out
      - 120, 2

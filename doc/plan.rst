@@ -390,9 +390,11 @@ The sequence is:
 1. Mark the split of node r active at the arbiter.
 2. For each used leaf j of the node, read slot 0 and every other valid slot.
    Write each entry whose bit at the new cut is 1, that is not consumed and
-   that is correctable to the same slot of leaf j + 2^c.
+   that is correctable to the same slot of leaf j + 2^c. Leaves are taken from
+   16r upward, and in each leaf slot 0 and then the valid slots upward, each
+   copy written in the window after its read.
 3. After the copies of each leaf, write the sibling's header with the copied
-   slots.
+   slots, when the leaf had entries copied.
 4. Write node r with c + 1 cuts in one window.
 5. For each leaf j that had entries copied, read its header in one window and
    write it back with the copied slots cleared in the next. The read is also
@@ -679,11 +681,12 @@ detail open.
    * - Engine ``ERROR_FLAGS``
      - Set by lookups only, not by probes or addressed reads.
    * - ``ECC_INJECT``
-     - Applies to the next entry write, wildcarded merge-write or node write
-       (operations 3, 4 and 6), split copies and wildcarded consume deletes
-       included. Header writes do not take it. The positions index the
-       128-bit stored word, or the 46-bit node row, where positions 46 and up
-       flip nothing.
+     - Applies to the next entry write, wildcarded merge-write, header write
+       or node write (operations 3 to 6), split copies, sibling and cleaned
+       headers, wildcarded deletes and consume deletes included. The
+       positions index the 128-bit stored word in operations 3 and 4, the
+       32-bit header in operation 5, where positions 32 and up flip nothing,
+       and the 46-bit node row in operation 6, where 46 and up flip nothing.
    * - Top ``ERROR_FLAGS`` bit 2
      - Set by a read-back flagged uncorrectable. A probe never returns such a
        slot, because an uncorrectable slot never matches, so in practice only
@@ -728,20 +731,30 @@ reset is over. The top's output register is cleared by a ``ring_clk``
 synchronizer of ``ring_rst_n``. It can therefore still pass, one cycle after
 that first edge, the word that engine 4 sent in the cycle before it.
 
-Both ends of every toggle crossing are held in reset while either reset is
-asserted. The ring end takes ``rst_n`` through a synchronizer to ``ring_clk``
-in each ring node. The ``clk`` end takes ``xing_rst_n``, the AND of the
-synchronized ``rst_n`` and a ``clk`` synchronizer of ``ring_rst_n``, which the
-top distributes at the same depth as ``core_rst_n``. No toggle is therefore
-left half-way, and an access caught by either reset is dropped.
+Each ring node's crossing carries a reset handshake between its two ends. The
+ring end's own reset is the OR of ``ring_rst_n`` and ``rst_n``, each
+synchronized to ``ring_clk`` in the node. The ``clk`` end takes ``xing_rst_n``,
+the AND of the synchronized ``rst_n`` and a ``clk`` synchronizer of
+``ring_rst_n``, which the top distributes at the same depth as ``core_rst_n``.
+A reset at either end freezes that end at once, and the ``clk`` end then holds
+a level (``clk_hold``) until the ring end has answered (``ring_ack``), both
+ends have cleared their toggles and the reset is over. The ring end asks for
+such a round with ``ring_need``. Toggles are cleared only while the other end
+is frozen, and ``clk_hold`` rises again only after ``ring_ack`` has fallen, so a
+reset that one clock samples and the other does not, or that the two see at
+different times, leaves both ends in step. An access caught by either reset is
+dropped, and a response that has sent its header always sends its data word.
+The round ends within the twelfth ``ring_clk`` edge after the release.
 
-No port accepts a transfer while the logic behind it is in reset. Every
-``pipe<p>_req_ready`` and ``cmd_ready`` is the AND of a registered ready and the
-raw ``rst_n``, so it falls in the cycle in which ``rst_n`` falls, before the
-synchronized reset arrives. The path from ``rst_n`` to these outputs is bounded
-by a maximum delay with a written reason. After a reset the first key, command
-or ring word is taken normally in the first cycle in which the port accepts
-again.
+No port accepts a transfer while the logic behind it is in reset, and no output
+changes between ``clk`` edges because of the raw ``rst_n``. Every
+``pipe<p>_req_ready`` and ``cmd_ready`` is the AND of a registered ready and its
+domain's synchronized reset (``core_rst_n``), which comes from a register. It
+therefore falls in cycle E + 3 of a reset, the cycle in which the reset is
+asserted at the logic, and stays 0 until the sweep after release has ended.
+The raw resets reach only synchronizers and the ring nodes' output valid. After
+a reset the first key, command or ring word is taken normally in the first
+cycle in which the port accepts again.
 
 Scan and clock gating
 ---------------------
@@ -1503,10 +1516,14 @@ command port and 2 ns on the ring.
      -
      - 420
      - 491
-   * - ``win``, ``maint_*``, ``core_rst_n``, ``xing_rst_n``
+   * - ``win``, ``maint_*``, ``xing_rst_n``
      - 450
      -
      - 461
+   * - ``core_rst_n``
+     - 250
+     -
+     - 661, and 241 to ``pipe_req_ready``
    * - ``grant``
      - 350
      -
@@ -1554,6 +1571,12 @@ the arbiter's register and travels about 250 um of buffered wire to engines 0,
 3, 4 and 7, about 200 ps at SS, and 350 ps leaves 150 ps for detours and
 derate. The engine then has 561 ps to carry the grant across its 151 um to the
 result register at the pipe edge.
+
+``core_rst_n`` leaves a register of the top's reset tree placed beside the
+engine's spine edge, so 250 ps covers its clock to output and a short wire.
+The engine carries it across its 151 um to the AND that drives
+``pipe_req_ready`` in 241 ps, and to the reset of its registers through a
+buffer tree in 661 ps.
 
 The offers set the critical path of the design, because the arbiter must
 decide eight engines' offers against each other within one cycle. The engine
