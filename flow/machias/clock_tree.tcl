@@ -49,8 +49,9 @@ detailed_placement
 # and at early, which the decision reads back a cycle later; the grants start there. At 888 ps
 # the offers missed by about 30 ps while the grants to the engines had 43 ps and more, and the
 # paths that start and end in this group are not moved by it. On each leaf net the decision
-# registers are taken off the leaf buffer and given a weaker LVT buffer of their own beside it,
-# fed from the leaf buffer's input, so that they stay at their neighbours' depth in the tree and
+# registers are taken off the leaf buffer and given weaker LVT buffers of their own, four
+# registers at most to one, fed from the leaf buffer's input, so that they stay at their
+# neighbours' depth in the tree and
 # are clocked later by the slower drive. A buffer added in front of them instead, one level
 # deeper, made the gate-level runs of the bench read a memory at power-up. The grants' slack
 # less 5 ps bounds the skew (Machias-EXP specification, Clocking).
@@ -67,6 +68,7 @@ foreach pin [get_pins -of_objects $decision_registers -filter "name==CLK"] {
     dict lappend leaf_pins [get_full_name [get_nets -of_objects $pin]] [get_full_name [get_cells -of_objects $pin]]
 }
 set step 0
+set dbu [$db_block getDbUnitsPerMicron]
 dict for {net_name insts} $leaf_pins {
     set net [$db_block findNet $net_name]
     set leaf ""
@@ -75,21 +77,42 @@ dict for {net_name insts} $leaf_pins {
         error "clock tree: $net_name is not driven by a tree buffer"
     }
     set feed [[$leaf findITerm A] getNet]
-    set loads {}
+
+    # at most four registers a buffer, in runs along x, so that every skew buffer has about the
+    # same load and delay; one buffer for a whole leaf net gave loads of 1 to 24 and let paths
+    # inside the group see up to 100 ps of skew
+    set placed {}
     foreach name $insts {
-        set iterm [[$db_block findInst $name] findITerm CLK]
-        $iterm disconnect
-        $iterm connect $feed
-        lappend loads [get_pins $name/CLK]
+        set inst [$db_block findInst $name]
+        lassign [$inst getLocation] x y
+        lappend placed [list $name $x $y]
     }
-    lassign [$leaf getLocation] x y
-    set dbu [$db_block getDbUnitsPerMicron]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $loads \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name arbiter_skew$step -net_name arbiter_skew$step
-    incr step
+    set placed [lsort -integer -index 1 $placed]
+    set count [llength $placed]
+    set chunks [expr {($count + 3) / 4}]
+    for {set chunk 0} {$chunk < $chunks} {incr chunk} {
+        set first [expr {$chunk * $count / $chunks}]
+        set last [expr {($chunk + 1) * $count / $chunks - 1}]
+        set loads {}
+        set sum_x 0
+        set sum_y 0
+        foreach entry [lrange $placed $first $last] {
+            lassign $entry name x y
+            set iterm [[$db_block findInst $name] findITerm CLK]
+            $iterm disconnect
+            $iterm connect $feed
+            lappend loads [get_pins $name/CLK]
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set size [llength $loads]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $loads \
+            -location [list [expr {double($sum_x) / $size / $dbu}] [expr {double($sum_y) / $size / $dbu}]] \
+            -buffer_name arbiter_skew$step -net_name arbiter_skew$step
+        incr step
+    }
 }
-puts "decision registers: [llength $decision_registers] on $step leaf nets, each group on a buffer of its own"
+puts "decision registers: [llength $decision_registers] on [dict size $leaf_pins] leaf nets, on $step buffers of their own"
 estimate_parasitics -placement
 detailed_placement
 
