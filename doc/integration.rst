@@ -81,8 +81,7 @@ unset, it is 888 ps, the period at which the layouts were closed, and the
 hand-off copies in ``source/`` carry that default. Chip integration sets
 ``CLK_PERIOD=941`` to time the 1.0625 GHz part. The bounds that derive from the
 period move with it: the crossings between ``clk`` and ``ring_clk`` and the raw
-resets at one period, and each engine's arc from ``rst_n`` to
-``pipe_req_ready`` at one period less 708 ps. ``flat/summary.txt`` holds flat
+resets at one period. ``flat/summary.txt`` holds flat
 timing at both periods, and reads both levels' sign-off extractions where the
 whole runs have written them.
 

@@ -1599,18 +1599,9 @@ from engine 1 to engine 2, is about 160 um. The scan budgets leave the top
 functional mode the scan ports carry no data and take the budget of their
 clock's other ports, which keeps the chain ends close to their pins.
 
-``rst_n`` and ``ring_rst_n`` are asynchronous. ``rst_n`` gates
-``pipe_req_ready`` directly, so its path to that output is bounded by a
-maximum delay of one ``clk`` period with a written reason in the constraints.
-In the top that path also crosses about 500 um of the top's wire to the far
-engines, so the engine's own arc from ``rst_n`` to ``pipe_req_ready`` has a
-share of its own: one period less 708 ps, 180 ps at 888 ps and 233 ps at
-941 ps. Until release 2.0 it was one period less 761 ps (180 ps at 941 ps);
-at 888 ps that share was 15.5 ps short of the engine's 142.5 ps arc while the
-top's part had 37.9 ps in hand, and the arc of the layouts closed at 888 ps
-took up to 161 ps, so the split was moved (Speed grades). The
-engine's pins for the two lie at opposite edges, and without that bound the
-arc took 273 ps.
+``rst_n`` and ``ring_rst_n`` are asynchronous and reach only synchronizers and
+the ring nodes' output valid, so their paths are bounded by a maximum delay of
+one ``clk`` period with a written reason in the constraints.
 ``ring_node`` is tied in the top and is static.
 
 Flat timing
@@ -1693,9 +1684,8 @@ for the period. Both levels are closed at 888 ps and signed off against both
 sets of limits. The functional constraints of both levels take the period from
 one variable, ``CLK_PERIOD`` (888 ps when it is unset, which is what the flow
 closes), and derive from it every bound that rests on it: the crossings
-between ``clk`` and ``ring_clk`` and the raw resets at one period, and the
-engine's arc from ``rst_n`` to ``pipe_req_ready`` at one period less 708 ps.
-Each configuration passes its period to its modes, and each grade has its own
+between ``clk`` and ``ring_clk`` and the raw resets at one period. Each
+configuration passes its period to its modes, and each grade has its own
 design JSON, since the sign-off passes that file's period to the bench and
 matches it against the workload's power. The grade's configurations include
 their own limits and a common file, not the 941 ps limits, because the first
@@ -1729,19 +1719,15 @@ and the read-back met. The 53 ps came from:
    * - Offers
      - -20.2 ps
      - skew at equal tree depth: on each leaf net the arbiter's decision
-       registers, and ``early``, have an LVT BUFx2 of their own beside the
-       leaf buffer, fed from its input, and are clocked 12 to 30 ps after the
-       leaf pipeline; real delay: the top's synthesis at high effort, and SLVT
+       registers, and ``early``, have LVT BUFx2 buffers of their own, four
+       registers at most to one, fed from the leaf buffer's input, and are
+       clocked later than the leaf pipeline; real delay: the top's synthesis at high effort, and SLVT
        on the failing cones in the ECO.
    * - Arbiter decision loop
      - -30.6 ps
      - real delay only, since the loop starts and ends in the same registers:
        synthesis at high effort (after routing 32 ps short at the default
        effort's 94 ps), and SLVT on the failing cones.
-   * - Engine ``rst_n`` arc
-     - -15.5 ps
-     - the split of the one-period bound moved 53 ps to the engine (see
-       Port budgets of the lookup engine).
 
 Every clock stays at its registers' depth in the tree. Clocked one level
 early, the node memory, and one level late behind an added buffer, the
@@ -1766,8 +1752,7 @@ alone: pipe inputs +98.9 ps, results +17.5 ps, maintenance +43.2 ps, grants
 +55.6 ps, offers +27.4 ps, leaves +95.4 ps, read-back +69.6 ps), and the top's
 side of each crossing met in flat timing except the offers, whose shortfall
 lay in the arbiter. The budgets of the table above therefore stand at both
-grades, and the engine keeps 53 ps less of each at 888 ps; only the ``rst_n``
-share moved.
+grades, and the engine keeps 53 ps less of each at 888 ps.
 
 Sign-off targets
 ----------------
