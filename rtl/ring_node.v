@@ -174,9 +174,16 @@ module ring_node (
     end
 
     // output stage: passing words, or the response in a free slot
-    // the raw reset also clears it, so that words stop at the first edge of a ring reset
+    // The raw reset also clears it, so that words stop at the first edge of a ring reset, and so
+    // does a flop of the raw reset for the next edge, before the synchronized reset takes over.
+    reg ring_low_seen;
+
     always @(posedge ring_clk) begin
-        if (!ring_rst_n || !ring_rst_sync_n) begin
+        ring_low_seen <= !ring_rst_n;
+    end
+
+    always @(posedge ring_clk) begin
+        if (!ring_rst_n || ring_low_seen || !ring_rst_sync_n) begin
             out_valid <= 1'b0;
         end else begin
             out_valid <= (in_valid && !take_header && !taking_data) || send_header || sending_data;

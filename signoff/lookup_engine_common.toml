@@ -136,9 +136,9 @@ reason = "the ring node number is tied to a constant in the top"
 [[crossing]]
 scheme = "other"
 from = ["ring_rst_n"]
-to = ["u_ring_node.out_valid"]
+to = ["u_ring_node.out_valid", "u_ring_node.ring_low_seen"]
 modes = ["func"]
-reason = "the raw ring reset clears the output valid at the first ring_clk edge of a reset, as the interface manual's Reset of one domain alone asks; at release the synchronized reset still holds it low for two edges, so the raw release never reaches its D, and every node on the ring takes the same reset"
+reason = "the raw ring reset clears the output valid at the first ring_clk edge of a reset and, through ring_low_seen, at the next one, until the synchronized reset takes over, as the interface manual's Reset of one domain alone asks; at release the synchronized reset still holds the output valid low for two edges, so a raw release sampled late by either flop changes nothing, and every node on the ring takes the same reset"
 
 [[crossing]]
 scheme = "reset"
