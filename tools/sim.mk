@@ -31,3 +31,19 @@ $(addprefix sim-,$(SIM_TESTS)): sim-%: $(SIM_DIR)/files.f
 	  test $$status -eq 0 && grep -qx "BENCH PASS" $(SIM_DIR)/$*.log && ! grep -q "BENCH FAIL" $(SIM_DIR)/$*.log
 
 sim: $(addprefix sim-,$(SIM_TESTS))
+
+# the ring node alone, under random resets of both domains at any phase and length
+RING_NODE_SEEDS ?= 1 2 3
+RING_NODE_DIR ?= build/ring_node
+
+.PHONY: ring-node $(addprefix ring-node-,$(RING_NODE_SEEDS))
+
+ring-node: $(addprefix ring-node-,$(RING_NODE_SEEDS))
+
+$(addprefix ring-node-,$(RING_NODE_SEEDS)): ring-node-%:
+	@mkdir -p $(RING_NODE_DIR)
+	@log=$(RING_NODE_DIR)/seed_$*.log; \
+	timeout 300 $(POPPY) sim rtl/sync_bit.v rtl/reset_sync.v rtl/ring_node.v tb/ring_node_tb.sv \
+	    --top ring_node_tb --seed $* +seed=$* > $$log 2>&1; \
+	status=$$?; grep -E '^(ERROR|FIGURE|BENCH)' $$log | tail -n 6; \
+	test $$status -eq 0 && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log
