@@ -73,7 +73,7 @@ TOP_SIGNOFF_CORES := 14
 SIGNOFF_FLAGS :=
 SIGNOFF_QUEUE := $(if $(wildcard /var/cache/machias/.),flock /var/cache/machias/signoff.lock)
 PROJECT_CHECKS := engine-check engine-vt engine-final-vt engine-scan engine-layers top-check top-final-vt top-scan \
-    top-clocks sim flat-timing xcheck-netlists engine-slots
+    top-clocks sim flat-timing xcheck-netlists engine-slots ring-node
 SIGNOFF_STEPS := engine-build engine engine-g1125 top-build top top-g1125 $(PROJECT_CHECKS)
 
 signoff:
@@ -98,7 +98,7 @@ signoff-top-build: signoff-engine-build
 	$(call step,top-build,$(MAKE) --no-print-directory top-final top-gds handoff,engine-build)
 
 signoff-top: signoff-engine signoff-top-build
-	$(call step,top,$(SIGNOFF_QUEUE) $(call whole_verdict,signoff/machias.toml -j $(TOP_SIGNOFF_CORES) $(SIGNOFF_FLAGS)),top-build)
+	$(call step,top,$(SIGNOFF_QUEUE) $(call whole_verdict,signoff/machias.toml -j $(TOP_SIGNOFF_CORES) $(SIGNOFF_FLAGS)),top-build,top)
 
 .PHONY: signoff-steps $(addprefix signoff-,$(SIGNOFF_STEPS))
 
@@ -116,7 +116,7 @@ $(addprefix signoff-,$(PROJECT_CHECKS)): signoff-%: signoff-top signoff-top-g112
 # other three.
 ENGINE_PLACED := build/lookup_engine/3_3_placed
 CI_STEPS := lock engine-function top-function engine-place engine-equiv engine-early engine-check \
-    top-synth top-early engine-slots
+    top-synth top-early engine-slots ring-node
 
 ci:
 	@rm -rf build/ci && mkdir -p build/ci
@@ -155,6 +155,9 @@ ci-engine-check: ci-engine-place
 # the engine's short bench at three, four, five and six slots a leaf
 ci-engine-slots: | ci-lock
 	$(call step,engine-slots,$(MAKE) --no-print-directory engine-slots)
+
+ci-ring-node: | ci-lock
+	$(call step,ring-node,$(MAKE) --no-print-directory ring-node)
 
 ci-top-synth: | ci-engine-early
 	$(call step,top-synth,$(MAKE) --no-print-directory ci-top-netlist)
