@@ -724,10 +724,11 @@ whose crossing is held in reset is dropped and gets no response.
 
 A reset of the ``ring_clk`` domain alone leaves lookups, commands and the
 table untouched, and the ``clk`` side keeps its register values. Every ring
-node clears its output register on the raw ``ring_rst_n`` as well as on its
-synchronized reset, so it stops passing words at the first ``ring_clk`` edge
-at which ``ring_rst_n`` is low, and it passes none until its synchronized
-reset is over. The top's output register is cleared by a ``ring_clk``
+node clears its output register on the raw ``ring_rst_n``, on a flop of it for
+the next edge, and on its synchronized reset, so it stops passing words at the
+first ``ring_clk`` edge at which ``ring_rst_n`` is low, and it passes none
+until its synchronized reset is over, even when one edge alone samples the
+reset. The top's output register is cleared by a ``ring_clk``
 synchronizer of ``ring_rst_n``. It can therefore still pass, one cycle after
 that first edge, the word that engine 4 sent in the cycle before it.
 
