@@ -227,8 +227,8 @@ memories, so ``pipe<p>_req_ready`` rises about 260 cycles after the release and
 ``cmd_ready`` one cycle later. A reset of the ``ring_clk`` domain alone leaves
 lookups and commands undisturbed. After either reset, each ring node serves an
 access whose first word is sampled at the twelfth rising edge of ``ring_clk``
-after the release or later, and drops earlier ones (interface manual, Reset of
-one domain alone).
+after the release or later, and can drop earlier ones (interface manual, Reset
+of one domain alone).
 
 Power
 -----

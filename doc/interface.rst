@@ -93,7 +93,7 @@ sends its data word, unless ``ring_rst_n`` stops every word on the ring.
 Passing words flow again from the third rising edge of ``ring_clk`` after
 ``ring_rst_n`` rises. After the release of either reset, a node serves an
 access whose first word is sampled at the twelfth rising edge of ``ring_clk``
-or later. An access addressed to it whose first word is sampled earlier is
+or later. An access addressed to it whose first word is sampled earlier may be
 dropped, so the master waits until that edge. A pulse of ``rst_n`` that no
 rising edge of ``clk`` samples does not reset the ``clk`` domain: it can drop a
 ring access in flight, and nothing else changes.
