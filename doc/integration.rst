@@ -67,6 +67,26 @@ each. The Tools description lists the make targets behind each file.
        enters as an estimate extracted from its latest database, and the
        summary's first line says which.
 
+Release 2.2
+~~~~~~~~~~~
+
+Release 2.2 mends the resets at both levels and is laid out again from that
+RTL with release 2.1's flow, closed at 888 ps. The pins, their layers and
+sides, the outlines, the straps and the bump map are those of release 2.1, and
+the views are written again from the new layouts. For the chip the changes are
+these:
+
+- Every ``pipe<p>_req_ready`` and ``cmd_ready`` is 0 from cycle E + 3 of a
+  reset of ``clk``'s domain until the sweep ends, and changes only at ``clk``
+  edges. The block no longer has a path from ``rst_n`` to a ready output, so
+  the chip has no such path to time.
+- After the release of either reset, each ring node serves an access whose
+  first word it samples at the twelfth rising edge of ``ring_clk`` or later,
+  in place of the third.
+- The engine's ``core_rst_n`` has an input budget of 250 ps, since it also
+  gates ``pipe_req_ready``. The top drives it from a register beside each
+  engine.
+
 Release 2.1
 ~~~~~~~~~~~
 

@@ -554,3 +554,66 @@ of the day, so all are estimates. The whole sign-off runs are recorded in
      - 0
      - 0
      - 228,060 (top)
+   * - top
+     - mended reset RTL, release 2.1's flow (run T1, `28 <machias/28_release22_layout.rst>`__)
+     - final
+     - -71.5 (flow, 888 ps)
+     - not read
+     - not read
+     - not read
+     - not read
+     - -
+   * - top
+     - skew buffers of at most four registers (run T2, `28 <machias/28_release22_layout.rst>`__)
+     - final
+     - -53.3 (flow, 888 ps)
+     - not read
+     - not read
+     - not read
+     - not read
+     - -
+   * - top
+     - T2 without the skew plan, a trial not kept (run T3, `28 <machias/28_release22_layout.rst>`__)
+     - final
+     - -54.8 (flow, 888 ps)
+     - not read
+     - +8.0 (flow)
+     - not read
+     - not read
+     - -
+   * - top
+     - T2 with repair pricing area low, high effort (run T4, `28 <machias/28_release22_layout.rst>`__)
+     - final, and a timing, logic and layout run at 941 ps
+     - -5.6 (flow, 888 ps); +43.7 at sign-off, 941 ps
+     - -
+     - +8.2 at sign-off
+     - not read
+     - not read
+     - -
+   * - top
+     - T4 with the ring node's flop of the raw ring reset (run T5, `28 <machias/28_release22_layout.rst>`__)
+     - final, and a slack run at 888 ps
+     - -1.4 (flow, 888 ps); +2.0 at sign-off, 888 ps
+     - -
+     - +7.0 at sign-off
+     - not read
+     - not read
+     - -
+   * - engine
+     - mended reset RTL, release 2.1's flow (`28 <machias/28_release22_layout.rst>`__)
+     - final, and a timing, logic and layout run at 941 ps
+     - +22.2 (flow, 888 ps); +83.0 at sign-off, 941 ps
+     - 0
+     - +9.7 at sign-off
+     - not read
+     - not read
+     - -
+   * - engine
+     - with the ring node's flop of the raw ring reset (`28 <machias/28_release22_layout.rst>`__)
+     - final, and a slack run at 888 ps
+     - +30.2 (flow, 888 ps); +34.4 at sign-off, 888 ps
+     - 0
+     - +9.0 at sign-off
+     - not read
+     - not read
+     - -

@@ -126,6 +126,17 @@ run as the recipe runs them, with their inputs given to the script.
      - ``FAIL: 1 nets route above M6, first ('_00005_', 'M7')``
      - 1
 
+   * - ring-node
+     - ``BENCH PASS`` at seeds 1 to 3 on the ring node of commit d09312b
+     - The ring node of release 2.1 (``git show 1257f53:rtl/ring_node.v``), and
+       the node of commit 2dd5b18 (the reset handshake without the flop of
+       the raw ring reset), each run as the recipe runs the bench at seed 1
+       with the copy in place of ``rtl/ring_node.v`` (2026-12-24)
+     - ``ERROR 602.094 ns: access 10 (read of 0a) carried out again`` on
+       release 2.1's node; ``ERROR 22176.298 ns: response header d42e leaves
+       1 ring cycles after an edge that sampled ring_rst_n low`` on 2dd5b18's
+     - 1
+
 An exit status of 1 is the script's own, which make reports as an error and
 exit 2. The eleventh step, ``consume-tie``, was the testbench's run ``tie``,
 which failed on the design itself as the design review's finding T1 gave. It
