@@ -617,3 +617,12 @@ of the day, so all are estimates. The whole sign-off runs are recorded in
      - not read
      - not read
      - -
+   * - all
+     - clean ``make signoff SIGNOFF_FLAGS=--record`` of commit d09312b (release 2.2), four configurations (`29 <machias/29_release22_signoff.rst>`__)
+     - GDS, views, flat timing at both periods, every project check: SIGNOFF PASS for all four configurations
+     - engine +87.4 (941), +34.4 (888); top +55.0 (941), +2.0 (888); flat +57.0 at 941, +4.0 at 888
+     - 0
+     - engine +9.0, top +7.0
+     - 0
+     - 0
+     - 228,060 (top)
