@@ -11,15 +11,26 @@ KIT_MACROS := fakeram_256x128 fakeram7_64x256 fakeregfile_32x46 fakeram7_256x32
 
 engine-equiv: $(ENGINE_EQUIV)/equivalent
 
-# The RTL instantiates the kit's clock gate, and the SRAMs stay boxes on both sides. Out-of-range
-# reads of the key are the only x that the job lets take any value, so any other finding stops here.
+# The RTL instantiates the kit's clock gate, and the SRAMs stay boxes on both sides. The job lets
+# an x of the reference take any value. Out-of-range reads of the key give such x, and so does the
+# default that gatesyn ref writes for an if and else-if chain with no else: one such constant,
+# the ring node's request_seen, whose write enable excludes that default. Any other finding, more
+# than that one default, or more x constants than those 15 of release 2.2, stops here.
+ENGINE_EQUIV_X_DEFAULTS := 1
+ENGINE_EQUIV_X_CONSTANTS := 15
+
 $(ENGINE_EQUIV)/in/reference.v: $(ENGINE_EQUIV_RTL) designs/lookup_engine.json
 	mkdir -p $(@D)
 	gatesyn ref --top lookup_engine --lib $(KIT_LIBRARIES)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
 	    $(foreach macro,$(KIT_MACROS),--lib $(KIT_LIBRARIES)/$(macro).lib) --remove-port scan_out \
 	    --findings $(@D)/findings.txt -o $@ $(ENGINE_EQUIV_RTL) > $(ENGINE_EQUIV)/reference.log 2>&1
-	@! grep -Ev '^(wire|memory|module|box|file|warning|x Index) ' $(@D)/findings.txt || \
+	@! grep -Ev '^(wire|memory|module|box|file|warning|x Index|x Const) ' $(@D)/findings.txt || \
 	    { echo "unexpected findings in the reference"; rm -f $@; exit 1; }
+	@count=$$(awk '/[$$]pmux/ { pmux = 1 } pmux && /[.]A[(]1.bx[)]/ { n++ } /[)];/ { pmux = 0 } END { print n + 0 }' $@); \
+	    all=$$(grep -o "1'bx" $@ | wc -l); \
+	    if [ "$$count" -gt $(ENGINE_EQUIV_X_DEFAULTS) ] || [ "$$all" -gt $(ENGINE_EQUIV_X_CONSTANTS) ]; then \
+	        echo "x constants in the reference: $$all, $$count of them defaults of if and else-if chains;" \
+	            "at most $(ENGINE_EQUIV_X_CONSTANTS) and $(ENGINE_EQUIV_X_DEFAULTS)"; rm -f $@; exit 1; fi
 
 $(ENGINE_EQUIV)/in/lookup_engine.v: build/lookup_engine/$(ENGINE_EQUIV_STAGE).odb tools/eqcheck_netlist.tcl
 	mkdir -p $(@D)
