@@ -137,6 +137,16 @@ run as the recipe runs them, with their inputs given to the script.
        1 ring cycles after an edge that sampled ring_rst_n low`` on 2dd5b18's
      - 1
 
+   * - engine-equiv, its filter of the reference's findings
+     - The reference of commit 3a157bf's RTL, 15 x constants, one of them the
+       default of an if and else-if chain; the proof then ends ``Verdict:
+       EQUIVALENT (exit 0)``
+     - The same reference judged with ``ENGINE_EQUIV_X_CONSTANTS=14``, then
+       with ``ENGINE_EQUIV_X_DEFAULTS=0``, on make's command line (2026-12-24)
+     - ``x constants in the reference: 15, 1 of them defaults of if and
+       else-if chains; at most 14 and 1``, and ``... at most 15 and 0``
+     - 2
+
 An exit status of 1 is the script's own, which make reports as an error and
 exit 2. The eleventh step, ``consume-tie``, was the testbench's run ``tie``,
 which failed on the design itself as the design review's finding T1 gave. It
