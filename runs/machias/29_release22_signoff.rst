@@ -93,3 +93,10 @@ top's 95 (a second reset round in an engine's node) and 97 (the top node's
 ``clk`` end deaf to the ``clk`` domain's reset) had survived the run before the
 bench's last change, and were caught here. The bench took 41 s in the top's
 run, over the command's advice of 40 s.
+
+The release bars were then applied to ``lookup_engine`` and ``machias`` on the
+same build, with ``runs/signoff.csv`` as recorded above (commit 3a157bf). A
+first engine run against the file of release 2.1 failed ``record`` alone
+(wire length 320,390 um against 334,660 um recorded), as it should; with the
+new file both ended in ``SIGNOFF PASS`` (engine 29 passed, top 30 passed). The
+grade's two configurations were not run with the release bars.
