@@ -100,3 +100,17 @@ first engine run against the file of release 2.1 failed ``record`` alone
 (wire length 320,390 um against 334,660 um recorded), as it should; with the
 new file both ended in ``SIGNOFF PASS`` (engine 29 passed, top 30 passed). The
 grade's two configurations were not run with the release bars.
+
+Repeat on the replacement machine
+---------------------------------
+
+On a replacement machine of the same size (15 cores), ``make signoff``
+without ``--record`` ran in the checkout of commit 378a3b4, whose RTL,
+constraints, flow and testbench are those of d09312b, with ``build/`` linked
+to a new empty folder under ``/var/cache`` and ``HOME`` unset. It rebuilt both
+levels and passed 20 of 20 steps in 177 minutes of wall time (the machine is
+slower: ``.ci/run`` took 1,679 s here against 1,312 s before). All four
+configurations ended in ``SIGNOFF PASS``, and every figure that
+``runs/signoff.csv`` records was equal to the recorded value (slack, power,
+cells, areas, wire length, endpoints, bench cycles), as were the mutant
+counts and the flat timing summary above.
