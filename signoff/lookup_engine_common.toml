@@ -7,12 +7,13 @@ synth = "build/lookup_engine/synth/lookup_engine.v"
 def = "build/lookup_engine/6_final.def"
 gds = "build/lookup_engine/6_final.gds"
 
-# The engine alone, for what only its ports show: a gated register clocked in test mode, and
-# the read-back of addressed reads, whose hit bit the top reads for probes only.
+# The engine alone, for what only its ports show: a gated register clocked in test mode, the
+# read-back of addressed reads, whose hit bit the top reads for probes only, and the first ring
+# access at the third edge after a ring reset alone.
 [[extra_bench]]
 top = "lookup_engine_tb"
 files = ["tb/lookup_engine_tb.sv"]
-plusargs = ["+test=gates", "+test=slots"]
+plusargs = ["+test=gates", "+test=slots", "+test=ring"]
 
 # port budgets of the specification, against the mean clock arrival
 [[timing.port]]

@@ -331,6 +331,87 @@ module ring_node_tb;
     end
   endtask
 
+  // ring_rst_n alone low for 30 to 60 clk cycles from a random point of a ring cycle, at the top's
+  // clk periods and a 4 ns ring_clk; the node must answer an access whose header it samples at the
+  // third rising ring_clk edge after the release
+  int third_edge_tries = 0;
+  int third_edge_answered = 0;
+
+  task automatic third_edge_accesses(int tries);
+    int number;
+    int length;
+    int waited;
+    clk_half = 0.4705;
+    ring_half = 2.0;
+    idle(20);
+    for (int t = 0; t < tries; t++) begin
+      clk_half = (t % 2) ? 0.444 : 0.4705;
+      idle(4);
+      #(0.013 + random_below(3970) / 1000.0);
+      length = 30 + random_below(31);
+      ring_rst_n = 0;
+      #(length * 2 * clk_half);
+      ring_rst_n = 1;
+      // rising edges R + 1 and R + 2, then the header at R + 3 and its data word at R + 4
+      @(posedge ring_clk);
+      @(posedge ring_clk);
+      send_request(random_below(2), number, 1);
+      idle(1);
+      waited = 0;
+      while (waited < 48 && !request_answered[number]) begin
+        idle(1);
+        waited++;
+      end
+      third_edge_tries++;
+      if (request_answered[number]) third_edge_answered++;
+      else fail($sformatf("access %0d, header sampled at the third ring_clk edge after a ring_rst_n of %0d clk cycles, not answered",
+                          number, length));
+      idle(4);
+    end
+  endtask
+
+  // the serve table: for resets of given lengths at random phases, the latest rising ring_clk edge
+  // after the release at which the node dropped an access whose header it sampled there, trying
+  // each edge from the third to the fourteenth
+  task automatic serve_table(int tries);
+    real lengths [$] = {0.5, 1.0, 2.0, 3.0, 4.0, 5.0, 6.0, 8.0, 10.0, 12.0, 14.0, 16.0, 17.0, 18.0, 19.0, 20.0,
+                        21.0, 22.0, 23.0, 24.0, 26.0, 28.0, 32.0, 40.0, 60.0};
+    int number;
+    int waited;
+    int latest;
+    ring_half = 2.0;
+    for (int which = 0; which < 3; which++) begin
+      for (int period = 0; period < 2; period++) begin
+        clk_half = period ? 0.444 : 0.4705;
+        foreach (lengths[l]) begin
+          latest = 2;
+          for (int k = 3; k <= 14; k++) begin
+            for (int t = 0; t < tries; t++) begin
+              idle(14);
+              #(0.013 + random_below(3970) / 1000.0);
+              if (which != 1) ring_rst_n = 0;
+              if (which != 0) rst_n = 0;
+              #(lengths[l]);
+              ring_rst_n = 1;
+              rst_n = 1;
+              repeat (k - 1) @(posedge ring_clk);
+              send_request(0, number, 1);
+              idle(1);
+              waited = 0;
+              while (waited < 48 && !request_answered[number]) begin
+                idle(1);
+                waited++;
+              end
+              if (!request_answered[number] && k > latest) latest = k;
+            end
+          end
+          $display("FIGURE serve %s clk %0.3f ns ring_clk 4.000 ns low %0.1f ns: dropped at edge %0d at the latest",
+                   which == 0 ? "ring_rst_n" : which == 1 ? "rst_n" : "both", 2 * clk_half, lengths[l], latest);
+        end
+      end
+    end
+  endtask
+
   // resets of either domain or both, of any length and phase, and pulses shorter than a cycle
   bit resets_on = 0;
   int rst_pulses = 0;
@@ -405,7 +486,15 @@ module ring_node_tb;
     ring_rst_n = 1;
     #(SERVE_EDGE * 2 * ring_half + 20);
     checking = 1;
+    if ($test$plusargs("serve_table")) begin
+      serve_table(12);
+      if (errors == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL %0d errors", errors);
+      $finish;
+    end
+    third_edge_accesses(24);
 
+    draw_clocks();
     resets_on = 1;
     for (int i = 0; i < accesses; i++) begin
       if (i % 500 == 0) draw_clocks();
@@ -427,6 +516,8 @@ module ring_node_tb;
     $display("NOTE %0d requests behind a busy node, %0d passing words, %0d dropped in ring resets", followed, passed,
              dropped_passing);
     $display("NOTE %0d rst_n pulses, %0d ring_rst_n pulses", rst_pulses, ring_pulses);
+    $display("NOTE %0d of %0d accesses at the third edge after a ring_rst_n of 30 to 60 clk cycles answered",
+             third_edge_answered, third_edge_tries);
     if (clean_sent < accesses / 10) fail("too few accesses away from resets");
     if (carried < accesses / 4) fail("too few accesses carried out");
     if (errors == 0) begin
