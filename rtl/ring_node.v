@@ -24,6 +24,7 @@ module ring_node (
     wire ring_rst_sync_n;
     wire core_rst_ring_n;
     wire ring_reset;
+    wire core_reset;
 
     reg  second_word;
     reg  taking_data;
@@ -35,6 +36,7 @@ module ring_node (
 
     reg  ring_need;
     reg  ring_ack;
+    reg  ring_cleared;
     wire hold_sync;
     wire ring_frozen;
 
@@ -50,7 +52,8 @@ module ring_node (
     wire clk_event;
     reg  clk_hold;
     reg  clk_pending;
-    reg  clk_cleared;
+    reg  clk_served;
+    wire clk_reset_open;
     wire ack_sync;
     wire need_sync;
     wire clk_frozen;
@@ -75,13 +78,21 @@ module ring_node (
     );
 
     assign ring_reset = !(ring_rst_sync_n && core_rst_ring_n);
+    assign core_reset = !core_rst_ring_n;
 
     // Crossing reset handshake. Either end's reset freezes it at once. The clk end then raises
-    // clk_hold and keeps it until the ring end has answered with ring_ack and both ends have
-    // cleared their toggles; the ring end asks for a round with ring_need. Toggles are cleared only
-    // while the other end is frozen, and clk_hold rises again only after ring_ack has fallen, so a
-    // reset of either side, of any length and phase, can neither replay an access nor answer one
-    // that was never asked.
+    // clk_hold and keeps it until the ring end has answered with ring_ack; the ring end asks for a
+    // round with ring_need, which it drops once it sees the hold. Toggles are cleared only while
+    // the other end is frozen, and clk_hold rises again only after ring_ack has fallen, so a reset
+    // of either side, of any length and phase, can neither replay an access nor answer one that
+    // was never asked.
+    // One round serves each reset, and it runs while the reset lasts: a ring end acknowledgement
+    // seen during the ring end's reset marks that reset cleared (ring_cleared), and one seen during
+    // the clk end's reset marks that reset served (clk_served), so that neither asks again before
+    // its reset ends. Each end stays frozen for as long as its own reset lasts, and a node whose
+    // reset outlasts the round serves again as soon as its reset is over. Under the synchronized
+    // rst_n the ring end does not answer, so that reset's round runs after its release, from
+    // known values.
     sync_bit u_hold_sync (
         .clk   (ring_clk),
         .rst_n (1'b1),
@@ -90,8 +101,9 @@ module ring_node (
     );
 
     always @(posedge ring_clk) begin
-        ring_need <= ring_reset || (ring_need && !ring_ack);
-        ring_ack <= !ring_reset && hold_sync;
+        ring_need <= core_reset || (!hold_sync && (ring_need || (ring_reset && !ring_cleared && !ring_ack)));
+        ring_ack <= !core_reset && hold_sync;
+        ring_cleared <= ring_reset && !core_reset && (ring_cleared || ring_ack);
     end
 
     assign ring_frozen = ring_reset || ring_need || hold_sync || ring_ack;
@@ -215,19 +227,23 @@ module ring_node (
         .q     (need_sync)
     );
 
-    assign clk_event = !xing_rst_n || need_sync;
+    assign clk_reset_open = !xing_rst_n && !clk_served;
+    assign clk_event = clk_reset_open || need_sync;
 
+    // the hold falls at the first acknowledged edge at which the ring end asks no more, the edge
+    // at which this end first clears its toggle; the acknowledgement lasts longer than the hold, so
+    // both ends go on clearing after it
     always @(posedge clk) begin
         if (ack_sync) begin
-            clk_hold <= clk_hold && !(clk_cleared && !clk_event);
+            clk_hold <= clk_hold && need_sync;
         end else begin
             clk_hold <= clk_hold || clk_event || clk_pending;
         end
         clk_pending <= !clk_hold && ack_sync && (clk_pending || clk_event);
-        clk_cleared <= clk_hold && ack_sync;
+        clk_served <= !xing_rst_n && !need_sync && (clk_served || (clk_hold && ack_sync));
     end
 
-    assign clk_frozen = clk_event || clk_hold || clk_pending || ack_sync;
+    assign clk_frozen = !xing_rst_n || clk_event || clk_hold || clk_pending || ack_sync;
 
     // access handshake, clk end; request_seen is also the answer toggle
     sync_bit u_request_sync (
