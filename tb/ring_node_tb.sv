@@ -375,7 +375,7 @@ module ring_node_tb;
   // each edge from the third to the fourteenth
   task automatic serve_table(int tries);
     real lengths [$] = {0.5, 1.0, 2.0, 3.0, 4.0, 5.0, 6.0, 8.0, 10.0, 12.0, 14.0, 16.0, 17.0, 18.0, 19.0, 20.0,
-                        21.0, 22.0, 23.0, 24.0, 26.0, 28.0, 32.0, 40.0, 60.0};
+                        20.5, 21.0, 21.5, 22.0, 23.0, 24.0, 26.0, 28.0, 32.0, 40.0, 60.0};
     int number;
     int waited;
     int latest;
@@ -487,7 +487,9 @@ module ring_node_tb;
     #(SERVE_EDGE * 2 * ring_half + 20);
     checking = 1;
     if ($test$plusargs("serve_table")) begin
-      serve_table(12);
+      int tries = 40;
+      void'($value$plusargs("serve_tries=%d", tries));
+      serve_table(tries);
       if (errors == 0) $display("BENCH PASS");
       else $display("BENCH FAIL %0d errors", errors);
       $finish;
