@@ -47,3 +47,15 @@ $(addprefix ring-node-,$(RING_NODE_SEEDS)): ring-node-%:
 	    --top ring_node_tb --seed $* +seed=$* > $$log 2>&1; \
 	status=$$?; grep -E '^(ERROR|FIGURE|BENCH)' $$log | tail -n 6; \
 	test $$status -eq 0 && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log
+
+# the ring node's serve table: for resets of each domain of given lengths at random phases, the
+# latest ring_clk edge after the release at which an access was dropped (not part of CI)
+.PHONY: ring-node-serve
+
+ring-node-serve:
+	@mkdir -p $(RING_NODE_DIR)
+	@log=$(RING_NODE_DIR)/serve.log; \
+	timeout 1800 $(POPPY) sim rtl/sync_bit.v rtl/reset_sync.v rtl/ring_node.v tb/ring_node_tb.sv \
+	    --top ring_node_tb --seed 5 +seed=5 +serve_table > $$log 2>&1; \
+	status=$$?; grep -E '^(ERROR|FIGURE|BENCH)' $$log; \
+	test $$status -eq 0 && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log
