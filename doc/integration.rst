@@ -67,6 +67,21 @@ each. The Tools description lists the make targets behind each file.
        enters as an estimate extracted from its latest database, and the
        summary's first line says which.
 
+Release 2.3
+~~~~~~~~~~~
+
+Release 2.3 changes each ring node's crossing so that its reset round runs
+while a ring reset lasts, and both levels are laid out again from that RTL with
+release 2.2's flow. The pins, their layers and sides, the outlines, the straps
+and the bump map are those of release 2.2, and the views are written again from
+the new layouts. For the chip the change is this:
+
+- After ``ring_rst_n`` alone has been low for at least 24 ns, each ring node
+  serves an access whose first word it samples at the third rising edge of
+  ``ring_clk`` after the release, as up to release 2.1. After a shorter ring
+  reset, and after the release of ``rst_n``, it serves from the twelfth edge,
+  as in release 2.2.
+
 Release 2.2
 ~~~~~~~~~~~
 
@@ -245,10 +260,12 @@ manual, Pipe ports). After ``rst_n`` is released, the block takes four ``clk``
 cycles to synchronize and distribute its reset and then 256 cycles to sweep its
 memories, so ``pipe<p>_req_ready`` rises about 260 cycles after the release and
 ``cmd_ready`` one cycle later. A reset of the ``ring_clk`` domain alone leaves
-lookups and commands undisturbed. After either reset, each ring node serves an
-access whose first word is sampled at the twelfth rising edge of ``ring_clk``
-after the release or later, and can drop earlier ones (interface manual, Reset
-of one domain alone).
+lookups and commands undisturbed. After ``ring_rst_n`` alone has been low for
+at least 24 ns, each ring node serves an access whose first word is sampled at
+the third rising edge of ``ring_clk`` after the release. After a shorter ring
+reset, and after a reset of ``clk``'s domain, it serves an access whose first
+word is sampled at the twelfth edge after the release or later, and can drop
+earlier ones (interface manual, Reset of one domain alone).
 
 Power
 -----

@@ -90,11 +90,17 @@ dropped: it gets no response, and a write caught after the ``clk`` side took
 it may or may not have taken effect. A response whose header has left always
 sends its data word, unless ``ring_rst_n`` stops every word on the ring.
 
-Passing words flow again from the third rising edge of ``ring_clk`` after
-``ring_rst_n`` rises. After the release of either reset, a node serves an
+The ring reset ends for every node at the third rising edge of ``ring_clk``
+after ``ring_rst_n`` rises, and passing words flow again from that edge. After
+``ring_rst_n`` alone has been low for at least 24 ns (six ``ring_clk``
+cycles), each node's crossing has cleared itself while the reset lasted, so an
+access that starts after the reset is over behaves normally, including one
+whose first word is sampled at that third edge. After a shorter ring reset, and
+after the release of ``rst_n``, alone or with ``ring_rst_n``, a node serves an
 access whose first word is sampled at the twelfth rising edge of ``ring_clk``
-or later. An access addressed to it whose first word is sampled earlier may be
-dropped, so the master waits until that edge. A pulse of ``rst_n`` that no
+after the release or later. An access addressed to it whose first word is
+sampled earlier may be dropped, so after such a reset the master waits until
+that edge. A pulse of ``rst_n`` that no
 rising edge of ``clk`` samples does not reset the ``clk`` domain: it can drop a
 ring access in flight, and nothing else changes.
 

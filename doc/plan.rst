@@ -737,15 +737,23 @@ ring end's own reset is the OR of ``ring_rst_n`` and ``rst_n``, each
 synchronized to ``ring_clk`` in the node. The ``clk`` end takes ``xing_rst_n``,
 the AND of the synchronized ``rst_n`` and a ``clk`` synchronizer of
 ``ring_rst_n``, which the top distributes at the same depth as ``core_rst_n``.
-A reset at either end freezes that end at once, and the ``clk`` end then holds
-a level (``clk_hold``) until the ring end has answered (``ring_ack``), both
-ends have cleared their toggles and the reset is over. The ring end asks for
-such a round with ``ring_need``. Toggles are cleared only while the other end
-is frozen, and ``clk_hold`` rises again only after ``ring_ack`` has fallen, so a
-reset that one clock samples and the other does not, or that the two see at
-different times, leaves both ends in step. An access caught by either reset is
-dropped, and a response that has sent its header always sends its data word.
-The round ends within the twelfth ``ring_clk`` edge after the release.
+A reset at either end freezes that end at once and for as long as it lasts,
+and the ``clk`` end then holds a level (``clk_hold``) until the ring end has
+answered (``ring_ack``) and asks no more. The ring end asks for such a round
+with ``ring_need`` and drops it when it sees the hold. Toggles are cleared only
+while the other end is frozen, and ``clk_hold`` rises again only after
+``ring_ack`` has fallen, so a reset that one clock samples and the other does
+not, or that the two see at different times, leaves both ends in step. One
+round serves each reset, and it runs while the reset lasts: an answer given
+during the ring end's reset marks that reset cleared (``ring_cleared``), and an
+answer to a hold raised during the ``clk`` end's reset marks that reset served
+(``clk_served``), so neither end asks again before its reset is over. Under the
+synchronized ``rst_n`` the ring end does not answer, so that round runs after
+the release, from known values. An access caught by either reset is dropped,
+and a response that has sent its header always sends its data word. After
+``ring_rst_n`` alone low for 24 ns or longer the round is over before the
+reset, and the node serves from the third ``ring_clk`` edge after the release;
+otherwise the round ends within the twelfth edge after the release.
 
 No port accepts a transfer while the logic behind it is in reset, and no output
 changes between ``clk`` edges because of the raw ``rst_n``. Every
