@@ -35,14 +35,16 @@ proc serpentine {flops columns} {
     return $order
 }
 
-# A chain never ends on the first stage of a synchronizer, so such a tail changes places
-# with the flop before it.
+# A chain never ends on the first stage of a synchronizer, so the last flop that is none moves
+# to the end. Swapping the tail with the flop before it was not enough: the first stages of the
+# ring node's clk end synchronizers sat side by side at the end of a chain, and the swap left one
+# of them feeding the scan output.
 proc settle_tail {chain} {
-    set tail [lindex $chain end]
-    if {[string match *meta* [[lindex $tail 0] getName]]} {
-        set chain [lreplace $chain end-1 end $tail [lindex $chain end-1]]
+    for {set last [expr {[llength $chain] - 1}]} {$last >= 0} {incr last -1} {
+        if {![string match *meta* [[lindex $chain $last 0] getName]]} break
     }
-    return $chain
+    if {$last < 0} { error "scan stitch: every flop of a chain is the first stage of a synchronizer" }
+    return [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
 }
 
 proc port_net {name} {

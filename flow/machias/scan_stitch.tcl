@@ -69,9 +69,13 @@ proc stitch {chain flops clock} {
     if {[llength $flops] < 2} {
         error "chain $chain on $clock has [llength $flops] flops"
     }
-    if {[first_stage [lindex $flops end] $clock]} {
-        set flops [lreplace $flops end-1 end [lindex $flops end] [lindex $flops end-1]]
+    # the last flop that is no first stage moves to the end, so that first stages side by side
+    # at the end of a chain cannot leave one of them there
+    for {set last [expr {[llength $flops] - 1}]} {$last >= 0} {incr last -1} {
+        if {![first_stage [lindex $flops $last] $clock]} break
     }
+    if {$last < 0} { error "chain $chain on $clock holds only first stages of synchronizers" }
+    set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
     set previous [port_net "scan_in\[$chain\]"]
     foreach flop $flops {
         [$flop findITerm SI] connect $previous
