@@ -187,9 +187,10 @@ proc set_flavour {inst flavour} {
 # SLVT on the failing cones
 # Repair sizes and buffers, and leaves LVT cells that the earlier stages placed on paths that
 # miss: in run 1 at 888 ps an arbiter path into early held five of them, about 70 ps at SS. Each
-# LVT cell outside the clock tree on a path that misses the setup target takes its SLVT twin,
-# which has the same footprint and pins, so no wire changes; the rounds stop when a round swaps
-# nothing or setup is met.
+# LVT cell outside the clock tree on a path that misses the setup target, and the path's capture
+# register, takes its SLVT twin, which has the same footprint and pins, so no wire changes; the
+# rounds stop when a round swaps nothing or setup is met. Hold repair in the rounds below mends
+# what a faster register takes from the short paths that it launches.
 proc slvt_on_failing_paths {} {
     for {set round 1} {$round <= 6 && [sta::worst_slack_cmd max] < $::setup_target} {incr round} {
         set swapped 0
@@ -207,6 +208,14 @@ proc slvt_on_failing_paths {} {
                     if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clock 1 }
                 }
                 if {!$clock && [set_flavour $db_inst SL]} { incr swapped }
+            }
+            # The capture register itself was left out with the clock tree, but at 888 ps after
+            # release 2.3's layout the two endpoints that missed were LVT scan flops, whose setup
+            # time is about 5 ps longer than their SLVT twins'.
+            set capture [get_property [get_property $path endpoint] instance]
+            if {$capture ne "" && [string match SDF*_ASAP7_75t_L [get_property $capture ref_name]]} {
+                set db_inst [[ord::get_db_block] findInst [get_full_name $capture]]
+                if {$db_inst ne "NULL" && [set_flavour $db_inst SL]} { incr swapped }
             }
         }
         puts [format "slvt round %d: %d cells to SLVT, setup %.2f ps" $round $swapped [expr {[sta::worst_slack_cmd max] * 1e12}]]
