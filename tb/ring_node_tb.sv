@@ -331,9 +331,9 @@ module ring_node_tb;
     end
   endtask
 
-  // ring_rst_n alone low for 30 to 60 clk cycles from a random point of a ring cycle, at the top's
-  // clk periods and a 4 ns ring_clk; the node must answer an access whose header it samples at the
-  // third rising ring_clk edge after the release
+  // ring_rst_n alone low for 30 to 60 clk cycles, or for 24 ns, from a random point of a ring cycle,
+  // at the top's clk periods and a 4 ns ring_clk; the node must answer an access whose header it
+  // samples at the third rising ring_clk edge after the release
   int third_edge_tries = 0;
   int third_edge_answered = 0;
 
@@ -341,6 +341,7 @@ module ring_node_tb;
     int number;
     int length;
     int waited;
+    realtime low;
     clk_half = 0.4705;
     ring_half = 2.0;
     idle(20);
@@ -349,8 +350,10 @@ module ring_node_tb;
       idle(4);
       #(0.013 + random_below(3970) / 1000.0);
       length = 30 + random_below(31);
+      // every fourth reset is 24 ns long, the shortest after which the interface manual promises it
+      low = (t % 4 == 3) ? 24.0 : length * 2 * clk_half;
       ring_rst_n = 0;
-      #(length * 2 * clk_half);
+      #(low);
       ring_rst_n = 1;
       // rising edges R + 1 and R + 2, then the header at R + 3 and its data word at R + 4
       @(posedge ring_clk);
@@ -364,8 +367,8 @@ module ring_node_tb;
       end
       third_edge_tries++;
       if (request_answered[number]) third_edge_answered++;
-      else fail($sformatf("access %0d, header sampled at the third ring_clk edge after a ring_rst_n of %0d clk cycles, not answered",
-                          number, length));
+      else fail($sformatf("access %0d, header sampled at the third ring_clk edge after a ring_rst_n of %0.3f ns, not answered",
+                          number, low));
       idle(4);
     end
   endtask
@@ -518,7 +521,7 @@ module ring_node_tb;
     $display("NOTE %0d requests behind a busy node, %0d passing words, %0d dropped in ring resets", followed, passed,
              dropped_passing);
     $display("NOTE %0d rst_n pulses, %0d ring_rst_n pulses", rst_pulses, ring_pulses);
-    $display("NOTE %0d of %0d accesses at the third edge after a ring_rst_n of 30 to 60 clk cycles answered",
+    $display("NOTE %0d of %0d accesses at the third edge after a ring_rst_n of 24 ns or 30 to 60 clk cycles answered",
              third_edge_answered, third_edge_tries);
     if (clean_sent < accesses / 10) fail("too few accesses away from resets");
     if (carried < accesses / 4) fail("too few accesses carried out");
