@@ -626,3 +626,48 @@ of the day, so all are estimates. The whole sign-off runs are recorded in
      - 0
      - 0
      - 228,060 (top)
+   * - engine
+     - release 2.3's RTL, release 2.2's flow (`30 <machias/30_release23.rst>`__)
+     - final, and a whole run at 941 ps
+     - +13.7 (flow, 888 ps); +82.0 at sign-off, 941 ps
+     - 0
+     - +4.1 at sign-off
+     - not read
+     - not read
+     - -
+   * - top
+     - against that engine (`30 <machias/30_release23.rst>`__)
+     - final, and a slack run at 888 ps
+     - -6.3 (flow, 888 ps); -1.9 at sign-off, 888 ps
+     - -29.6 (flow)
+     - +8.1 (flow)
+     - not read
+     - not read
+     - -
+   * - engine
+     - scan stitch mended (`30 <machias/30_release23.rst>`__)
+     - final, and a crossings run
+     - +30.1 (flow, 888 ps)
+     - 0
+     - +9.6 (flow)
+     - not read
+     - not read
+     - -
+   * - top
+     - against that engine, with the ECO's capture register swap (`30 <machias/30_release23.rst>`__)
+     - final, and a slack run at 888 ps
+     - +5.5 (flow, 888 ps); slack run passes at 888 ps
+     - 0
+     - +8.4 (flow)
+     - not read
+     - not read
+     - -
+   * - all
+     - ``make signoff SIGNOFF_FLAGS=--record`` of commit c64eb43 (release 2.3), four configurations (`30 <machias/30_release23.rst>`__)
+     - GDS, views, flat timing at both periods, every project check: SIGNOFF PASS for all four configurations
+     - engine +87.4 (941), +34.4 (888); top +64.7 (941), +11.7 (888); flat +66.7 at 941, +13.7 at 888
+     - 0
+     - engine +9.4, top +8.0
+     - 0
+     - 0
+     - 228,060 (top)
