@@ -1,5 +1,5 @@
 Release 2.3: the ring reset round during the reset, layouts and sign-off
-=======================================================================
+========================================================================
 
 Release 2.2's ring node served the first access after a ring reset only
 from its own eighth ``ring_clk`` edge after the release: its ring end held
